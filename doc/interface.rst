@@ -1,0 +1,428 @@
+Interface specification
+=======================
+
+Temuco-KVC scores the tokens of a KV cache by the attention weight that they
+receive, and at the end of a segment keeps a configured number of them and
+compacts both the scores and the K/V entries.  This document states everything
+that is seen at the ports of ``temuco_kvc`` and of its partition ``kvc_head``.
+A testbench can be written from it alone.
+
+All ports are synchronous to the rising edge of ``clk``.  A transfer on a
+valid/ready port takes place in a cycle in which both valid and ready are high.
+Valid never waits for ready, and once high it stays high with its data
+unchanged until the transfer.
+
+Top-level ports
+---------------
+
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Meaning
+=====================  =====  ======  ==============================================
+``clk``                in     1       clock, 1.15 GHz in function, 100 MHz in shift
+``rst_n``              in     1       reset, active low, synchronous
+``wt_valid``           in     1       weight beat valid
+``wt_ready``           out    1       weight beat accepted (a register)
+``wt_data``            in     1024    16 BF16 weights for each of 4 heads
+``wt_row``             in     7       row (16-token group) that the beat scores
+``cmd_valid``          in     1       command valid
+``cmd_ready``          out    1       command accepted
+``cmd_data``           in     64      command, see `Commands`_
+``rsp_valid``          out    1       response or report valid
+``rsp_ready``          in     1       response taken
+``rsp_data``           out    64      response, see `Responses`_
+``rd_req_valid``       out    1       K/V read request valid
+``rd_req_ready``       in     1       K/V read request taken
+``rd_req_addr``        out    38      64-byte beat address: page (37:6), beat (5:0)
+``rd_req_tag``         out    9       head (8:7), staging slot (6:0)
+``rd_rsp_valid``       in     1       K/V read response valid
+``rd_rsp_ready``       out    1       K/V read response accepted
+``rd_rsp_data``        in     512     one 64-byte beat
+``rd_rsp_tag``         in     9       tag of the request that it answers
+``wr_valid``           out    1       K/V write beat valid
+``wr_ready``           in     1       K/V write beat taken
+``wr_addr``            out    38      64-byte beat address: page (37:6), beat (5:0)
+``wr_data``            out    512     one 64-byte beat
+``wr_last``            out    1       last beat of its page to be sent
+``wr_ack_valid``       in     1       page acknowledgement valid
+``wr_ack_ready``       out    1       page acknowledgement accepted
+``wr_ack_page``        in     32      physical page that the acknowledgement is for
+``scan_en``            in     1       scan shift enable, test enable of every clock gate
+``scan_in``            in     48      scan chain inputs
+``scan_out``           out    48      scan chain outputs
+=====================  =====  ======  ==============================================
+
+The ``wt_``, ``cmd_`` and ``rsp_`` ports face the attention engine on the west
+edge.  The ``rd_``, ``wr_`` and ``scan_`` ports, ``clk`` and ``rst_n`` face the
+network-on-chip on the south edge.  Scan chains 0 to 7 run through
+``u_head0``, 8 to 15 through ``u_head1``, 16 to 23 through ``u_head2``, 24 to
+31 through ``u_head3`` and 32 to 47 through the top.  In the RTL every
+``scan_out`` bit is driven low, and the chains are stitched in the layout.
+
+Weight beats
+------------
+
+Bits ``256h+16i+15`` to ``256h+16i`` of ``wt_data`` hold the BF16 weight of
+token ``16*wt_row+i`` of head ``h`` (h = 0 to 3, i = 0 to 15).  Every accepted
+beat is added to the scores of its row in all four heads.  A beat is in the
+score store at most 9 cycles after the cycle in which it was accepted.
+
+``wt_ready`` is low while the block is in reset or initializing, and during a
+pause.  A pause is started by a *pausing command* (``COMPACT`` or
+``READ_SCORE``): ``wt_ready`` is low in the cycle after any cycle in which such
+a command is valid on ``cmd_``, accepted or not, and stays low until the command
+has been served.  A beat accepted in the command's own cycle is held in the
+input register and is added after the pause, so it belongs to the segment that
+follows a compaction.  Otherwise ``wt_ready`` is high, so 64 token scores are
+taken each cycle.
+
+Weight conversion
+~~~~~~~~~~~~~~~~~
+
+Each BF16 weight (sign s, exponent e of 8 bits, fraction m of 7 bits) becomes a
+24-bit unsigned fixed-point value f with 24 fraction bits (f = floor(w x 2^24)):
+
+====================================  ==========================================
+Input                                 f
+====================================  ==========================================
+s = 1 (every negative value, -0,      0
+-inf and every NaN with s = 1)
+e = 0 (zero and subnormals)           0
+e = 255, m /= 0 (NaN)                 0
+e = 255, m = 0 (+inf)                 0xFFFFFF
+127 <= e <= 254 (w >= 1.0)            0xFFFFFF
+110 <= e <= 126                       {1, m} shifted left by e - 110
+1 <= e <= 109                         {1, m} shifted right by 110 - e (truncated)
+====================================  ==========================================
+
+Scores and ages
+~~~~~~~~~~~~~~~
+
+Each token slot holds a 24-bit score and an 8-bit age.  An accepted beat adds f
+to the score of each of its 16 tokens, saturating at 0xFFFFFF, and adds 1 to
+each age, saturating at 255.  The age counts every beat, whatever its weights.
+
+Beats on one row meet in the accumulator.  Two beats on the same row, accepted
+in consecutive cycles or with one cycle between them, both count: the result is
+the same as if every beat had been added one at a time in the order of
+acceptance.  Rows of successive beats are free.
+
+Commands
+--------
+
+A command is one 64-bit word on ``cmd_data``.  Bits 63 to 60 are the opcode and
+bits 57 and 56 the head h where the command names one.  Fields not listed are
+ignored.
+
+======  ==============  ================================================================
+Code    Name            Arguments
+======  ==============  ================================================================
+0x0     ``NOP``         none
+0x1     ``SET_BUDGET``  h, budget B (11:0), 0 to 2048
+0x2     ``SET_WINDOW``  h, recent window W (11:0), 0 to 2048
+0x3     ``SET_LENGTH``  h, token count L (11:0), 0 to 2048
+0x4     ``SET_BASE``    pool base (31:0)
+0x5     ``FREE_PUSH``   index A (15:0), index B (31:16), B valid (32)
+0x6     ``MAP``         h, logical page (6:0)
+0x7     ``COMPACT``     none (all four heads)
+0x8     ``RELEASE``     none (all four heads)
+0x9     ``LOOKUP``      h, generation (8:7), logical page (6:0)
+0xA     ``STATUS``      none
+0xB     ``READ_SCORE``  h, slot (10:0)
+======  ==============  ================================================================
+
+Every command receives exactly one response, and responses leave in command
+order.  ``COMPACT`` and ``RELEASE`` also cause a report later, when their work
+ends (see `Reports`_).  Reports and responses share ``rsp_`` and may interleave.
+
+Configuration, budget, window and length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset every head has B = 0, W = 0, L = 0, current generation 0 and no
+unreleased generation, and the pool base is 0.  A value above 2048 in
+``SET_BUDGET``, ``SET_WINDOW`` or ``SET_LENGTH`` is refused with ``BAD_ARG``
+and changes nothing.  Tokens at slots L and above are not valid: they are
+scored, but never survive a compaction.
+
+Free list and pool
+~~~~~~~~~~~~~~~~~~
+
+The free list is a first-in first-out queue of up to 1,024 page indices of 16
+bits.  A page index i stands for physical page ``base + i`` (modulo 2^32),
+where base is the pool base at the time the page is handed out.  After reset the
+list is empty.  ``FREE_PUSH`` appends index A, then index B if bit 32 is set.
+If the list has no room for all of them, the command is refused with ``FULL``
+and appends nothing.  Pages leave the list in the order in which they entered
+it, whichever unit takes them.
+
+Pages and generations
+~~~~~~~~~~~~~~~~~~~~~
+
+A token's K/V entry is 256 bytes, four 64-byte beats.  Token slot s of a head
+lies in logical page ``s >> 4``, at beats ``4*(s & 15)`` to ``4*(s & 15)+3`` of
+that page.  A page is 4 KB, 64 beats.  Each head keeps its K/V data in one of
+four generations (0 to 3) and maps logical pages of a generation to physical
+pages through the page map.  The entry for head h, generation g, logical page p
+is at index ``{h, g, p}`` (11 bits), and holds:
+
+==========  ======  ==========================================================
+Bits        Field   Meaning
+==========  ======  ==========================================================
+38          valid   the entry maps a page
+37          last    the page holds the generation's last survivor
+36:32       count   tokens in the page, 1 to 16
+31:0        page    physical page
+==========  ======  ==========================================================
+
+After reset every valid bit is 0.
+
+``MAP`` takes a page from the free list and writes the entry of (h, current
+generation, p) as valid, last 0, count 16, and that page.  The response carries
+the page.  With an empty free list it is refused with ``NO_PAGES``.  ``MAP``
+waits, with ``cmd_ready`` low, while a K/V move or a release walk runs.
+
+The engine writes the K/V data of appended tokens itself.  After a compaction
+with S survivors, pages 0 to ``ceil(S/16)-1`` of the new generation belong to
+the move.  The engine may map only later pages, and may write appended tokens
+into the move's partly filled last page only after the ``COMPACT_DONE`` report,
+from which point that page's entry is valid (see ``LOOKUP``).
+
+``LOOKUP`` returns the entry of (h, g, p) in its payload (38:0).
+
+Compaction
+~~~~~~~~~~
+
+``COMPACT`` compacts all four heads.  It waits with ``cmd_ready`` low while an
+earlier compaction's K/V move or a release walk is running, and then is decided
+at once:
+
+- It is refused with ``NOT_RELEASED`` if any head still has an unreleased
+  generation.
+- It is refused with ``NO_PAGES`` if the free list holds fewer pages than the
+  sum over the heads of ``ceil(min(L, B+W)/16)``.
+- Otherwise it is accepted with ``OK``.
+
+A refusal changes no score, length or generation.  The pause ends after the
+response, and a beat held in the input register is added to the current
+segment, which continues.
+
+After ``OK``, every beat accepted before the command's first valid cycle is in
+the store before the first score is read.  Each head then selects its survivors
+from L, B and W as they stood when the command was accepted:
+
+- Slots ``max(0, L-W)`` to ``L-1`` form the recent window and always survive.
+- Slots 0 to ``L-W-1`` are the candidates; there are ``C = max(0, L-W)``.
+- If ``B >= C`` every candidate survives.  Otherwise each candidate's score is
+  placed in a bin: bin 0 for a score of 0, else ``1 + 2p + b``, where p is the
+  position of the score's leading one (0 to 23) and b the bit below it (0
+  when p = 0).  There are 49 bins.  The threshold bin T is the highest bin for
+  which the candidates in bins T and above number at least B.  Every candidate
+  above bin T survives, and so do the first ``B - (number above T)``
+  candidates of bin T, in slot order.  With B = 0 no candidate survives.
+
+The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
+order: the survivor with the j-th lowest old slot moves to new slot j, with its
+score and age.  Slots S to 2047 are cleared to score 0 and age 0, and the head's
+length becomes S.  The weight port then reopens.
+
+Each head's current generation g advances to ``g+1`` (modulo 4), and g becomes
+its unreleased generation.  The K/V move then copies the entries of the
+survivors.  For survivor j with old slot s and each beat k (0 to 3):
+
+- the block reads beat ``4*(s & 15)+k`` of old logical page ``s >> 4``,
+  translated through the entry (h, g, ``s >> 4``);
+- and writes it to beat ``4*(j & 15)+k`` of new logical page ``j >> 4`` of
+  generation g+1.
+
+A read of a page whose entry is not valid is sent to the page that the entry
+holds, and sets the sticky ``unmapped`` flag of ``STATUS``.
+
+Each new page gets a page from the free list when its first beat is written.
+Each beat is written exactly once, beats of a page in any order, and
+``wr_last`` is set on the beat that completes the page: 64 beats, or
+``4*(S - 16*floor(S/16))`` beats for a partly filled last page.  When the
+page's acknowledgement arrives, the entry (h, g+1, p) is written valid, with
+``last`` set on the last page of the move and ``count`` the survivors in the
+page.  When every page of every head has been acknowledged, ``COMPACT_DONE``
+is reported.  A head with S = 0 moves nothing.
+
+Release
+~~~~~~~
+
+``RELEASE`` is refused with ``NONE_TO_RELEASE`` unless some head has an
+unreleased generation.  Otherwise it is accepted at once.  Its walk starts when
+no K/V move runs: for each head with an unreleased generation u, and each
+logical page p from 0 to 127 whose entry (h, u, p) is valid, the index
+``page - base`` (low 16 bits) is appended to the free list and the entry's
+valid bit cleared.  The head then has no unreleased generation.  At the end of
+the walk ``RELEASE_DONE`` is reported with the number of pages freed.
+
+Score read
+~~~~~~~~~~
+
+``READ_SCORE`` returns the age (31:24) and score (23:0) of slot s of head h,
+including every beat accepted before the command's first valid cycle.
+
+Status
+~~~~~~
+
+``STATUS`` returns:
+
+======  ==========================================================
+Bits    Field
+======  ==========================================================
+7:0     current generation of heads 3 to 0, two bits each
+11:8    unreleased generation present, heads 3 to 0
+12      K/V move running
+13      release walk running
+14      unmapped: a move read a page whose entry was not valid
+25:15   free list count, 0 to 1024
+======  ==========================================================
+
+Responses
+---------
+
+=======  ===============================================================
+Bits     Field
+=======  ===============================================================
+63:60    opcode of the command answered, or 0xE and 0xF for reports
+59:56    status
+55:0     payload; 0 where none is stated
+=======  ===============================================================
+
+======  ===================  =================================================
+Code    Status               Meaning
+======  ===================  =================================================
+0       ``OK``
+1       ``BAD_OPCODE``       opcode 0xC to 0xF
+2       ``BAD_ARG``          value above 2048
+3       ``NOT_RELEASED``     ``COMPACT`` with an unreleased generation
+4       ``NO_PAGES``         free list too short for ``MAP`` or ``COMPACT``
+5       ``FULL``             ``FREE_PUSH`` into a full list
+6       ``NONE_TO_RELEASE``  ``RELEASE`` with nothing to release
+======  ===================  =================================================
+
+Payloads: ``MAP`` the physical page (31:0); ``LOOKUP`` the entry (38:0);
+``STATUS`` as above; ``READ_SCORE`` age and score (31:0).
+
+Reports
+-------
+
+========  =================  =====================================================
+Opcode    Report             Payload
+========  =================  =====================================================
+0xE       ``COMPACT_DONE``   survivor counts S of heads 3 to 0, 12 bits each (47:0)
+0xF       ``RELEASE_DONE``   pages freed (10:0)
+========  =================  =====================================================
+
+The status field of a report is ``OK``.
+
+K/V read and write ports
+------------------------
+
+Each head issues its read requests in order of the beat index ``n = 4j+k``.
+The tag carries the head and the staging slot ``n mod 128``.  A request for beat
+n is issued only after beat ``n-128`` of that head has been written, so at
+most 128 beats of a head are in flight and they span at most three new pages.
+Responses may return in any order and are placed by their tag alone.  Heads
+share the request port in round-robin order, and beats of different heads
+interleave freely on ``wr_``.  Response data bits ``128w+127`` to ``128w`` hold
+the beat's word w; the beat is written with the same layout.
+
+The network must acknowledge every page whose ``wr_last`` it has received, with
+the page number from that beat's address, exactly once.
+
+Requests that meet
+------------------
+
+================================  ==================================================
+Case                              Outcome
+================================  ==================================================
+Same row at distance 1 and 2      both beats counted, in order of acceptance
+Store read and write of one row   no conflict is visible: forwarding covers the
+                                  accumulator, and the compactor writes only rows
+                                  that it has read
+Page map port                     move translations, acknowledgement writes,
+                                  ``MAP``, ``LOOKUP`` and the release walk take
+                                  turns; the order is free.  A ``LOOKUP`` of an
+                                  entry being acknowledged returns either value
+Free list push and pop            both in one cycle are allowed; FIFO order holds
+Staging slots                     one beat a slot, freed when the beat is sent
+Shared read and write ports       round robin between heads; order is free
+Compaction during a move          ``COMPACT`` waits for the move's acknowledgements
+Release during a move             the walk waits for the move to end
+================================  ==================================================
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 4 cycles.  Every state is then as after
+power-up reset: all ready outputs low from the first edge at which ``rst_n`` is
+sampled low until the block has left reset and cleared the score store and the
+page map valid bits (about 2,060 cycles), lengths, budgets, windows and pool base
+0, generations 0, free list empty, no move or walk running, the ``unmapped``
+flag clear.  No response or report is pending.  The block never accepts a
+transfer on any port while the logic behind it is in reset.
+
+Reads and acknowledgements that were outstanding at a reset are lost: the
+network may still deliver them after reset, and the block accepts and drops
+any read response whose slot is not waiting and any acknowledgement that
+matches no page being written.  The move that was running is abandoned, and
+its pages are not returned to the free list.
+
+Partition ports
+---------------
+
+``kvc_head`` is the partition that scores and compacts one head.  Its ports
+are all on its south edge.  Every output is driven by a register and every
+input is registered where it enters, except ``clk`` and ``scan_en``.
+
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Meaning
+=====================  =====  ======  ==============================================
+``clk``                in     1       clock
+``rst_n``              in     1       reset from the top, registered there
+``scan_en``            in     1       scan shift enable
+``scan_in``            in     8       scan chain inputs
+``scan_out``           out    8       scan chain outputs
+``wt_valid``           in     1       weight slice valid
+``wt_row``             in     7       row
+``wt_data``            in     256     16 BF16 weights
+``cfg_valid``          in     1       head command valid
+``cfg_op``             in     3       head command
+``cfg_data``           in     12      argument
+``sts_ready``          out    1       out of reset and store cleared
+``sts_pass_done``      out    1       one-cycle pulse: compaction passes ended
+``sts_survivors``      out    12      S, valid with ``sts_pass_done``
+``sts_move_done``      out    1       one-cycle pulse: last beat of the move sent
+``sts_score_valid``    out    1       one-cycle pulse: score read result
+``sts_score_data``     out    32      age (31:24) and score (23:0)
+``rq_valid``           out    1       read request
+``rq_page``            out    7       old logical page
+``rq_beat``            out    6       beat in the page
+``rq_slot``            out    7       staging slot
+``rq_credit``          in     1       one request credit returned
+``rw_valid``           in     1       read response word
+``rw_slot``            in     7       staging slot
+``rw_word``            in     2       word of the beat
+``rw_data``            in     128     data
+``ww_valid``           out    1       write word
+``ww_page``            out    7       new logical page
+``ww_beat``            out    6       beat in the page
+``ww_word``            out    2       word of the beat
+``ww_beats``           out    7       beats in this page, 4 to 64
+``ww_data``            out    128     data
+``ww_credit``          in     1       one word credit returned
+=====================  =====  ======  ==============================================
+
+Head commands on ``cfg_op``: 0 set budget, 1 set window, 2 set length (each
+with the value on ``cfg_data``), 3 start compaction, 4 read score (slot on
+``cfg_data`` 10:0).  The top sends a start or a read only when no beat is in
+the head's accumulator pipeline.  The head answers a start with
+``sts_pass_done``, and with ``sts_move_done`` once it has sent all words of the
+move (at once when S = 0), and a read with ``sts_score_valid``.
+
+The head starts with 4 request credits and 8 word credits.  It sends a request
+or a word only while it holds a credit, and the top returns one when it has
+passed the request or word on.  The four words of a beat are sent in
+consecutive cycles, word 0 first.  The head accepts a read-response word in
+every cycle.  A word for a slot that is not waiting is dropped.
