@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later.  Each fault below was shown with a concrete failing case.  The
+table gives the case, its severity, the fix taken into the plan or the
+interface specification, and the test or run that covers it.  A test named
+``test=NAME`` is a run of the top-level testbench.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The last beat of a segment is accepted, the compaction command follows
+       nine cycles later, and beats of the next segment offered with it are
+       scored into the old rows because a ready decoded from the accepted
+       command falls too late.  A command held by a busy move lets a whole
+       pass in.
+     - high
+     - ``wt_ready`` falls in the cycle after a pausing command is valid,
+       accepted or not.  A beat accepted in the command's cycle is held and
+       belongs to the next segment.
+     - ``test=interlock``
+   * - DR-2
+     - A 512-entry free list cannot hold two generations of four full heads,
+       and nothing loads it after reset.
+     - high
+     - 1,024 16-bit indices in the two 256x32 macros, added to a pool base.
+       ``FREE_PUSH`` loads the list.  A compaction with an unreleased
+       generation or too few free pages is refused.
+     - ``test=freelist``
+   * - DR-3
+     - With 40 um alternating bumps the top's M9 mesh drops about 5% against
+       a share of 1.5%.
+     - high
+     - Bumps on a 30 um checkerboard, 15 um pads, feed points along the M9
+       straps under each pad.  The limit is shared as 1.0% in the partition
+       and 2.0% at the top.
+     - sign-off ``ir`` at both levels (not run yet)
+   * - DR-4
+     - The west column cannot hold the page map and the free list, and the
+       weight pins do not fit beside the strip.
+     - high
+     - Free-list macros and allocator at the west end of the south strip,
+       page map upright and mirrored in a 36 um column, ``wt_`` pins on the
+       strip's west edge on M4 and M6.
+     - floorplan rule check and the first top placement
+   * - DR-5
+     - 151 x 94 um leaves no room for about 4,000 scan flip-flops.
+     - medium
+     - The outline is derived from the flip-flop count, the other cells and
+       the macros, and recomputed from the synthesized netlist.
+     - first synthesis and partition placement
+   * - DR-6
+     - A 45 um strip would carry the east-west traffic at 96% of its usable
+       tracks.
+     - medium
+     - A 62 um strip, sized for 70%.
+     - top global-route congestion map (not run yet)
+   * - DR-7
+     - An ICGx1 driving a 25 fF SRAM clock pin gives 190 ps of slew against a
+       60 ps limit.
+     - medium
+     - An ICGx4 at every SRAM clock pin, placed at the pin.
+     - partition clock-tree slew report (not run yet)
+   * - DR-8
+     - A transfer offered in the first cycle of reset is accepted and lost, and
+       a read response can reach a partition still in reset.
+     - medium
+     - Ready outputs cleared at the first edge that samples ``rst_n`` low, the
+       logic reset one edge later, the ports reopened only after every
+       partition and sweep is done.  Minimum reset length 4 cycles.
+     - ``test=reset``
+   * - DR-9
+     - With ``scan_en`` held at 1 the flow times no register behind a clock
+       gate in shift, and with it held at 0 no shift path gets hold repair.
+     - medium
+     - The flow repairs with ``scan_en`` free.
+     - flow hold report with scan paths (not run yet)
+   * - DR-10
+     - Page-at-a-time staging caps the move rate at 82% of the ports.
+     - medium
+     - 128 beat slots alternating between the two macros, each reused as soon
+       as its beat has left.
+     - ``test=kvmove``
+   * - DR-11
+     - Banks upright in a row face each other's backs, and turned south they
+       do not fit.
+     - medium
+     - Four mirrored pairs along the north edge, each pair's pins facing a
+       shared 10 um channel.
+     - floorplan rule check and partition placement
+   * - L-1
+     - Boundary hold had about 7 ps at the fast corner with equal clocks.
+     - low
+     - The top's launching registers are clocked about 20 ps after the
+       partition's input registers, and its capturing registers 20 ps before
+       the partition's output registers.
+     - flat hold at the fast corner (not run yet)
+   * - L-2
+     - The upper partitions' clock pins are 235 um from the root.
+     - low
+     - Trunk budget 200 ps, flat insertion planned at 450 ps.
+     - flat insertion report (not run yet)
+   * - L-3
+     - SRAM inputs need 50 ps of hold at every corner.
+     - low
+     - SRAM clock pins clocked about 40 ps ahead of the flip-flops.
+     - partition hold at the fast corner (not run yet)
+   * - L-4
+     - Responses clustered on one head hold the read port at a quarter rate.
+     - low
+     - Per-head buffering in the read fan-out, sized in simulation.
+     - ``test=kvmove``
+   * - L-5
+     - The single-port page map serves translations, writes and release walks.
+     - low
+     - One cached translation a head.
+     - ``test=generations``
+   * - L-6
+     - Score saturation outside the one-cycle loop would add a cycle.
+     - low
+     - Saturation inside the accumulate loop.
+     - ``test=forwarding``
+   * - L-7
+     - The platform bars the scan flip-flops and clock gates.
+     - low
+     - The flow overrides the list of cells not to use.
+     - first synthesis
+   * - L-8
+     - The fate of reads and acknowledgements outstanding at a reset was not
+       stated.
+     - low
+     - They are lost, and late ones are accepted and dropped.
+     - ``test=reset``
+   * - L-9
+     - A command held for a busy unit could block a release.
+     - low
+     - Commands wait only for units that finish on their own.  A release is
+       accepted at once and its walk waits for the move.
+     - ``test=generations``
+   * - R2-1
+     - In shift, with ``scan_en`` held at 1, flip-flops behind clock gates have
+       no clock in the timer, and in function their scan inputs are disabled,
+       so a scan hold miss shows in neither mode.
+     - medium
+     - The shift mode leaves ``scan_en`` free, so every scan and functional
+       path is timed at 10 ns.
+     - shift-mode timing (not run yet)
+   * - R2-2
+     - A refused compaction would hold ``wt_ready`` low for ever.
+     - high
+     - The pause ends with the refusal, and a held beat joins the segment,
+       which continues.
+     - ``test=generations``
+   * - R2-3
+     - A second compaction could read pages of the first before their map
+       entries are written.
+     - high
+     - A compaction waits until every page of the previous move has been
+       acknowledged and its entry written.
+     - ``test=generations``
+   * - R2-4
+     - A third live generation exhausts the pool in the middle of a move.
+     - high
+     - A compaction is refused while a generation is unreleased, or while the
+       free list holds too few pages for the worst case.
+     - ``test=freelist``
+   * - R2-5
+     - Appended tokens and survivors can share the move's partly filled last
+       page.
+     - medium
+     - The engine maps only pages after the move's, and uses the last page
+       only after ``COMPACT_DONE``.  ``MAP`` waits during a move.
+     - ``test=generations``
+   * - R2-6
+     - Unbounded open pages can deadlock the mover and the merger.
+     - medium
+     - A read for beat n waits until beat n-128 has left, so at most three
+       pages a head are open, and the merger keeps at least four page records
+       a head.
+     - ``test=kvmove``

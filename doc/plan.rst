@@ -1,0 +1,276 @@
+Design plan
+===========
+
+Temuco-KVC is the KV-cache eviction scorer and compactor of an LLM inference
+accelerator.  One block sits beside each HBM3E stack's attention engine.  During
+the value pass it takes the softmax weights of 16 tokens for each of four heads
+every cycle and accumulates them into a score for every cached token.  At the
+end of a segment it keeps a configured budget of the highest-scoring tokens
+plus a recent window, packs their scores in place and copies their K/V entries
+into dense 4 KB pages.  The ports, commands and results are specified in the
+interface specification.  This document gives the implementation: units,
+memories, floorplan, clocking, budgets and test.
+
+The block is built in ASAP7 at 1.15 GHz (869.5 ps) from one clock, in two
+levels.  The partition ``kvc_head`` scores and compacts one head.  It is
+hardened once and placed four times (``u_head0`` to ``u_head3``) under the top
+``temuco_kvc``, which holds the command decoder, the fan-outs, the page-write
+merger and the page allocator.
+
+Units
+-----
+
+Partition ``kvc_head``:
+
+===================  ===========================================================
+Unit                 Function
+===================  ===========================================================
+input registers      every port registered where it enters
+converters           16 BF16 to 24-bit fixed-point converters, saturating
+accumulator          read-modify-write of one row (16 tokens) a cycle, with
+                     forwarding from the sum register (distance 1) and from a
+                     copy of the row being written (distance 2)
+score store          eight 128x64 two-port banks, two tokens a bank
+histogram selector   one pass binning candidate scores into 49 bins, then a
+                     threshold search that keeps exactly the budget
+compactor            a second pass that marks survivors, records the
+                     2,048-bit survivor map and packs the survivors in place
+K/V mover            four 64-byte read requests a survivor, in new order
+staging buffer       two 256x128 macros managed as 128 beat slots
+control              configuration, compaction sequence, status
+===================  ===========================================================
+
+Top ``temuco_kvc``:
+
+=====================  =========================================================
+Unit                   Function
+=====================  =========================================================
+command decoder        commands, responses, reports, generations, pauses
+weight fan-out         west input register, slice registers, ``wt_ready``
+read fan-out           routes read responses by tag and serializes them into
+                       four 128-bit words a beat
+read request arbiter   round robin over the heads, translation through the
+                       page map with one cached translation a head
+page-write merger      gathers words into beats, takes a page for each new
+                       page, drives ``wr_``, matches acknowledgements
+page allocator         page map (2048x39), free list (two 256x32), release walk
+                       and reset sweep
+=====================  =========================================================
+
+Accumulate pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The planned latency from the port register to the score write is six cycles,
+against the limit of nine in the requirements:
+
+=====  ===================================================================
+Cycle  Stage
+=====  ===================================================================
+1      top input register at the west edge
+2      slice register beside the partition
+3      partition input register
+4      conversion register, row address presented to the score store
+5      read data (218 ps after the edge), forward select, saturating add,
+       sum register
+6      score write
+=====  ===================================================================
+
+A read of a row in the cycle in which it is written returns undefined data.
+A beat one ahead on the same row is therefore taken from the sum register, and
+a beat two ahead from a copy of the written row kept for one more cycle.  The
+loop from the sum register through the forward select and the saturating add
+back to the sum register is one cycle.
+
+Compaction starts only when every partition's accumulator pipeline is empty.
+The engine sends the compaction command nine cycles after its last weight
+beat, without a handshake, so the pipeline depth and the pause of the weight
+port together decide correctness.  The interlock is proved by bounded model
+checking and tested at exactly nine cycles.
+
+Memories
+--------
+
+=========================  ===============  =====  ==========  ===========
+Macro                      Use              Count  Level       Power (mW)
+=========================  ===============  =====  ==========  ===========
+``fakeregfile_128x64``     score banks      32     partition   3 each
+``fakeram_256x128``        staging          8      partition   5 each
+``fakeram7_2048x39``       page map         1      top         7
+``fakeram7_256x32``        free list        2      top         2 each
+=========================  ===============  =====  ==========  ===========
+
+Every macro sits behind a wrapper with an ICGx4 clock gate at its clock pin.
+A clock pin loads about 25 fF, and the gate is sized for the 60 ps clock-pin
+slew limit.  The score banks' write masks are tied high, since a word is
+always written whole.  Contents are not reset.  After reset the score store and
+the page map valid bits are cleared by a sweep, and the ports stay not ready
+until it ends.  The project's own simulation models of the four macros stand
+beside the testbench.  Macro timing is typical only, so a 10% derate applies
+to the macros, and figures that rest on it are estimates.
+
+Sizing
+------
+
+==============  =============  ==================================================
+Level           Cells          Main contents
+==============  =============  ==================================================
+``kvc_head``    26,000         histogram and compactor about half, accumulator
+                               and converters a quarter, about 4,000 flip-flops
+``temuco_kvc``  14,000         about 7,000 flip-flops in the weight, read and
+                               write paths, arbiters, allocator, decoder
+==============  =============  ==================================================
+
+The compaction width ``COMPACT_WIDTH`` (8 to 16) sets the width of the
+histogram selector and the compactor.  It is chosen after the first synthesis
+to bring ``kvc_head`` nearest 26,000 cells.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a landscape rectangle of 1.6:1 at 56% utilization, where
+utilization is the standard-cell area of the scan netlist plus the macro area,
+over the core.  With F flip-flops at 0.3645 um2 (SDFHx1), N other cells at
+about 0.09 um2 and 5,056 um2 of macros, the core area is
+
+   A = (0.3645 F + 0.09 N + 5056) / 0.56
+
+For F = 4,000 and N = 22,000 this gives 15,170 um2, a core of 156 x 98 um.  The
+outline is recomputed from the first synthesis, and the flow derives it from
+the synthesized netlist.
+
+The two staging macros (16.72 x 84 um) stand at the west and east edges, flush
+with them, pins facing inward.  The eight score banks (8.36 x 33.6 um, all 210
+pins on one long side) stand upright along the north edge between them in four
+mirrored pairs.  Each pair's pins face a shared channel of about 10 um, with
+that pair's adders and sum registers at the channel's south end.  The logic
+lies between the banks and the south edge.
+
+All signal pins lie on the south edge, on M3 and M5: the weight slice in the
+west half, the K/V words in the east half and ``clk`` in the middle.  The
+partition routes on M1 to M6, with its supply pins on M6 straps.
+
+Top
+~~~
+
+The top is about 355 x 265 um: a west column of 36 um, two partitions of
+156 um and a channel of 6 um across, and a south strip of 62 um, two partitions
+of 98 um and a channel of 6 um up.
+
+==============================  =================================================
+Region                          Contents
+==============================  =================================================
+south strip                     ``wt_`` pins on its west edge (M4, M6), the
+                                weight input register, slice registers under
+                                each column, free-list macros and allocator at
+                                the west end, read fan-out, read request
+                                arbiter, merger, clock entry in the middle,
+                                scan ports
+west column                     ``cmd_`` and ``rsp_`` pins above the strip,
+                                command decoder, page map upright and mirrored
+                                so that its pins face east
+``u_head0`` (west), ``u_head1``  lower partitions, pins facing the strip
+``u_head2`` (west), ``u_head3``  upper partitions, pins facing the middle
+                                channel, reached over the lower partitions on
+                                vertical M7
+==============================  =================================================
+
+Over the partitions the top has only vertical M7, so all east-west traffic
+runs in the strip.  At the column's edge about 1,180 signals cross: the whole
+weight bus and the command, allocator and report traffic.  The strip's
+horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks per
+um of height.  With a quarter of them taken by supply and local wiring, the
+traffic fills at most 70% of the usable tracks when the strip is
+
+   h = 1180 / (0.70 x 0.75 x 36.5) = 62 um
+
+The first global-route congestion map of the top checks this figure.  The
+upper partitions' pins are reached over the lower ones: about 650 signals over
+156 um take about 40% of the M7 tracks once the supply connections are counted.
+
+Top signals route up to M7.  M8 and M9 carry the top's supply grid, which
+reaches the partitions' M6 straps through M7.  Top cells in the channels are
+repeaters, hold buffers and clock buffers only.
+
+Clocks
+------
+
+One clock, ``clk``, enters at the middle of the south edge.  It runs at
+869.5 ps in mode ``func`` and at 10 ns in mode ``shift``.  Setup uncertainty is
+26 ps and hold uncertainty 8 ps, with 5% on-chip variation (10% on the
+typical-only macros).
+
+The top tree is a balanced trunk from the root to the four partition clock
+pins, built from placed buffers so that the lower and upper partitions see the
+same arrival.  The upper pins are about 235 um from the root.  The top's own
+flip-flops are clocked from taps of that trunk at the arrival that the
+partitions' flip-flops see.  Inside the partition the flip-flops are balanced,
+and the SRAM clock pins are clocked about 40 ps ahead of them.  That gives the
+SRAM inputs margin against their 50 ps hold time and gives the read data more
+of the cycle.  The partition's abstract carries one clock latency for all four
+placements.
+
+==================================================  ==========  ==========
+Budget, slow corner                                 Plan        Limit
+==================================================  ==========  ==========
+root to partition clock pin                         200 ps
+partition pin to its flip-flops                     250 ps
+insertion delay to any flip-flop or SRAM clock pin  450 ps      595 ps
+skew across every flip-flop, flat                   60 ps       100 ps
+==================================================  ==========  ==========
+
+Every partition boundary signal is registered on both sides, so a boundary
+path is one wire and at most a buffer or two.  Hold at the boundary is planned
+by skew and not by buffers in the channels.  The top's launching registers
+(slice registers, read serializers) are clocked about 20 ps after the
+partition's input registers, and the top's capturing registers (merger) about
+20 ps before the partition's output registers.  Hold buffers stay under 10% of
+cell area.
+
+Timing budgets
+--------------
+
+=====================================  ==================  ==============
+Interface                              External (min, max)  Internal share
+=====================================  ==================  ==============
+``wt_``, ``cmd_``, ``rsp_``            0, 390 ps (45%)     479 ps
+``rd_``, ``wr_``, ``rst_n``, ``scan_``  0, 435 ps (50%)     434 ps
+every port in ``shift``                0, 4 ns             6 ns
+=====================================  ==================  ==============
+
+Delays count from the mean clock arrival at the port registers.  Drivers are
+``BUFx4_ASAP7_75t_R`` and loads 5 fF.  The partition's own port budgets are
+derived from the distances of the top's boundary registers and hold in the
+nearest and the farthest placement.  They are stated in the partition's
+sign-off configuration.
+
+Reset
+-----
+
+``rst_n`` is registered once where it enters.  The ready outputs are cleared at
+the first edge at which ``rst_n`` is sampled low, and the logic behind them
+enters reset one edge later, so no port accepts a transfer while that logic is
+in reset.  The reset reaches the partitions through registers, so they leave
+reset after the top.  The ports reopen only when every partition is out of
+reset and both sweeps have ended.  The minimum reset length is 4 cycles.
+
+Test and power
+--------------
+
+Full scan uses the kit's scan flip-flops, swapped in after the floorplan and
+stitched by location after the first global placement.  Chains stay within one
+level and hold at most about 600 flip-flops: 8 chains in each partition and 16
+at the top, 48 in all.  Every SRAM clock and every pipeline enable has an ICG
+clock gate whose test enable is ``scan_en``.  The platform bars the scan
+flip-flops and ICG cells from synthesis, so the flow overrides that list.
+
+Standard cells use LVT and RVT, with SLVT only where slack needs it (32% of
+cells at most).  Flip-flops and clock buffers are LVT.
+
+The static IR limit of 3% a rail is shared as 1.0% in ``kvc_head`` and 2.0% at
+the top, since their drops add.  The macros alone draw 34 mW a partition, about
+2.4 W/mm2 over its core.  The top is fed from a microbump array on a 30 um
+grid, VDD and VSS alternating as a checkerboard, each bump a 15 um pad.  The
+feed points given to sign-off lie along the M9 straps under each pad.

@@ -1,0 +1,52 @@
+include = "signoff/temuco_kvc.limits.toml"
+design = "designs/temuco_kvc.json"
+
+[files]
+synth = "build/temuco_kvc/out/synth.v"
+def = "build/temuco_kvc/out/final.def"
+gds = "build/temuco_kvc/out/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/temuco_kvc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/temuco_kvc_shift.sdc"]
+
+[[macro]]
+name = "kvc_head"
+lef = "build/kvc_head/out/kvc_head.lef"
+gds = "build/kvc_head/out/final.gds"
+lib = { slow = "build/kvc_head/out/kvc_head_slow.lib", typical = "build/kvc_head/out/kvc_head_typical.lib", fast = "build/kvc_head/out/kvc_head_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+
+[power.macro_mw]
+fakeregfile_128x64 = 3.0
+fakeram_256x128 = 5.0
+fakeram7_2048x39 = 7.0
+fakeram7_256x32 = 2.0
