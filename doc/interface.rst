@@ -214,7 +214,7 @@ from L, B and W as they stood when the command was accepted:
 - If ``B >= C`` every candidate survives.  Otherwise each candidate's score is
   placed in a bin: bin 0 for a score of 0, else ``1 + 2p + b``, where p is the
   position of the score's leading one (0 to 23) and b the bit below it (0
-  when p = 0).  There are 49 bins.  The threshold bin T is the highest bin for
+  when p = 0).  There are 49 bins, and bin 2 is never used.  The threshold bin T is the highest bin for
   which the candidates in bins T and above number at least B.  Every candidate
   above bin T survives, and so do the first ``B - (number above T)``
   candidates of bin T, in slot order.  With B = 0 no candidate survives.
@@ -222,7 +222,8 @@ from L, B and W as they stood when the command was accepted:
 The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
 order: the survivor with the j-th lowest old slot moves to new slot j, with its
 score and age.  Slots S to 2047 are cleared to score 0 and age 0, and the head's
-length becomes S.  The weight port then reopens.
+length becomes S.  The weight port then reopens.  No command is accepted while
+the score passes run.
 
 Each head's current generation g advances to ``g+1`` (modulo 4), and g becomes
 its unreleased generation.  The K/V move then copies the entries of the
@@ -366,7 +367,9 @@ transfer on any port while the logic behind it is in reset.
 Reads and acknowledgements that were outstanding at a reset are lost: the
 network may still deliver them after reset, and the block accepts and drops
 any read response whose slot is not waiting and any acknowledgement that
-matches no page being written.  The move that was running is abandoned, and
+matches no page being written.  The network must deliver them before the
+ports reopen, because a response is placed by its tag alone and a late one
+could be taken for the answer to a new request.  The move that was running is abandoned, and
 its pages are not returned to the free list.
 
 Partition ports
