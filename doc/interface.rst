@@ -199,13 +199,14 @@ at once:
   generation.
 - It is refused with ``NO_PAGES`` if the free list holds fewer pages than the
   sum over the heads of ``ceil(min(L, B+W)/16)``.
-- Otherwise it is accepted with ``OK``.
+- Otherwise it is accepted, and its ``OK`` response is sent when the score
+  passes of all four heads have ended.
 
 A refusal changes no score, length or generation.  The pause ends after the
 response, and a beat held in the input register is added to the current
 segment, which continues.
 
-After ``OK``, every beat accepted before the command's first valid cycle is in
+Once accepted, every beat accepted before the command's first valid cycle is in
 the store before the first score is read.  Each head then selects its survivors
 from L, B and W as they stood when the command was accepted:
 
@@ -222,7 +223,7 @@ from L, B and W as they stood when the command was accepted:
 The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
 order: the survivor with the j-th lowest old slot moves to new slot j, with its
 score and age.  Slots S to 2047 are cleared to score 0 and age 0, and the head's
-length becomes S.  The weight port then reopens.  No command is accepted while
+length becomes S.  The weight port reopens with the ``OK`` response.  No command is accepted while
 the score passes run.
 
 Each head's current generation g advances to ``g+1`` (modulo 4), and g becomes
@@ -249,12 +250,16 @@ is reported.  A head with S = 0 moves nothing.
 Release
 ~~~~~~~
 
-``RELEASE`` is refused with ``NONE_TO_RELEASE`` unless some head has an
-unreleased generation.  Otherwise it is accepted at once.  Its walk starts when
+``RELEASE`` waits with ``cmd_ready`` low while an earlier release walk is
+pending or running.  It is refused with ``NONE_TO_RELEASE`` unless some head
+has an unreleased generation.  Otherwise it is accepted at once.  Its walk starts when
 no K/V move runs: for each head with an unreleased generation u, and each
 logical page p from 0 to 127 whose entry (h, u, p) is valid, the index
 ``page - base`` (low 16 bits) is appended to the free list and the entry's
-valid bit cleared.  The head then has no unreleased generation.  At the end of
+valid bit cleared, leaving its other fields.  The head then has no
+unreleased generation.  An index that finds the free list full is dropped,
+which can only happen when the engine has pushed more indices than it
+released.  At the end of
 the walk ``RELEASE_DONE`` is reported with the number of pages freed.
 
 Score read
@@ -322,8 +327,11 @@ K/V read and write ports
 
 Each head issues its read requests in order of the beat index ``n = 4j+k``.
 The tag carries the head and the staging slot ``n mod 128``.  A request for beat
-n is issued only after beat ``n-128`` of that head has been written, so at
-most 128 beats of a head are in flight and they span at most three new pages.
+n is issued only after beat ``n-128`` of that head has left the partition for
+the merger.  The merger holds at most two beats a head, so the beats of a head
+that are requested but not yet on ``wr_`` span at most 130 beat indices and
+touch at most four new pages, for which the merger keeps four page records a
+head.
 Responses may return in any order and are placed by their tag alone.  Heads
 share the request port in round-robin order, and beats of different heads
 interleave freely on ``wr_``.  Response data bits ``128w+127`` to ``128w`` hold
@@ -356,7 +364,10 @@ Release during a move             the walk waits for the move to end
 Reset
 -----
 
-``rst_n`` must be held low for at least 4 cycles.  Every state is then as after
+``rst_n`` must be held low for at least 4 cycles.  A transfer in the cycle in
+which ``rst_n`` is first low is still accepted, and is then discarded by the
+reset like any other state.  From the next cycle every ready output is low.
+Every state is then as after
 power-up reset: all ready outputs low from the first edge at which ``rst_n`` is
 sampled low until the block has left reset and cleared the score store and the
 page map valid bits (about 2,060 cycles), lengths, budgets, windows and pool base
