@@ -22,6 +22,15 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# the top's memories, needed only by the testbench that holds the partition
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
