@@ -1,6 +1,47 @@
 include = "signoff/kvc_head.limits.toml"
 design = "designs/kvc_head.json"
 
+# port budgets of the partition, derived in the design plan from the top's boundary registers
+[[timing.port]]
+name = ["wt_*", "cfg_*", "rw_*", "rq_credit", "ww_credit", "rst_n"]
+modes = ["func"]
+input_ns = [0.020, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sts_*", "rq_valid", "rq_page", "rq_beat", "rq_slot", "ww_valid", "ww_page", "ww_beat", "ww_word", "ww_beats", "ww_data"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_en", "clk"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["wt_*", "cfg_*", "rw_*", "rq_credit", "ww_credit", "rst_n"]
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [files]
 synth = "build/kvc_head/out/synth.v"
 def = "build/kvc_head/out/final.def"

@@ -1,0 +1,153 @@
+include tools/tools.mk
+
+BUILD := build
+HEAD := $(BUILD)/kvc_head
+TOP := $(BUILD)/temuco_kvc
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+HEAD_RTL ?= rtl/common/clock_gate.sv $(sort $(wildcard rtl/head/*.sv))
+TOP_RTL ?= rtl/common/clock_gate.sv $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/head/*.sv))
+COMPACT_WIDTH ?=
+
+MACRO_LIBS_kvc_head := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEFS_kvc_head := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram_256x128.lef
+PARAMETERS_kvc_head := $(if $(COMPACT_WIDTH),COMPACT_WIDTH=$(COMPACT_WIDTH))
+MACRO_LIBS_temuco_kvc := $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x32.lib
+MACRO_LEFS_temuco_kvc := $(LEF_DIR)/fakeram7_2048x39.lef $(LEF_DIR)/fakeram7_256x32.lef
+BLACKBOXES_temuco_kvc := kvc_head
+
+CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2[12]*.lib*))
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+
+.PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
+.PHONY: head-check-floorplan top-check-floorplan bench
+.PHONY: head-synth head-floorplan head-place head-views head-early head-eqcheck head-picture
+.PHONY: top-synth top-floorplan top-place top-early top-picture
+.DELETE_ON_ERROR:
+
+all: place
+synth: head-synth top-synth
+floorplan: head-floorplan top-floorplan
+place: head-place top-place
+early: head-early top-early
+pictures: head-picture top-picture
+
+# stamps change only with the content of what they list
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# synthesis
+$(HEAD)/synth.stamp: FORCE
+	$(call stamp,$(HEAD_RTL) tools/synth.tcl constraints/clock.sdc constraints/kvc_head.sdc,$(PARAMETERS_kvc_head))
+$(HEAD)/synth/kvc_head.v: $(HEAD)/synth.stamp
+	$(call synthesize,kvc_head,$(HEAD)/synth,constraints/kvc_head.sdc,$(HEAD_RTL))
+	mkdir -p $(HEAD)/out && cp $@ $(HEAD)/out/synth.v
+head-synth: $(HEAD)/synth/kvc_head.v
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/clock.sdc constraints/temuco_kvc.sdc,)
+$(TOP)/synth/temuco_kvc.v: $(TOP)/synth.stamp
+	$(call synthesize,temuco_kvc,$(TOP)/synth,constraints/temuco_kvc.sdc,$(TOP_RTL))
+	mkdir -p $(TOP)/out && cp $@ $(TOP)/out/synth.v
+top-synth: $(TOP)/synth/temuco_kvc.v
+
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	flow/check_supply.tcl flow/dont_use.tcl flow/post_cts.tcl flow/floorplan.py constraints/clock.sdc
+
+$(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
+	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,)
+$(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
+	python3 flow/floorplan.py kvc_head --netlist $(HEAD)/synth/kvc_head.v --liberty $(CELL_LIBS) \
+	  --lef $(MACRO_LEFS_kvc_head) --out $(HEAD)
+	cp $(HEAD)/synth/kvc_head.v $(HEAD)/1_2_yosys.v
+	echo 'source $(CURDIR)/constraints/kvc_head.sdc' > $(HEAD)/1_2_yosys.sdc
+	$(call orfs,kvc_head,do-1_synth do-floorplan)
+	$(call odb_to_def,$@,$(HEAD)/2_floorplan.def)
+head-floorplan: $(HEAD)/2_floorplan.odb
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json FORCE
+	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,)
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(HEAD)/out/kvc_head.lef
+	python3 flow/floorplan.py temuco_kvc --netlist $(TOP)/synth/temuco_kvc.v --liberty $(CELL_LIBS) \
+	  --lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef --head $(HEAD)/floorplan.json --out $(TOP)
+	cp $(TOP)/synth/temuco_kvc.v $(TOP)/1_2_yosys.v
+	echo 'source $(CURDIR)/constraints/temuco_kvc.sdc' > $(TOP)/1_2_yosys.sdc
+	$(call orfs,temuco_kvc,do-1_synth do-floorplan)
+	$(call odb_to_def,$@,$(TOP)/2_floorplan.def)
+top-floorplan: $(TOP)/2_floorplan.odb
+
+# placement: global placement, scan stitching, repair and detailed placement
+$(HEAD)/3_place.odb: $(HEAD)/2_floorplan.odb
+	$(call orfs,kvc_head,do-place)
+	for stage in 3_3_place_gp 3_4_place_resized 3_place; do \
+	  $(call odb_to_def,$(HEAD)/$$stage.odb,$(HEAD)/$$stage.def); done
+head-place: $(HEAD)/3_place.odb
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
+	$(call orfs,temuco_kvc,do-place)
+	for stage in 3_3_place_gp 3_4_place_resized 3_place; do \
+	  $(call odb_to_def,$(TOP)/$$stage.odb,$(TOP)/$$stage.def); done
+top-place: $(TOP)/3_place.odb
+
+clean:
+	rm -rf $(HEAD) $(TOP)
+
+# views of the placed partition for the top, one corner a session
+VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) $(MACRO_LIBS_kvc_head)
+$(HEAD)/out/kvc_head.lef: $(HEAD)/3_place.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	$(call block_view,kvc_head,$(HEAD)/3_place.odb,slow,$(call VIEW_LIBS,SS),$(HEAD)/out/kvc_head_slow.lib,$@)
+	$(call block_view,kvc_head,$(HEAD)/3_place.odb,typical,$(call VIEW_LIBS,TT),$(HEAD)/out/kvc_head_typical.lib)
+	$(call block_view,kvc_head,$(HEAD)/3_place.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
+head-views: $(HEAD)/out/kvc_head.lef
+
+# equivalence of the placed partition with its rtl
+head-eqcheck: $(HEAD)/3_place.odb
+	$(call equivalence,kvc_head,$(HEAD)/eqcheck,$(HEAD)/3_place.odb,$(HEAD_RTL))
+eqcheck: head-eqcheck
+
+# constraints and taps before routing; the top on its synthesized netlist
+head-early: $(HEAD)/3_place.odb
+	signoff run signoff/kvc_head.toml --early $(HEAD)/3_place.def
+top-early: $(TOP)/synth/temuco_kvc.v
+	signoff run signoff/temuco_kvc.toml --early $(TOP)/out/synth.v
+
+# floorplan and scan rules on the placed layouts
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --cell-lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+head-check-floorplan: $(HEAD)/3_place.odb
+	$(CHECK_FLOORPLAN) --plan $(HEAD)/floorplan.json --floorplan $(HEAD)/2_floorplan.def \
+	  --placed $(HEAD)/3_place.def --config flow/kvc_head/config.mk --macro-lef $(MACRO_LEFS_kvc_head)
+top-check-floorplan: $(TOP)/3_place.odb
+	$(CHECK_FLOORPLAN) --plan $(TOP)/floorplan.json --floorplan $(TOP)/2_floorplan.def \
+	  --placed $(TOP)/3_place.def --config flow/temuco_kvc/config.mk \
+	  --macro-lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef
+check-floorplan: head-check-floorplan top-check-floorplan
+
+# the rule script must reject a floorplan whose bank pair and pin are wrong
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) --plan $(BAD_CASE)/plan.json --floorplan $(BAD_CASE)/kvc_head.def \
+	  --placed $(BAD_CASE)/kvc_head.def --config flow/kvc_head/config.mk --macro-lef $(MACRO_LEFS_kvc_head) \
+	  > $(BUILD)/floorplan_bad.log; then echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@grep -q 'do not face each other' $(BUILD)/floorplan_bad.log
+	@grep -q 'sts_ready on the top edge' $(BUILD)/floorplan_bad.log
+	@echo "check_floorplan.py rejects the bad floorplan"
+
+# pictures of the placed layouts
+picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_PNG=$(3) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(3).log 2>&1
+head-picture: $(HEAD)/3_place.odb
+	$(call picture,$(HEAD)/3_place.def,$(MACRO_LEFS_kvc_head),$(HEAD)/place.png)
+top-picture: $(TOP)/3_place.odb
+	$(call picture,$(TOP)/3_place.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/place.png)
+
+# testbench and design checks of the sign-off
+bench:
+	signoff run signoff/temuco_kvc.toml --only lock,design,bench
+
+# what continuous integration runs
+ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad

@@ -1,0 +1,4 @@
+# function mode: scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+set timing_mode func
+source [file join [file dirname [info script]] kvc_head.sdc]

@@ -1,0 +1,24 @@
+export DESIGN_NAME = temuco_kvc
+export DESIGN_NICKNAME = temuco_kvc
+include $(FLOW_DIR)/config.mk
+
+# partitions by their abstract and a timing view a corner
+HEAD_VIEWS = $(RESULTS_DIR)/../kvc_head/out
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	$(HEAD_VIEWS)/kvc_head.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_fast.lib
+
+export PDN_TCL = $(FLOW_DIR)/temuco_kvc/pdn.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan chains on scan_in[32] onwards
+export SCAN_CHAINS = 16
+export SCAN_FIRST_PORT = 32
+
+# the 1,033 weight pins need every track of the strip's west edge on M4 and M6
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
