@@ -41,7 +41,7 @@ Placing the block
   block's share of the 3% static drop limit is 2.0% at the top and 1.0% inside
   each partition.
 - ``scan_en`` is the test enable of every clock gate.  It is held low in
-  function.  The 48 scan chains run at 100 MHz.
+  function.  The 88 scan chains run at 100 MHz.
 
 The partition
 -------------

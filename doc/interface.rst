@@ -47,15 +47,14 @@ Port                   Dir    Width   Meaning
 ``wr_ack_ready``       out    1       page acknowledgement accepted
 ``wr_ack_page``        in     32      physical page that the acknowledgement is for
 ``scan_en``            in     1       scan shift enable, test enable of every clock gate
-``scan_in``            in     48      scan chain inputs
-``scan_out``           out    48      scan chain outputs
+``scan_in``            in     88      scan chain inputs
+``scan_out``           out    88      scan chain outputs
 =====================  =====  ======  ==============================================
 
 The ``wt_``, ``cmd_`` and ``rsp_`` ports face the attention engine on the west
 edge.  The ``rd_``, ``wr_`` and ``scan_`` ports, ``clk`` and ``rst_n`` face the
-network-on-chip on the south edge.  Scan chains 0 to 7 run through
-``u_head0``, 8 to 15 through ``u_head1``, 16 to 23 through ``u_head2``, 24 to
-31 through ``u_head3`` and 32 to 47 through the top.  In the RTL every
+network-on-chip on the south edge.  Scan chains 16h to 16h+15 run through
+``u_head<h>`` (h = 0 to 3), and chains 64 to 87 through the top.  In the RTL every
 ``scan_out`` bit is driven low, and the chains are stitched in the layout.
 
 Weight beats
@@ -396,8 +395,8 @@ Port                   Dir    Width   Meaning
 ``clk``                in     1       clock
 ``rst_n``              in     1       reset from the top, registered there
 ``scan_en``            in     1       scan shift enable
-``scan_in``            in     8       scan chain inputs
-``scan_out``           out    8       scan chain outputs
+``scan_in``            in     16      scan chain inputs
+``scan_out``           out    16      scan chain outputs
 ``wt_valid``           in     1       weight slice valid
 ``wt_row``             in     7       row
 ``wt_data``            in     256     16 BF16 weights

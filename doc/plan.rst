@@ -261,8 +261,8 @@ Test and power
 
 Full scan uses the kit's scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement.  Chains stay within one
-level and hold at most about 600 flip-flops: 8 chains in each partition and 16
-at the top, 48 in all.  Every SRAM clock and every pipeline enable has an ICG
+level and hold at most about 600 flip-flops: 16 chains in each partition and
+24 at the top, 88 in all.  Every SRAM clock and every pipeline enable has an ICG
 clock gate whose test enable is ``scan_en``.  The platform bars the scan
 flip-flops and ICG cells from synthesis, so the flow overrides that list.
 

@@ -144,7 +144,7 @@ def head_plan(args, areas, sizes):
         "pins": pins,
         "pin_layers": {"bottom": ["M3", "M5"]},
         "routing_layers": ["M2", "M6"],
-        "scan_chains": 8,
+        "scan_chains": 16,
         "scan_chain_max": 600,
     }
 
@@ -188,8 +188,8 @@ def top_plan(args, areas, sizes):
     ]
 
     # scan ports under the partition or strip half whose chain they carry
-    west_chains = list(range(0, 8)) + list(range(16, 24)) + list(range(32, 40))
-    east_chains = list(range(8, 16)) + list(range(24, 32)) + list(range(40, 48))
+    west_chains = list(range(0, 16)) + list(range(32, 48)) + list(range(64, 76))
+    east_chains = list(range(16, 32)) + list(range(48, 64)) + list(range(76, 88))
 
     middle = round(width / 2, 3)
     map_bottom = places[4]["y"]
@@ -216,7 +216,7 @@ def top_plan(args, areas, sizes):
         "pins": pins,
         "pin_layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing_layers": ["M2", "M7"],
-        "scan_chains": 16,
+        "scan_chains": 24,
         "scan_chain_max": 600,
     }
 

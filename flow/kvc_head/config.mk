@@ -12,5 +12,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # scan chains on scan_in[0] onwards
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 16
 export SCAN_FIRST_PORT = 0

@@ -17,8 +17,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # scan chains on scan_in[32] onwards
-export SCAN_CHAINS = 16
-export SCAN_FIRST_PORT = 32
+export SCAN_CHAINS = 24
+export SCAN_FIRST_PORT = 64
 
 # the 1,033 weight pins need every track of the strip's west edge on M4 and M6
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

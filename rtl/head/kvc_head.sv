@@ -1,11 +1,13 @@
-module kvc_head (
+module kvc_head #(
+  parameter int COMPACT_WIDTH = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out,
+  output logic [15:0]  scan_out,
 
   input  logic         wt_valid,
   input  logic [6:0]   wt_row,
@@ -138,7 +140,9 @@ module kvc_head (
   logic [6:0]   map_row;
   logic [15:0]  map_bits;
 
-  score_unit u_score (
+  score_unit #(
+    .COMPACT_WIDTH (COMPACT_WIDTH)
+  ) u_score (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),

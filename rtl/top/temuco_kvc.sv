@@ -34,9 +34,9 @@ module temuco_kvc (
 
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0]   scan_in,
+  input  logic [87:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [47:0]   scan_out
+  output logic [87:0]   scan_out
 );
 
   logic             rst_q;
@@ -328,8 +328,8 @@ module temuco_kvc (
     .clk             (clk),
     .rst_n           (head_rst_n[0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:0]),
-    .scan_out        (scan_out[7:0]),
+    .scan_in         (scan_in[15:0]),
+    .scan_out        (scan_out[15:0]),
     .wt_valid        (slice_valid[0]),
     .wt_row          (slice_row[0]),
     .wt_data         (slice_data[0]),
@@ -364,8 +364,8 @@ module temuco_kvc (
     .clk             (clk),
     .rst_n           (head_rst_n[1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_in         (scan_in[31:16]),
+    .scan_out        (scan_out[31:16]),
     .wt_valid        (slice_valid[1]),
     .wt_row          (slice_row[1]),
     .wt_data         (slice_data[1]),
@@ -400,8 +400,8 @@ module temuco_kvc (
     .clk             (clk),
     .rst_n           (head_rst_n[2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_in         (scan_in[47:32]),
+    .scan_out        (scan_out[47:32]),
     .wt_valid        (slice_valid[2]),
     .wt_row          (slice_row[2]),
     .wt_data         (slice_data[2]),
@@ -436,8 +436,8 @@ module temuco_kvc (
     .clk             (clk),
     .rst_n           (head_rst_n[3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_in         (scan_in[63:48]),
+    .scan_out        (scan_out[63:48]),
     .wt_valid        (slice_valid[3]),
     .wt_row          (slice_row[3]),
     .wt_data         (slice_data[3]),
@@ -497,6 +497,6 @@ module temuco_kvc (
   end
 
   // top chains are stitched in the layout
-  assign scan_out[47:32] = '0;
+  assign scan_out[87:64] = '0;
 
 endmodule
