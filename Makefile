@@ -147,7 +147,7 @@ top-picture: $(TOP)/3_place.odb
 
 # testbench and design checks of the sign-off
 bench:
-	signoff run signoff/temuco_kvc.toml --only lock,design,bench
+	signoff run signoff/temuco_kvc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
 ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad

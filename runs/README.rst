@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow.  Slacks are at the slow corner for setup and
+the fast corner for hold, in ps.  A record follows for each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - R1
+     - 21fa39e
+     - kvc_head (width 16)
+     - detailed placement, ideal clock
+     - +9.1
+     - 0
+     - -3.9
+     - not run
+     - not run
+     - 32,445
+     - `first-synthesis.rst`_, `partition-placement.rst`_
+   * - R2
+     - 21fa39e
+     - temuco_kvc
+     - detailed placement, ideal clock
+     - -37.6
+     - -1,076
+     - -6.6
+     - not run
+     - not run
+     - 27,631
+     - `top-placement.rst`_
+   * - R3
+     - 6375ea2
+     - kvc_head (width 8)
+     - detailed placement, ideal clock
+     - -20.8
+     - -20.8
+     - -10.0
+     - not run
+     - not run
+     - 28,295
+     - `partition-placement.rst`_
+
+.. _first-synthesis.rst: first-synthesis.rst
+.. _partition-placement.rst: partition-placement.rst
+.. _top-placement.rst: top-placement.rst
