@@ -91,7 +91,7 @@ Findings
      - medium
      - 128 beat slots alternating between the two macros, each reused as soon
        as its beat has left.
-     - ``test=kvmove``
+     - ``test=network``
    * - DR-11
      - Banks upright in a row face each other's backs, and turned south they
        do not fit.
@@ -120,17 +120,17 @@ Findings
      - Responses clustered on one head hold the read port at a quarter rate.
      - low
      - Per-head buffering in the read fan-out, sized in simulation.
-     - ``test=kvmove``
+     - ``test=network``
    * - L-5
      - The single-port page map serves translations, writes and release walks.
      - low
      - One cached translation a head.
-     - ``test=generations``
+     - ``test=commands``
    * - L-6
      - Score saturation outside the one-cycle loop would add a cycle.
      - low
      - Saturation inside the accumulate loop.
-     - ``test=forwarding``
+     - ``test=accumulate``
    * - L-7
      - The platform bars the scan flip-flops and clock gates.
      - low
@@ -147,7 +147,7 @@ Findings
      - low
      - Commands wait only for units that finish on their own.  A release is
        accepted at once and its walk waits for the move.
-     - ``test=generations``
+     - ``test=commands``
    * - R2-1
      - In shift, with ``scan_en`` held at 1, flip-flops behind clock gates have
        no clock in the timer, and in function their scan inputs are disabled,
@@ -161,14 +161,14 @@ Findings
      - high
      - The pause ends with the refusal, and a held beat joins the segment,
        which continues.
-     - ``test=generations``
+     - ``test=commands``
    * - R2-3
      - A second compaction could read pages of the first before their map
        entries are written.
      - high
      - A compaction waits until every page of the previous move has been
        acknowledged and its entry written.
-     - ``test=generations``
+     - ``test=interlock`` (compaction held by a running move), ``test=commands``
    * - R2-4
      - A third live generation exhausts the pool in the middle of a move.
      - high
@@ -181,11 +181,11 @@ Findings
      - medium
      - The engine maps only pages after the move's, and uses the last page
        only after ``COMPACT_DONE``.  ``MAP`` waits during a move.
-     - ``test=generations``
+     - ``test=commands``
    * - R2-6
      - Unbounded open pages can deadlock the mover and the merger.
      - medium
      - A read for beat n waits until beat n-128 has left, so at most three
        pages a head are open, and the merger keeps at least four page records
        a head.
-     - ``test=kvmove``
+     - ``test=network``

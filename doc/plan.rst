@@ -159,23 +159,19 @@ The top is about 355 x 265 um: a west column of 36 um, two partitions of
 156 um and a channel of 6 um across, and a south strip of 62 um, two partitions
 of 98 um and a channel of 6 um up.
 
-==============================  =================================================
-Region                          Contents
-==============================  =================================================
-south strip                     ``wt_`` pins on its west edge (M4, M6), the
-                                weight input register, slice registers under
-                                each column, free-list macros and allocator at
-                                the west end, read fan-out, read request
-                                arbiter, merger, clock entry in the middle,
-                                scan ports
-west column                     ``cmd_`` and ``rsp_`` pins above the strip,
-                                command decoder, page map upright and mirrored
-                                so that its pins face east
-``u_head0`` (west), ``u_head1``  lower partitions, pins facing the strip
-``u_head2`` (west), ``u_head3``  upper partitions, pins facing the middle
-                                channel, reached over the lower partitions on
-                                vertical M7
-==============================  =================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - south strip
+     - ``wt_`` pins on its west edge (M4, M6), the weight input register, slice registers under each column, free-list macros and allocator at the west end, read fan-out, read request arbiter, merger, clock entry in the middle, scan ports
+   * - west column
+     - ``cmd_`` and ``rsp_`` pins above the strip, command decoder, page map upright and mirrored so that its pins face east
+   * - ``u_head0`` (west), ``u_head1`` (east)
+     - lower partitions, pins facing the strip
+   * - ``u_head2`` (west), ``u_head3`` (east)
+     - upper partitions, pins facing the middle channel, reached over the lower partitions on vertical M7
 
 Over the partitions the top has only vertical M7, so all east-west traffic
 runs in the strip.  At the column's edge about 1,180 signals cross: the whole

@@ -4,13 +4,13 @@ First synthesis
 The first synthesis of the full RTL (commit 21fa39e, slow corner, LVT and RVT,
 registers kept as written) gave:
 
-==============================  ========  ===========  =============  ==========
-Level                           Cells     Flip-flops   Plan (cells)   Plan (flops)
-==============================  ========  ===========  =============  ==========
-``kvc_head``, width 16          32,445    9,641        26,000         4,000
-``kvc_head``, width 8           28,295    8,403        26,000         4,000
-``temuco_kvc`` (partitions out)  27,631    12,260       14,000         7,000
-==============================  ========  ===========  =============  ==========
+=================================  ========  ==========  ============  ============
+Level                              Cells     Flip-flops  Plan, cells   Plan, flops
+=================================  ========  ==========  ============  ============
+``kvc_head``, width 16             32,445    9,641       26,000        4,000
+``kvc_head``, width 8              28,295    8,403       26,000        4,000
+``temuco_kvc``, partitions apart   27,631    12,260      14,000        7,000
+=================================  ========  ==========  ============  ============
 
 The width-8 row is from commit 6375ea2.
 
