@@ -228,19 +228,49 @@ cell area.
 Timing budgets
 --------------
 
-=====================================  ==================  ==============
-Interface                              External (min, max)  Internal share
-=====================================  ==================  ==============
-``wt_``, ``cmd_``, ``rsp_``            0, 390 ps (45%)     479 ps
-``rd_``, ``wr_``, ``rst_n``, ``scan_``  0, 435 ps (50%)     434 ps
-every port in ``shift``                0, 4 ns             6 ns
-=====================================  ==================  ==============
+=========================================  ====================  ==============
+Interface                                  External (min, max)   Internal share
+=========================================  ====================  ==============
+``wt_``, ``cmd_``, ``rsp_``                0, 390 ps (45%)       479 ps
+``rd_``, ``wr_``, ``rst_n``, ``scan_``     0, 435 ps (50%)       434 ps
+every port in ``shift``                    0, 4 ns               6 ns
+=========================================  ====================  ==============
 
 Delays count from the mean clock arrival at the port registers.  Drivers are
-``BUFx4_ASAP7_75t_R`` and loads 5 fF.  The partition's own port budgets are
-derived from the distances of the top's boundary registers and hold in the
-nearest and the farthest placement.  They are stated in the partition's
-sign-off configuration.
+``BUFx4_ASAP7_75t_R`` and loads 5 fF.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every boundary signal is registered on both sides, so the part of a boundary
+path outside the partition is one wire and a buffer or two.  The farthest
+placement sets the budget: the upper partitions, whose pins face the middle
+channel about 115 um above the strip and are reached over the lower partitions
+on M7.
+
+- Inputs: the top's launching register is clocked 20 ps after the partition's
+  input registers, its clock-to-output is 76 ps at the slow corner (SDFHx1),
+  and about 130 um of M7 with two buffers takes about 80 ps.  That is about
+  176 ps outside, so the budget is 300 ps and the partition keeps about 520 ps
+  from pin to input register.
+- Outputs: the top's capturing register is clocked 20 ps early, needs about
+  20 ps of setup and the same wire, about 120 ps in all.  A budget of 300 ps
+  keeps the partition's output registers beside the pins.
+- Minimum input delay: only the planned 20 ps launch skew is promised, and the
+  clock-to-output is left as margin.
+
+==================================================  =================  =============
+Ports                                               func, max / min    shift
+==================================================  =================  =============
+``wt_*``, ``cfg_*``, ``rw_*``, credits, ``rst_n``   300 / 20 ps        4 ns / 20 ps
+``sts_*``, ``rq_*`` outputs, ``ww_*``               300 / 0 ps         4 ns / 0
+``scan_in``, ``scan_out``                           500 / 0 ps         4 ns / 0
+``scan_en``                                         300 / 0 ps         4 ns / 0
+==================================================  =================  =============
+
+The scan ports take the top's 435 ps and about 65 ps of wire.  ``scan_en`` is
+held at 0 in function and leaves about 540 ps for the partition's buffer tree
+and the scan-enable setup.
 
 Reset
 -----
