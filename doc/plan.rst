@@ -121,8 +121,13 @@ Level           Cells          Main contents
 ==============  =============  ==================================================
 
 The compaction width ``COMPACT_WIDTH`` (8 to 16) sets the width of the
-histogram selector and the compactor.  It is chosen after the first synthesis
-to bring ``kvc_head`` nearest 26,000 cells.
+histogram selector and the compactor.  The first synthesis gave ``kvc_head``
+32,445 cells and 9,641 flip-flops at width 16, and 28,295 cells and 8,403
+flip-flops at width 8, so the width is 8.  A compaction then takes 571 to 699
+cycles.  The top has 27,631 cells and 12,260 flip-flops.  Both levels hold
+about twice the planned registers: the survivor map (2,048 bits), the
+compactor's row buffers, the staging drain buffers, the merger's gather slots
+and the read fan-out's hold registers.
 
 Floorplan
 ---------
@@ -138,8 +143,8 @@ about 0.09 um2 and 5,056 um2 of macros, the core area is
    A = (0.3645 F + 0.09 N + 5056) / 0.56
 
 For F = 4,000 and N = 22,000 this gives 15,170 um2, a core of 156 x 98 um.  The
-outline is recomputed from the first synthesis, and the flow derives it from
-the synthesized netlist.
+flow derives the outline from the synthesized netlist.  The first synthesis at
+width 8 gives 170.6 x 106.7 um, and the top grows to about 398 x 294 um.
 
 The two staging macros (16.72 x 84 um) stand at the west and east edges, flush
 with them, pins facing inward.  The eight score banks (8.36 x 33.6 um, all 210
