@@ -151,7 +151,13 @@ module page_write_merger (
   always_ff @(posedge beat_clk) begin
     wr_data <= beat_data[send_head];
     wr_addr <= beat_addr[send_head];
-    wr_last <= beat_last[send_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_q)
+      wr_last <= 1'b0;
+    else if (|beat_taken)
+      wr_last <= beat_last[send_head];
   end
 
   // acknowledgements, dropped when no page matches
