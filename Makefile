@@ -151,3 +151,5 @@ bench:
 
 # what continuous integration runs
 ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad
+
+include scripts/checks.mk

@@ -16,7 +16,7 @@ RULES = {
         "edges": {"*": "bottom"},
         "layers": {"bottom": ["M3", "M5"]},
         "routing": ("M2", "M6"),
-        "chains": (0, 8),
+        "chains": (0, 16),
         "chain_max": 600,
     },
     "temuco_kvc": {
@@ -24,7 +24,7 @@ RULES = {
                   "rd_*": "bottom", "wr_*": "bottom", "scan_*": "bottom", "clk": "bottom", "rst_n": "bottom"},
         "layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing": ("M2", "M7"),
-        "chains": (32, 16),
+        "chains": (64, 24),
         "chain_max": 600,
     },
 }

@@ -1,0 +1,178 @@
+include tools/checks_tools.mk
+
+.PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
+.PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
+.PHONY: signoff-levels
+
+# the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),place)
+CHECK_DB := 3_place
+PARASITICS := estimate
+FLAT_CLOCKS := ideal
+else
+CHECK_DB := 6_final
+PARASITICS := extract
+FLAT_CLOCKS := propagated
+endif
+CHECKS := $(BUILD)/checks/$(CHECK_STAGE)
+HEAD_CHECK_ODB ?= $(HEAD)/$(CHECK_DB).odb
+TOP_CHECK_ODB ?= $(TOP)/$(CHECK_DB).odb
+HEAD_FINAL_TARGETS ?= head-final
+TOP_FINAL_TARGETS ?= top-final
+
+CORNER_CELLS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2[12]*.lib*))
+CORNER_LIBS = $(call CORNER_CELLS,$(1)) $(MACRO_LIBS_kvc_head) $(MACRO_LIBS_temuco_kvc)
+CELL_LEFS := $(sort $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*L_1x_*.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_*.lef))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+kit_corner = $(if $(filter fast,$(1)),FF,SS)
+
+# netlists and parasitics of each level
+$(CHECKS)/kvc_head.v: $(HEAD_CHECK_ODB)
+	mkdir -p $(@D)
+	$(call odb_to_verilog,$<,$@)
+$(CHECKS)/temuco_kvc.v: $(TOP_CHECK_ODB)
+	mkdir -p $(@D)
+	$(call odb_to_verilog,$<,$@)
+
+level_spef = mkdir -p $(@D); SPEF_LIBS="$(call CORNER_LIBS,SS) $(HEAD)/out/kvc_head_slow.lib" ODB_FILE=$< SPEF_FILE=$@ \
+	PARASITICS=$(PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/level_spef.tcl > $@.log 2>&1 \
+	|| { tail -20 $@.log; exit 1; }
+$(CHECKS)/kvc_head.spef: $(HEAD_CHECK_ODB) scripts/level_spef.tcl
+	$(level_spef)
+$(CHECKS)/temuco_kvc.spef: $(TOP_CHECK_ODB) scripts/level_spef.tcl
+	$(level_spef)
+
+# flat timing across both levels, one mode and corner a session
+# the kit has one set of extraction rules, so the slow and the fast corner read the same parasitics
+FLAT_INPUTS := $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(CHECKS)/kvc_head.spef $(CHECKS)/temuco_kvc.spef \
+	scripts/flat_design.tcl
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat_session = FLAT_LIBS="$(call CORNER_LIBS,$(call kit_corner,$(call corner_of,$(2))))" \
+	HEAD_NETLIST=$(CHECKS)/kvc_head.v TOP_NETLIST=$(CHECKS)/temuco_kvc.v \
+	HEAD_SPEF=$(CHECKS)/kvc_head.spef TOP_SPEF=$(CHECKS)/temuco_kvc.spef FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_MODE=$(call mode_of,$(2)) FLAT_CORNER=$(call corner_of,$(2)) FLAT_SDC=$(3) FLAT_REPORT=$(4) \
+	$(PNR_SCRIPT) $(1) > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+
+$(CHECKS)/timing_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl FORCE
+	$(call flat_session,scripts/flat_timing.tcl,$*,constraints/temuco_kvc_$(call mode_of,$*).sdc,$@)
+check-flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/timing_$(run).txt)
+	python3 scripts/check_flat.py --timing $^
+
+$(CHECKS)/clocks_%.txt: $(FLAT_INPUTS) scripts/clock_targets.tcl FORCE
+	$(call flat_session,scripts/clock_targets.tcl,$*,constraints/temuco_kvc_$(call mode_of,$*).sdc,$@)
+# the constraints set no slew limit on clock paths, so the slew is reported and judged only when one is given
+CLOCK_SLEW_LIMIT ?=
+check-clocks: $(foreach run,$(FLAT_RUNS),$(CHECKS)/clocks_$(run).txt)
+	python3 scripts/check_flat.py --clocks $^ $(if $(CLOCK_SLEW_LIMIT),--clock-slew-limit $(CLOCK_SLEW_LIMIT))
+
+# hold buffers and slvt cells
+# hold buffers are found by name, since the router's hold repair calls each buffer that it adds hold<N>
+HOLD_BUFFERS ?= hold*
+check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
+	python3 scripts/cell_shares.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
+	  --cell-lef $(CELL_LEFS) --hold-pattern '$(HOLD_BUFFERS)'
+
+# partition utilization and aspect at the floorplan, by the floorplan rules
+check-utilization: $(HEAD)/2_floorplan.odb
+	$(CHECK_FLOORPLAN) $(filter %_SL_1x_220121a.lef,$(CELL_LEFS)) --plan $(HEAD)/floorplan.json \
+	  --floorplan $(HEAD)/2_floorplan.def --config flow/kvc_head/config.mk --macro-lef $(MACRO_LEFS_kvc_head)
+
+# kit cell models for every threshold voltage, renamed from the regular ones at run time
+SIM_CELLS := $(BUILD)/checks/cells
+$(SIM_CELLS)/cells.stamp:
+	mkdir -p $(@D)
+	for vt in R L SL; do for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$${vt}_$$(basename $$model); done; done
+	touch $@
+
+# reset from an unknown state, on the rtl and the synthesized netlists
+TOP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/temuco_kvc.json'))['files']))")
+RESET_DIR := $(BUILD)/checks/reset
+check-reset:
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(TOP_RTL_FILES) tb/macros/*.v tb/cells/*.v tb/reset_xcheck_tb.sv > $(RESET_DIR)/rtl.f
+	$(SIMULATE) -f $(RESET_DIR)/rtl.f --top reset_xcheck_tb > $(RESET_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep -e FAIL -e ERROR -e 'reset X check' $(RESET_DIR)/rtl.log | tail -12; exit $$status
+
+check-reset-netlist: $(HEAD)/synth/kvc_head.v $(TOP)/synth/temuco_kvc.v $(SIM_CELLS)/cells.stamp
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(HEAD)/synth/kvc_head.v $(TOP)/synth/temuco_kvc.v $(SIM_CELLS)/*.v tb/macros/*.v \
+	  tb/reset_xcheck_tb.sv > $(RESET_DIR)/netlist.f
+	$(SIMULATE) $(SIM_NETLIST_ARGS) -f $(RESET_DIR)/netlist.f --top reset_xcheck_tb > $(RESET_DIR)/netlist.log 2>&1; \
+	  status=$$?; grep -e FAIL -e ERROR -e 'reset X check' $(RESET_DIR)/netlist.log | tail -12; exit $$status
+
+# scan shift through every chain of the flat netlist, chain lengths and inversions traced from it
+$(CHECKS)/chains.hex: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v scripts/scan_chains.py scripts/netlist.py
+	python3 scripts/scan_chains.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
+	  --table $@.new --order $(CHECKS)/chains.json
+	mv $@.new $@
+
+scan_shift = printf '%s\n' $(CHECKS)/kvc_head.v $(1) $(SIM_CELLS)/*.v tb/macros/*.v tb/scan_shift_tb.sv > $(2:.log=.f); \
+	$(SIMULATE) $(SIM_NETLIST_ARGS) -f $(2:.log=.f) --top scan_shift_tb +chains=$(CHECKS)/chains.hex > $(2) 2>&1
+check-scan: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
+	$(call scan_shift,$(CHECKS)/temuco_kvc.v,$(CHECKS)/scan.log); status=$$?; \
+	  grep -e FAIL -e ERROR -e 'scan shift' $(CHECKS)/scan.log | tail -12; exit $$status
+
+checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan
+
+# each check must fail on its bad input
+BAD := $(BUILD)/checks/bad
+check-flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_targets.tcl
+	mkdir -p $(BAD)
+	$(call flat_session,scripts/flat_timing.tcl,func_slow,tests/cases/flat_timing_bad/late_clock.sdc,$(BAD)/timing_late.txt)
+	$(call flat_session,scripts/clock_targets.tcl,func_slow,tests/cases/flat_timing_bad/late_clock.sdc,$(BAD)/clocks_late.txt)
+	$(call flat_session,scripts/flat_timing.tcl,func_slow,tests/cases/flat_timing_bad/no_clock.sdc,$(BAD)/timing_none.txt)
+	$(call flat_session,scripts/clock_targets.tcl,func_slow,tests/cases/flat_timing_bad/no_clock.sdc,$(BAD)/clocks_none.txt)
+	echo 'setup_wns_ps about zero' > $(BAD)/timing_unparsed.txt
+	if python3 scripts/check_flat.py --timing $(BAD)/timing_late.txt $(BAD)/timing_none.txt $(BAD)/timing_unparsed.txt \
+	  $(BAD)/timing_missing.txt --clocks $(BAD)/clocks_late.txt $(BAD)/clocks_none.txt > $(BAD)/flat.log; then \
+	  cat $(BAD)/flat.log; echo "check_flat.py passed bad timing"; exit 1; fi
+	grep -q 'func slow: setup WNS' $(BAD)/flat.log
+	grep -q 'register clock pins without a clock' $(BAD)/flat.log
+	grep -q 'unparsed line' $(BAD)/flat.log
+	grep -q 'timing_missing.txt: missing' $(BAD)/flat.log
+	grep -q 'insertion delay' $(BAD)/flat.log
+	grep -q 'clocks_none.txt: no clock arrivals' $(BAD)/flat.log
+	@echo "flat timing and clock checks reject a late clock, no clock, an unparsed line and a missing report"
+
+check-cells-bad:
+	mkdir -p $(BAD)
+	if python3 scripts/cell_shares.py --block tests/cases/cell_shares_bad/kvc_head.v \
+	  --netlist tests/cases/cell_shares_bad/temuco_kvc.v --top temuco_kvc --cell-lef $(CELL_LEFS) > $(BAD)/cells.log; then \
+	  cat $(BAD)/cells.log; echo "cell_shares.py passed a bad netlist"; exit 1; fi
+	grep -q 'kvc_head: hold buffers' $(BAD)/cells.log
+	grep -q 'temuco_kvc: SLVT' $(BAD)/cells.log
+	@echo "cell shares reject too many hold buffers and slvt cells"
+
+check-reset-bad:
+	mkdir -p $(BAD)
+	printf '%s\n' tests/cases/reset_xcheck_bad/temuco_kvc.sv tb/reset_xcheck_tb.sv > $(BAD)/reset.f
+	if $(SIMULATE) -f $(BAD)/reset.f --top reset_xcheck_tb > $(BAD)/reset.log 2>&1; then \
+	  echo "the reset check passed an unreset rsp_valid"; exit 1; fi
+	grep -q 'FAIL cycle [0-9]*: rsp_valid is x' $(BAD)/reset.log
+	@echo "the reset check rejects an unreset rsp_valid"
+
+check-scan-bad: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
+	mkdir -p $(BAD)
+	python3 scripts/scan_chains.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
+	  --cut tests/cases/scan_cut/cut.json --cut-netlist $(BAD)/temuco_kvc_cut.v | grep 'left open'
+	if python3 scripts/scan_chains.py --block $(CHECKS)/kvc_head.v --netlist $(BAD)/temuco_kvc_cut.v --top temuco_kvc \
+	  > $(BAD)/scan_trace.log; then echo "scan_chains.py passed a netlist with a cut chain"; exit 1; fi
+	grep -q 'FAIL temuco_kvc chain' $(BAD)/scan_trace.log
+	if $(call scan_shift,$(BAD)/temuco_kvc_cut.v,$(BAD)/scan.log); then \
+	  echo "the scan shift passed a netlist with a cut chain"; exit 1; fi
+	grep -q 'scan shift failed on 1 chains' $(BAD)/scan.log
+	@echo "the chain trace and the scan shift reject a cut chain"
+
+checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad
+
+# every level from the rtl to gds, the sign-off of each and the checks above
+# the top is signed off even when the partition fails, so that one run shows every miss
+signoff:
+	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
+	$(MAKE) -k signoff-levels checks checks-bad
+
+signoff-levels:
+	status=0; signoff run signoff/kvc_head.toml || status=1; signoff run signoff/temuco_kvc.toml || status=1; exit $$status
