@@ -22,6 +22,8 @@ module weight_fanout (
 
   logic          take;
   logic          forward;
+  logic          pause_was_active;
+  logic          pause_ending;
   logic          input_valid;
   logic [6:0]    input_row;
   logic [1023:0] input_data;
@@ -29,7 +31,18 @@ module weight_fanout (
   logic [2:0]    drain_count;
 
   assign take = wt_valid && wt_ready;
-  assign forward = input_valid && wt_ready;
+
+  // a beat held at a pausing command moves on as that pause ends, even when the
+  // next pausing command keeps the port closed, so that it counts for that command
+  assign pause_ending = pause_was_active && !pause_active;
+  assign forward = input_valid && (wt_ready || pause_ending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      pause_was_active <= 1'b0;
+    else
+      pause_was_active <= pause_active;
+  end
 
   // port ready
   always_ff @(posedge clk) begin
