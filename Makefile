@@ -153,3 +153,4 @@ bench:
 ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
+include formal/formal.mk
