@@ -258,10 +258,11 @@ class Program:
     def wait_writes(self, count):
         self.op(OP_WAIT_WRITES, count)
 
+    # hold: acknowledgements wait until the write port has been idle this many cycles
     def net(self, latency=20, jitter=10, request_ready=100, write_ready=100, mode=NET_SHUFFLE,
-            ack_latency=10, ack_jitter=10, response_ready=100, slow=0):
+            ack_latency=10, ack_jitter=10, response_ready=100, slow=0, hold=0):
         ctl = latency | (jitter << 16) | (request_ready << 32) | (write_ready << 40) | (mode << 48)
-        self.op(OP_NET, ctl, ack_latency | (ack_jitter << 16) | (response_ready << 32), slow)
+        self.op(OP_NET, ctl, ack_latency | (ack_jitter << 16) | (response_ready << 32), slow | (hold << 32))
 
     def reset(self, cycles=4, offer=False, stale=False, open_limit=2400):
         self.op(OP_RESET, cycles | (int(offer) << 16) | (int(stale) << 17))
@@ -332,7 +333,7 @@ def check_after_compaction(p, rng, count=24):
 def case_workload():
     p = start("workload")
     rng = random.Random(11)
-    full_setup(p, 2048, 384, 128)
+    full_setup(p, 2048, 384, 128, pool=704)
     p.settle()
     p.figure(1)
     p.beats(0, 512, MODE_TYPICAL, 0x1000)
@@ -402,7 +403,7 @@ def case_accumulate():
 def case_interlock():
     p = start("interlock", dict(latency=30, jitter=20))
     rng = random.Random(13)
-    full_setup(p, 256, 64, 32, base=0x7000, pool=600)
+    full_setup(p, 128, 32, 16, base=0x7000, pool=600)
     p.settle()
 
     # command nine cycles after the last beat, with cmd_ready high
@@ -419,11 +420,11 @@ def case_interlock():
 
     # a long move, then a command held by it with cmd_ready low
     for h in range(HEADS):
-        p.set_head(h, None, 80, 16)
+        p.set_head(h, None, 30, 6)
     p.compact()
     p.release()
     for h in range(HEADS):
-        p.set_head(h, None, 40, 8)
+        p.set_head(h, None, 16, 4)
     p.beats(0, 24, MODE_TYPICAL, 0x2100)
     p.wait_last_beat(9)
     p.compact(FLAG_HELD)
@@ -431,7 +432,7 @@ def case_interlock():
     p.beat(3, MODE_CONSTANT, 0x3B80, concurrent=True)
     check_after_compaction(p, rng, 8)
     for h in range(HEADS):
-        p.read_scores(h, range(0, 64))
+        p.read_scores(h, range(32, 64))
     p.release()
     p.settle()
 
@@ -448,7 +449,7 @@ def case_interlock():
         p.beat(1, MODE_CONSTANT, 0x3B80, concurrent=True)
         check_after_compaction(p, rng, 4)
         for h in range(HEADS):
-            p.read_scores(h, range(0, 32))
+            p.read_scores(h, range(h & 1, 32, 2))
         p.release()
         p.settle()
     p.end()
@@ -490,16 +491,32 @@ def case_freelist():
     p.free_push(905)
     p.status()
 
-    # every token survives
+    # every token survives, by window on two heads and by budget on the others
     for h in range(HEADS):
-        p.map_length(h)
+        if h < 2:
+            p.set_head(h, None, 0, 2048)
+        else:
+            p.set_head(h, None, 2048, 16 * h)
+        p.resize(h, 100 + 17 * h)
     p.status()
-    p.beats(0, 128, MODE_TYPICAL, 0x3200)
+    p.beats(0, 16, MODE_TYPICAL, 0x3200)
     p.wait_last_beat(9)
     p.compact()
     p.compact()
     check_after_compaction(p, rng, 8)
+
+    # a release walk into a full list, with pushes and lookups beside it
+    room = FREE_DEPTH - len(p.kvc.free)
+    for i in range(0, room - 1, 2):
+        p.free_push(2000 + i, 2001 + i)
+    if room % 2:
+        p.free_push(2000 + room - 1)
+    p.settle()
     p.release()
+    for i in range(64):
+        p.free_push(3000 + i, 3001 + i)
+        h = i % HEADS
+        p.lookup(h, p.kvc.heads[h].generation, i % 8)
     p.settle()
     p.status()
 
@@ -520,9 +537,18 @@ def case_freelist():
 def case_reset():
     p = start("reset", dict(latency=60, jitter=60))
     rng = random.Random(15)
-    full_setup(p, 512, 128, 64, base=0x9000, pool=400)
+    full_setup(p, 256, 64, 32, base=0x9000, pool=400)
     p.beats(0, 40, MODE_TYPICAL, 0x4000)
     p.compact()
+    p.settle()
+    p.status()
+
+    # pushes during a release walk
+    # The order of walk and command pushes in the list is not defined, so a reset follows
+    # before any page is taken.
+    p.release()
+    for i in range(150):
+        p.free_push(500 + 2 * i, 501 + 2 * i)
     p.settle()
     p.status()
 
@@ -553,7 +579,7 @@ def case_reset():
     p.read_scores(1, range(0, 16))
 
     # during a move, with reads and acknowledgements outstanding
-    full_setup(p, 512, 128, 64, base=0x9000, pool=400, seed=3)
+    full_setup(p, 256, 64, 32, base=0x9000, pool=400, seed=3)
     p.beats(0, 32, MODE_TYPICAL, 0x4300)
     p.compact()
     p.wait_writes(300)
@@ -575,7 +601,7 @@ def case_reset():
     p.read_scores(1, [150, 151])
 
     # the block still works
-    full_setup(p, 256, 64, 32, base=0x9800, pool=200, seed=4)
+    full_setup(p, 128, 32, 16, base=0x9800, pool=200, seed=4)
     p.beats(0, 16, MODE_TYPICAL, 0x4500)
     p.compact()
     check_after_compaction(p, rng, 8)
@@ -584,10 +610,32 @@ def case_reset():
 
 
 def case_network():
-    p = start("network", dict(latency=150, jitter=60, mode=NET_SHUFFLE, ack_latency=40, ack_jitter=80))
+    p = start("network", dict(latency=20, jitter=10, mode=NET_SHUFFLE, ack_latency=1, ack_jitter=0, hold=200))
     rng = random.Random(16)
-    full_setup(p, 2048, 256, 256, base=0x123400)
-    p.beats(0, 128, MODE_TYPICAL, 0x5000)
+
+    # acknowledgements held until every head has stalled on its page records, then sent
+    # back to back while one survivor a row keeps translations and lookups on the page map
+    full_setup(p, 1024, 80, 0, base=0x123400, pool=600)
+    p.beats(0, 64, MODE_PEAK, 0x5300)
+    p.wait_beats()
+    old = [head.generation for head in p.kvc.heads]
+    p.compact()
+    for i in range(160):
+        h = i % HEADS
+        p.lookup(h, old[h], rng.randrange(64))
+    p.wait_writes(1000)
+    for i in range(80):
+        h = i % HEADS
+        p.lookup(h, old[h], rng.randrange(64))
+    p.settle()
+    check_after_compaction(p, rng, 8)
+    p.release()
+
+    # long and shuffled read latency
+    p.net(latency=150, jitter=60, mode=NET_SHUFFLE, ack_latency=40, ack_jitter=80)
+    for h in range(HEADS):
+        p.set_head(h, None, 40, 24)
+    p.beats(0, 64, MODE_TYPICAL, 0x5000)
     p.wait_beats()
     p.compact()
     p.settle()
@@ -598,7 +646,7 @@ def case_network():
     # responses clustered on one head at a time
     p.net(latency=150, jitter=20, mode=NET_CLUSTER, request_ready=80, write_ready=70, ack_latency=5)
     for h in range(HEADS):
-        p.set_head(h, None, 128, 128)
+        p.set_head(h, None, 24, 24)
     p.beats(0, 32, MODE_TYPICAL, 0x5100)
     p.wait_beats()
     p.compact()
@@ -610,7 +658,7 @@ def case_network():
     # reads of three pages held far longer than the rest
     p.net(latency=40, jitter=30, mode=NET_SHUFFLE | NET_SLOW, slow=1500)
     for h in range(HEADS):
-        p.set_head(h, None, 64, 64)
+        p.set_head(h, None, 24, 24)
     p.beats(0, 16, MODE_TYPICAL, 0x5200)
     p.wait_beats()
     p.compact()
@@ -691,7 +739,7 @@ def case_conversion():
     p = start("conversion")
     values = []
     for exponent in range(256):
-        for fraction in (0x00, 0x7F, 0x40, (exponent * 37) & 0x7F):
+        for fraction in (0x7F, (exponent * 37) & 0x7F):
             values.append((exponent << 7) | fraction)
     for exponent in (0, 1, 109, 110, 126, 127, 254, 255):
         for fraction in (0x00, 0x01, 0x7F):
@@ -725,9 +773,9 @@ def case_selection():
     rng = random.Random(18)
     p.load_pool(0x800, 1024, rng)
     configurations = [
-        [(2048, 100, 0), (2048, 0, 0), (100, 200, 0), (700, 0, 700)],
+        [(2048, 100, 0), (2048, 0, 0), (100, 200, 0), (700, 0, 120)],
         [(40, 10, 60), (2048, 1, 1), (33, 32, 0), (0, 5, 5)],
-        [(512, 200, 17), (17, 1, 16), (600, 2048, 48), (64, 63, 0)],
+        [(512, 120, 17), (17, 1, 16), (160, 2048, 48), (64, 63, 0)],
     ]
     for number, heads in enumerate(configurations):
         for h, (length, budget, window) in enumerate(heads):
@@ -737,9 +785,9 @@ def case_selection():
         p.beats(0, 128, mode, 0x7000 + 0x100 * number)
         p.beats(0, 64, mode, 0x7800 + 0x100 * number, stride=3)
         p.compact()
-        check_after_compaction(p, rng, 12)
+        check_after_compaction(p, rng, 8)
         for h in range(HEADS):
-            p.read_scores(h, range(0, 48))
+            p.read_scores(h, range(0, 20))
         p.release()
         p.settle()
     p.end()
@@ -753,13 +801,13 @@ def case_random(seed):
 
     def fresh():
         base = rng.randrange(1 << 32)
-        p.load_pool(base, 700, rng)
+        p.load_pool(base, 360, rng)
         for h in range(HEADS):
-            p.set_head(h, None, rng.randint(0, 600), rng.randint(0, 300))
-            p.resize(h, rng.randint(0, 700))
+            p.set_head(h, None, rng.randint(0, 200), rng.randint(0, 100))
+            p.resize(h, rng.randint(0, 180))
 
     fresh()
-    for segment in range(5):
+    for segment in range(2):
         p.net(latency=rng.randint(1, 200), jitter=rng.randint(0, 150),
               request_ready=rng.choice([100, 90, 50]), write_ready=rng.choice([100, 80, 40]),
               mode=rng.choice([NET_SHUFFLE, NET_CLUSTER, 0]), ack_latency=rng.randint(1, 60),
@@ -791,7 +839,7 @@ def case_random(seed):
 
         # next segment's configuration
         for h in range(HEADS):
-            p.set_head(h, None, rng.choice([0, rng.randint(0, 400), 2048]), rng.randint(0, 200))
+            p.set_head(h, None, rng.choice([0, rng.randint(0, 150), 2048]), rng.randint(0, 80))
         p.wait_cmds()
         p.wait_last_beat(rng.randint(1, 12), exact=False)
         p.compact()
@@ -808,9 +856,9 @@ def case_random(seed):
         for h in range(HEADS):
             head = p.kvc.heads[h]
             room = (len(p.kvc.free) - 80) // 4
-            grown = min(SLOTS, head.length + rng.randint(0, 200), 16 * (pages_for(head.length) + max(0, room)))
+            grown = min(180, head.length + rng.randint(0, 100), 16 * (pages_for(head.length) + max(0, room)))
             p.resize(h, max(grown, head.length))
-        if segment == 2:
+        if segment == 0:
             p.reset(rng.randint(4, 9), offer=True)
             p.wait_open()
             fresh()

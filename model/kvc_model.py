@@ -128,6 +128,7 @@ MODE_CONSTANT = 2
 MODE_TABLE = 3
 MODE_SPARSE = 4
 MODE_COARSE = 5
+MODE_PEAK = 6
 
 
 def beat_lanes(mode, key, table=None):
@@ -149,6 +150,8 @@ def beat_lanes(mode, key, table=None):
                 value = 0
         elif mode == MODE_COARSE:
             value = (120 + (x >> 8) % 3) << 7
+        elif mode == MODE_PEAK:
+            value = 0x3F00 if (lane + 5 * (lane >> 4)) & 15 == key & 15 else 0x3A00
         else:
             raise ValueError(mode)
         lanes.append(value)
@@ -355,7 +358,8 @@ class Kvc:
             for page in range(PAGES):
                 e = self.entry(h, head.unreleased, page)
                 if e and e["valid"]:
-                    self.free.append((e["page"] - self.base) & 0xFFFF)
+                    if len(self.free) < FREE_DEPTH:
+                        self.free.append((e["page"] - self.base) & 0xFFFF)
                     e["valid"] = False
                     freed += 1
             head.unreleased = None
