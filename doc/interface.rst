@@ -259,7 +259,7 @@ valid bit cleared, leaving its other fields.  The head then has no
 unreleased generation.  An index that finds the free list full is dropped,
 which can only happen when the engine has pushed more indices than it
 released.  At the end of
-the walk ``RELEASE_DONE`` is reported with the number of pages freed.
+the walk ``RELEASE_DONE`` is reported with the number of entries cleared.
 
 Score read
 ~~~~~~~~~~
@@ -316,7 +316,7 @@ Reports
 Opcode    Report             Payload
 ========  =================  =====================================================
 0xE       ``COMPACT_DONE``   survivor counts S of heads 3 to 0, 12 bits each (47:0)
-0xF       ``RELEASE_DONE``   pages freed (10:0)
+0xF       ``RELEASE_DONE``   entries cleared (10:0)
 ========  =================  =====================================================
 
 The status field of a report is ``OK``.
@@ -354,6 +354,8 @@ Page map port                     move translations, acknowledgement writes,
                                   turns; the order is free.  A ``LOOKUP`` of an
                                   entry being acknowledged returns either value
 Free list push and pop            both in one cycle are allowed; FIFO order holds
+``FREE_PUSH`` during a walk       the order of the command's and the walk's
+                                  indices in the list is free
 Staging slots                     one beat a slot, freed when the beat is sent
 Shared read and write ports       round robin between heads; order is free
 Compaction during a move          ``COMPACT`` waits for the move's acknowledgements

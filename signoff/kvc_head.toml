@@ -84,3 +84,8 @@ mode = "func"
 [power.macro_mw]
 fakeregfile_128x64 = 3.0
 fakeram_256x128 = 5.0
+
+[[coverage.exclude]]
+module = "score_unit"
+text = ["default:"]
+reason = "the pass state holds one of its five named codes, and no input reaches the other three"

@@ -50,3 +50,28 @@ fakeregfile_128x64 = 3.0
 fakeram_256x128 = 5.0
 fakeram7_2048x39 = 7.0
 fakeram7_256x32 = 2.0
+
+[[coverage.exclude]]
+module = "score_unit"
+text = ["default:"]
+reason = "the pass state holds one of its five named codes, and no input reaches the other three"
+
+[[coverage.exclude]]
+module = "command_decoder"
+text = ["default: state_next = IDLE;"]
+reason = "the sequencer holds one of its twelve named codes, and no input reaches the other four"
+
+[[coverage.exclude]]
+module = "page_allocator"
+text = ["default: walk_state <= WALK_IDLE;"]
+reason = "the walk holds one of its seven named codes, and no input reaches the eighth"
+
+[[coverage.exclude]]
+module = "command_decoder"
+text = ["if (pop_ready)"]
+reason = "MAP reaches its pop state at least five cycles after any earlier pop, the merger's pops end with the move that MAP waits for, and the free list refills its output register within three cycles"
+
+[[coverage.exclude]]
+module = "command_decoder"
+text = ["command_decoder.sv:206"]
+reason = "MAP waits for the K/V move and the release walk, so no other user asks for the page map while MAP writes"
