@@ -24,6 +24,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx*
 .PHONY: head-check-floorplan top-check-floorplan bench
 .PHONY: head-synth head-floorplan head-place head-views head-early head-eqcheck head-picture
 .PHONY: top-synth top-floorplan top-place top-early top-picture
+.PHONY: head-cts head-grt head-route head-final top-cts top-grt top-route top-final final
 .DELETE_ON_ERROR:
 
 all: place
@@ -55,7 +56,9 @@ top-synth: $(TOP)/synth/temuco_kvc.v
 
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-	flow/check_supply.tcl flow/dont_use.tcl flow/post_cts.tcl flow/floorplan.py constraints/clock.sdc
+	flow/check_supply.tcl flow/clear_channels.tcl flow/dont_use.tcl flow/boundary.tcl flow/parasitics.tcl \
+	flow/pre_cts.tcl flow/post_cts.tcl flow/grt_repair.tcl flow/post_route.tcl flow/floorplan.py tools/cts.tcl \
+	constraints/clock.sdc
 
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
 	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,)
@@ -92,16 +95,44 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
 	  $(call odb_to_def,$(TOP)/$$stage.odb,$(TOP)/$$stage.def); done
 top-place: $(TOP)/3_place.odb
 
+# clock tree, global route, detailed route and the final layout, a database a stage
+define layout_stages
+$(1)/4_cts.odb: $(1)/3_place.odb
+	$$(call orfs,$(2),do-cts)
+$(1)/5_1_grt.odb: $(1)/4_cts.odb
+	$$(call orfs,$(2),do-5_1_grt)
+$(1)/5_route.odb: $(1)/5_1_grt.odb
+	$$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(1)/6_final.odb: $(1)/5_route.odb
+	$$(call orfs,$(2),do-finish do-gds)
+$(1)/out/final.def: $(1)/6_final.odb
+	mkdir -p $$(@D)
+	cp $(1)/6_final.def $$@
+	cp $(1)/6_final.gds $(1)/out/final.gds
+endef
+$(eval $(call layout_stages,$(HEAD),kvc_head))
+$(eval $(call layout_stages,$(TOP),temuco_kvc))
+
+head-cts: $(HEAD)/4_cts.odb
+head-grt: $(HEAD)/5_1_grt.odb
+head-route: $(HEAD)/5_route.odb
+head-final: $(HEAD)/out/final.def
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/out/final.def
+final: head-final top-final
+
 clean:
 	rm -rf $(HEAD) $(TOP)
 
-# views of the placed partition for the top, one corner a session
+# views of the routed partition for the top, one corner a session
 VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) $(MACRO_LIBS_kvc_head)
-$(HEAD)/out/kvc_head.lef: $(HEAD)/3_place.odb flow/abstract.tcl
+$(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl
 	mkdir -p $(@D)
-	$(call block_view,kvc_head,$(HEAD)/3_place.odb,slow,$(call VIEW_LIBS,SS),$(HEAD)/out/kvc_head_slow.lib,$@)
-	$(call block_view,kvc_head,$(HEAD)/3_place.odb,typical,$(call VIEW_LIBS,TT),$(HEAD)/out/kvc_head_typical.lib)
-	$(call block_view,kvc_head,$(HEAD)/3_place.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
+	$(call block_view,kvc_head,$(HEAD)/6_final.odb,slow,$(call VIEW_LIBS,SS),$(HEAD)/out/kvc_head_slow.lib,$@)
+	$(call block_view,kvc_head,$(HEAD)/6_final.odb,typical,$(call VIEW_LIBS,TT),$(HEAD)/out/kvc_head_typical.lib)
+	$(call block_view,kvc_head,$(HEAD)/6_final.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
 head-views: $(HEAD)/out/kvc_head.lef
 
 # equivalence of the placed partition with its rtl
@@ -137,17 +168,21 @@ check-floorplan-bad:
 	@grep -q 'sts_ready on the top edge' $(BUILD)/floorplan_bad.log
 	@echo "check_floorplan.py rejects the bad floorplan"
 
-# pictures of the placed layouts
-picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_PNG=$(3) \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(3).log 2>&1
-head-picture: $(HEAD)/3_place.odb
+# pictures of the placed and routed layouts, and the top's global-route congestion
+picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(3)) \
+	PICTURE_RESOLUTION=$(or $(4),0.1) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(3).log 2>&1
+head-picture: $(HEAD)/3_place.odb $(HEAD)/out/final.def
 	$(call picture,$(HEAD)/3_place.def,$(MACRO_LEFS_kvc_head),$(HEAD)/place.png)
-top-picture: $(TOP)/3_place.odb
-	$(call picture,$(TOP)/3_place.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/place.png)
+	$(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/route.png,0.3)
+top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def
+	$(call picture,$(TOP)/3_place.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/place.png,0.6)
+	$(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/route.png,0.6)
+	python3 flow/congestion_map.py --plan $(TOP)/floorplan.json --head $(HEAD)/floorplan.json \
+	  --report $(TOP)/reports/congestion.rpt --out $(TOP)/congestion.png
 
 # testbench and design checks of the sign-off
 bench:
-	signoff run signoff/temuco_kvc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_function
+	signoff run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
 ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad

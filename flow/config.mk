@@ -18,15 +18,31 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export PRE_PDN_TCL = $(FLOW_DIR)/clear_channels.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
 # placement: chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree: port budgets follow the tree, so the constraints are read again before repair
+# clock tree: lvt buffers, wires on M5, SRAM clock pins ahead of the flops
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_SRAM_LEAD = 40
+
+# port budgets follow the tree, so the constraints are read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing: clock nets on M5 and above
+export MIN_CLK_ROUTING_LAYER = M5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+
+# the fakeram and fakeregfile macros have no layout
+export GDS_ALLOW_EMPTY = fake.*
 
 export NUM_CORES = 4

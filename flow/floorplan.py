@@ -11,6 +11,7 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 # rows and M4 tracks (0.048) meet every 2.16 um, so macro pins land on track
 MACRO_Y_GRID = 2.160
+M5_PITCH = 0.048
 
 UTILIZATION = 0.56
 ASPECT = 1.6
@@ -68,6 +69,13 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def snap_site_phase(value, phase):
+    x = snap_down(value, SITE_WIDTH)
+    while abs((x - phase + 1e-6) % M5_PITCH) > 2e-6:
+        x -= SITE_WIDTH
+    return x
+
+
 def cell_area(counts, areas, macros):
     flops = 0
     cells = 0
@@ -115,8 +123,10 @@ def head_plan(args, areas, sizes):
     bank_y = round(snap_down(height - bank_height, MACRO_Y_GRID), 3)
     x = stage_width + side_gap
     for pair in range(4):
-        west = snap_down(x, SITE_WIDTH)
-        east = snap_down(x + bank_width + channel, SITE_WIDTH)
+        # the router reached every M4 pin of a bank only at some offsets of its edge to the M5 tracks;
+        # these two, one a side, routed clean
+        west = snap_site_phase(x, 0.036)
+        east = snap_site_phase(x + bank_width + channel, 0.018)
         places.append({"master": bank, "x": round(west, 3), "y": bank_y, "orient": "MY"})
         places.append({"master": bank, "x": round(east, 3), "y": bank_y, "orient": "R0"})
         x += 2 * bank_width + channel + pair_gap
@@ -128,10 +138,12 @@ def head_plan(args, areas, sizes):
         {"ports": ["cfg_*", "sts_*", "scan_*", "rst_n"], "edge": "bottom", "from": middle + 1.0, "to": middle + 22.0},
         {"ports": ["rq_*", "rw_*", "ww_*"], "edge": "bottom", "from": middle + 22.0, "to": width - 1.0},
     ]
+    # rows stop one row short of the south and north edges, so that no rail, strap or via of the grid
+    # crosses the outline and the abstract's obstructions leave the pins at the edge open
     return {
         "level": "kvc_head",
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
-        "core": [0.0, 0.0, round(width, 3), round(height, 3)],
+        "core": [0.0, ROW_HEIGHT, round(width, 3), round(height - ROW_HEIGHT, 3)],
         "cells": cells,
         "flops": flops,
         "std_area": round(std_area, 1),
@@ -162,7 +174,8 @@ def top_plan(args, areas, sizes):
 
     column = 36.018
     strip = snap_up(62.0, MACRO_Y_GRID)
-    channel = 6.048
+    # the middle channel takes the repeaters and clock and hold buffers at the upper partitions' pins
+    channel = 10.8
     places = []
     for index, (col, row) in enumerate([(0, 0), (1, 0), (0, 1), (1, 1)]):
         x = snap_up(column + col * (head_width + channel), SITE_WIDTH)
@@ -179,13 +192,12 @@ def top_plan(args, areas, sizes):
         x = snap_down(14.0 + index * (list_width + 4.0), SITE_WIDTH)
         places.append({"master": free_list, "x": round(x, 3), "y": list_y, "orient": "MY"})
 
-    # channels between partitions take repeaters and clock and hold buffers only
+    # the channel between the columns stays empty: cells there drew the upper partitions' nets into it
+    # and it overflowed; the middle channel takes repeaters and clock and hold buffers only
     between_x = places[0]["x"] + head_width
     between_y = places[0]["y"] + head_height
-    channels = [
-        [round(between_x, 3), places[0]["y"], places[1]["x"], round(height, 3)],
-        [places[0]["x"], round(between_y, 3), round(width, 3), places[2]["y"]],
-    ]
+    channels = [[round(between_x, 3), places[0]["y"], places[1]["x"], round(height, 3)]]
+    buffer_channels = [[places[0]["x"], round(between_y, 3), round(width, 3), places[2]["y"]]]
 
     # scan ports under the partition or strip half whose chain they carry
     west_chains = list(range(0, 16)) + list(range(32, 48)) + list(range(64, 76))
@@ -203,7 +215,7 @@ def top_plan(args, areas, sizes):
     return {
         "level": "temuco_kvc",
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
-        "core": [0.0, 0.0, round(width, 3), round(height, 3)],
+        "core": [0.0, ROW_HEIGHT, round(width, 3), round(height - ROW_HEIGHT, 3)],
         "cells": cells,
         "flops": flops,
         "std_area": round(std_area, 1),
@@ -213,6 +225,7 @@ def top_plan(args, areas, sizes):
         "halo": 2.16,
         "macros": places,
         "channels": channels,
+        "buffer_channels": buffer_channels,
         "pins": pins,
         "pin_layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing_layers": ["M2", "M7"],
@@ -246,6 +259,7 @@ def write_outputs(plan, out_dir):
         f"set floorplan_halo {plan['halo']}",
         f"set floorplan_die {tcl_value(plan['die'])}",
         f"set floorplan_channels {tcl_value(plan.get('channels', []))}",
+        f"set floorplan_buffer_channels {tcl_value(plan.get('buffer_channels', []))}",
     ]
     (out_dir / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 

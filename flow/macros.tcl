@@ -33,9 +33,13 @@ dict for {master names} $found {
   }
 }
 
-# channels between partitions: soft blockages keep logic out and let buffers in
+# channels between partitions: empty ones, and soft blockages that keep logic out and let buffers in
 set units [$block getDbUnitsPerMicron]
 foreach channel $floorplan_channels {
+  lassign [lmap value $channel {expr {round($value * $units)}}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+}
+foreach channel $floorplan_buffer_channels {
   lassign [lmap value $channel {expr {round($value * $units)}}] x1 y1 x2 y2
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }

@@ -7,11 +7,19 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# cells, the M5 and M6 straps and the clock nets; other wiring would hide the placement
+proc draw {} {
+  gui::fit
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M1 M5 M6} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Nets/*" visible false
+  foreach kind {Clock Power Ground} {
+    gui::set_display_controls "Nets/$kind" visible true
+  }
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+}
+gui::show draw false

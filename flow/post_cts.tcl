@@ -1,4 +1,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-repair_timing_helper
+
+# the top's scan hops and port registers need more hold buffers than the default cap of a fifth of the cells
+repair_timing_helper -max_buffer_percent 40
 detailed_placement

@@ -36,13 +36,32 @@ proc remove_driver {iterm} {
   }
 }
 
+# where the tree clocks the partitions' boundary registers apart, each chain passes the capturing
+# ones first and the launching ones last, so that no hop runs from a later clock to an earlier one
+set groups {}
+if {[info exists ::env(CTS_PARTITIONS)]} {
+  source $::env(FLOW_DIR)/boundary.tcl
+  lassign [boundary_registers $block $::env(CTS_PARTITIONS)] launching capturing
+  foreach name $capturing { dict set groups $name 0 }
+  foreach name $launching { dict set groups $name 2 }
+}
+
+proc walk {strip} {
+  set half [expr {[llength $strip] / 2}]
+  concat [lsort -integer -index 1 -increasing [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -index 1 -decreasing [lrange $strip $half end]]
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set strip [concat [lsort -integer -index 1 -increasing [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -index 1 -decreasing [lrange $strip $half end]]]
+  set parts {{} {} {}}
+  foreach flop [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+    set name [[lindex $flop 2] getName]
+    set group [expr {[dict exists $groups $name] ? [dict get $groups $name] : 1}]
+    lset parts $group [concat [lindex $parts $group] [list $flop]]
+  }
+  set strip [concat {*}[lmap part $parts {walk $part}]]
 
   set previous [[$block findBTerm "scan_in\[[expr {$first_port + $chain}]\]"] getNet]
   foreach flop $strip {

@@ -9,6 +9,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_fast.lib
+export ADDITIONAL_GDS = $(HEAD_VIEWS)/final.gds
 
 export PDN_TCL = $(FLOW_DIR)/temuco_kvc/pdn.tcl
 export IO_PLACER_H = M4 M6
@@ -16,9 +17,18 @@ export IO_PLACER_V = M5 M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# scan chains on scan_in[32] onwards
+# scan chains on scan_in[64] onwards
 export SCAN_CHAINS = 24
 export SCAN_FIRST_PORT = 64
 
 # the 1,033 weight pins need every track of the strip's west edge on M4 and M6
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# clock tree: boundary registers 20 ps off the partitions' flops
+export CTS_PARTITIONS = kvc_head
+export CTS_BOUNDARY_SKEW = 20
+
+# global route: the stock repair on the first routes buffered most nets as long wires and overflowed,
+# so only timing is repaired there
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl

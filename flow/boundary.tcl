@@ -1,0 +1,47 @@
+# registers a wire, buffer or inverter away from a partition's pins
+proc boundary_register {iterm direction} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach other [$net getITerms] {
+    if {$direction eq "back" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+    set inst [$other getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {$direction eq "back" || [[$other getMTerm] getName] eq "D"} {
+        lappend found [$inst getName]
+      }
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { lappend inputs $term }
+      if {[$term isOutputSignal]} { lappend outputs $term }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    set next [expr {$direction eq "back" ? [lindex $inputs 0] : [lindex $outputs 0]}]
+    lappend found {*}[boundary_register $next $direction]
+  }
+  return $found
+}
+
+proc boundary_registers {block partitions} {
+  set launching {}
+  set capturing {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} continue
+      if {[$iterm isInputSignal]} {
+        lappend launching {*}[boundary_register $iterm back]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend capturing {*}[boundary_register $iterm forward]
+      }
+    }
+  }
+  list [lsort -unique $launching] [lsort -unique $capturing]
+}

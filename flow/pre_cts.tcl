@@ -1,0 +1,61 @@
+source $::env(FLOORPLAN_PLAN)
+set block [ord::get_db_block]
+set halo [expr {round($floorplan_halo * [$block getDbUnitsPerMicron])}]
+
+# SRAM clock pins and the clock gates that drive them
+set sram_pins {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend sram_pins [list $pin [$driver getInst]]
+      }
+    }
+  }
+}
+
+# each gate just outside the macro's halo, level with its pin
+foreach pair $sram_pins {
+  lassign $pair pin gate
+  set box [$pin getBBox]
+  set outline [[$pin getInst] getBBox]
+  set x [$box xMin]
+  set width [[$gate getMaster] getWidth]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$outline xMax] + $halo}]
+  }
+  $gate setLocation $x [expr {[$box yMin] - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+utl::info FLW 30 "clock gates placed at [llength $sram_pins] SRAM clock pins"
+
+# SRAM clock pins lead the flops so that their inputs keep the 50 ps hold time
+set lead $::env(CTS_SRAM_LEAD)
+foreach pair $sram_pins {
+  lassign $pair pin gate
+  set_clock_latency -$lead [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+}
+
+# registers on the partitions' boundary: those that launch into a partition are clocked after its
+# flops and those that capture from it before them, so that the one-wire paths keep their hold time
+if {[info exists ::env(CTS_PARTITIONS)]} {
+  source $::env(FLOW_DIR)/boundary.tcl
+  set skew $::env(CTS_BOUNDARY_SKEW)
+  lassign [boundary_registers $block $::env(CTS_PARTITIONS)] launching capturing
+  foreach name $launching {
+    set_clock_latency $skew [get_pins $name/CLK]
+  }
+  foreach name $capturing {
+    set_clock_latency -$skew [get_pins $name/CLK]
+  }
+  utl::info FLW 31 "boundary registers: [llength $launching] launching, [llength $capturing] capturing"
+}
+
+# the tree builder's own options
+source $::env(CTS_TOOL_TCL)
