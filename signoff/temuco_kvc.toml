@@ -36,6 +36,11 @@ model = ["tb/macros/fakeram7_2048x39.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[58]", "cmd_data[59]"]
+reason = "command bits that no command uses; the interface specification has them ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -45,9 +50,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [power]
 mode = "func"
 
+# the partitions' own macros count through each partition's sign-off power
 [power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeram_256x128 = 5.0
 fakeram7_2048x39 = 7.0
 fakeram7_256x32 = 2.0
 
@@ -70,8 +74,3 @@ reason = "the walk holds one of its seven named codes, and no input reaches the 
 module = "command_decoder"
 text = ["if (pop_ready)"]
 reason = "MAP reaches its pop state at least five cycles after any earlier pop, the merger's pops end with the move that MAP waits for, and the free list refills its output register within three cycles"
-
-[[coverage.exclude]]
-module = "command_decoder"
-text = ["command_decoder.sv:206"]
-reason = "MAP waits for the K/V move and the release walk, so no other user asks for the page map while MAP writes"

@@ -1,0 +1,16 @@
+name,figure,value
+kvc_head,bench_cycles,31280
+kvc_head,bench_move_beats_per_cycle,0.442
+kvc_head,bench_scores_per_cycle,64
+kvc_head,cell_area_um2,5711.45
+kvc_head,core_area_um2,18106.6
+kvc_head,die_area_um2,18198.8
+kvc_head,excepted_endpoints,0
+kvc_head,exceptions,1
+kvc_head,hold_slack_ns,0.007518
+kvc_head,period_ns,0.8695
+kvc_head,power_mw,42.236
+kvc_head,setup_slack_ns,0.055073
+kvc_head,synth_cells,28285
+kvc_head,timed_endpoints,45239
+kvc_head,wire_length_um,282559
