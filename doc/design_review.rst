@@ -45,7 +45,7 @@ Findings
      - Bumps on a 30 um checkerboard, 15 um pads, feed points along the M9
        straps under each pad.  The limit is shared as 1.0% in the partition
        and 2.0% at the top.
-     - sign-off ``ir`` at both levels (not run yet)
+     - sign-off ``ir``: partition 0.19% (run R4); the top's run with the bumps as sources is open
    * - DR-4
      - The west column cannot hold the page map and the free list, and the
        weight pins do not fit beside the strip.
@@ -65,13 +65,13 @@ Findings
        tracks.
      - medium
      - A 62 um strip, sized for 70%.
-     - top global-route congestion map (not run yet)
+     - top global route (run R5): no overflow, M4 and M6 41% used
    * - DR-7
      - An ICGx1 driving a 25 fF SRAM clock pin gives 190 ps of slew against a
        60 ps limit.
      - medium
      - An ICGx4 at every SRAM clock pin, placed at the pin.
-     - partition clock-tree slew report (not run yet)
+     - partition clock tree (run R4): SRAM clock-pin slew 23 ps and flop clock-pin slew 37 ps at typical
    * - DR-8
      - A transfer offered in the first cycle of reset is accepted and lost, and
        a read response can reach a partition still in reset.
@@ -85,7 +85,7 @@ Findings
        gate in shift, and with it held at 0 no shift path gets hold repair.
      - medium
      - The flow repairs with ``scan_en`` free.
-     - flow hold report with scan paths (not run yet)
+     - partition sign-off ``slack`` in ``shift`` at the fast corner: +7.5 ps (run R4)
    * - DR-10
      - Page-at-a-time staging caps the move rate at 82% of the ports.
      - medium
@@ -105,17 +105,17 @@ Findings
      - The top's launching registers are clocked about 20 ps after the
        partition's input registers, and its capturing registers 20 ps before
        the partition's output registers.
-     - flat hold at the fast corner (not run yet)
+     - top sign-off hold at the fast corner (run R5): -3.1 ps on seven weight inputs, open
    * - L-2
      - The upper partitions' clock pins are 235 um from the root.
      - low
      - Trunk budget 200 ps, flat insertion planned at 450 ps.
-     - flat insertion report (not run yet)
+     - top clock tree (run R5): 417 ps flat at most
    * - L-3
      - SRAM inputs need 50 ps of hold at every corner.
      - low
      - SRAM clock pins clocked about 40 ps ahead of the flip-flops.
-     - partition hold at the fast corner (not run yet)
+     - partition clock tree and sign-off (run R4): SRAM pins 43 ps ahead, hold +7.5 ps
    * - L-4
      - Responses clustered on one head hold the read port at a quarter rate.
      - low
@@ -155,7 +155,7 @@ Findings
      - medium
      - The shift mode leaves ``scan_en`` free, so every scan and functional
        path is timed at 10 ns.
-     - shift-mode timing (not run yet)
+     - partition sign-off in ``shift`` (run R4): every register clocked, hold +7.5 ps
    * - R2-2
      - A refused compaction would hold ``wt_ready`` low for ever.
      - high

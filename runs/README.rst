@@ -2,7 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow.  Slacks are at the slow corner for setup and
-the fast corner for hold, in ps.  A record follows for each run that decided
+the fast corner for hold, in ps, and come from the sign-off run where there
+is one.  ``signoff.csv`` holds the figures recorded by the partition's whole
+sign-off, and the ``*.txt`` files hold excerpts of the clock-tree, route and
+sign-off reports.  A record follows for each run that decided
 something.
 
 .. list-table::
@@ -52,7 +55,44 @@ something.
      - not run
      - 28,295
      - `partition-placement.rst`_
+   * - R4
+     - d320a7b
+     - kvc_head (width 8)
+     - routed, GDS, whole sign-off: PASS
+     - +55.1
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 34,672
+     - `partition-route.rst`_
+   * - R5
+     - d320a7b
+     - temuco_kvc
+     - routed, GDS, sign-off stopped before a verdict
+     - +3.7
+     - 0
+     - -3.1
+     - none
+     - 0
+     - 51,659
+     - `top-route.rst`_
+   * - F1
+     - 87b0cc5, b9778c3
+     - interlock proof
+     - failed, then passed after the fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `interlock-proof.rst`_
+
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
 .. _top-placement.rst: top-placement.rst
+.. _partition-route.rst: partition-route.rst
+.. _top-route.rst: top-route.rst
+.. _interlock-proof.rst: interlock-proof.rst
