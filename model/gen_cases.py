@@ -33,6 +33,7 @@ FLAG_MAP = 1
 FLAG_MIRROR = 4
 FLAG_IDLE = 8
 FLAG_HELD = 16
+FLAG_QUEUED = 32
 
 # network modes
 NET_SHUFFLE = 1
@@ -415,6 +416,26 @@ def case_interlock():
     check_after_compaction(p, rng, 8)
     for h in range(HEADS):
         p.read_scores(h, range(0, 32))
+
+    # a compaction refused for the unreleased generation, with a beat held in its
+    # cycle and a score read of that beat's row already waiting as the pause ends
+    p.wait_cmds()
+    p.beats(0, 8, MODE_TYPICAL, 0x2300)
+    p.wait_last_beat(1)
+    if (p.compact() >> 56) & 0xF != NOT_RELEASED:
+        raise SystemExit("interlock: the compaction behind the held beat was not refused")
+    p.beat(2, MODE_CONSTANT, 0x3C80, concurrent=True)
+    p.cmd(command_word(READ_SCORE, 1, 16 * 2 + 5), FLAG_QUEUED)
+
+    # two score reads back to back, with a beat held in the first one's cycle
+    p.wait_cmds()
+    p.beats(0, 8, MODE_TYPICAL, 0x2380)
+    p.wait_last_beat(1)
+    p.cmd(command_word(READ_SCORE, 2, 16 * 1 + 3))
+    p.beat(1, MODE_CONSTANT, 0x3D00, concurrent=True)
+    p.cmd(command_word(READ_SCORE, 2, 16 * 1 + 12), FLAG_QUEUED)
+    for h in range(HEADS):
+        p.read_scores(h, [16 * 1 + 3, 16 * 1 + 12, 16 * 2 + 5])
     p.release()
     p.settle()
 
