@@ -33,7 +33,9 @@ The input register moved a beat on only while ``wt_ready`` was high.  When a
 second pausing command was already valid as the first pause ended, the port
 stayed closed, and the beat held from the first command's cycle was left out
 of the second.  The held beat now moves on in the cycle in which the pause
-ends.
+ends.  ``test=interlock`` now queues a score read behind a refused compaction
+with a held beat, and two score reads back to back; it fails on the weight
+fan-out before the fix and passes after it.
 
 =============================  ==================  ===================
 Task                           Before the fix      After the fix
