@@ -22,6 +22,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx*
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
+.PHONY: handoff
 .PHONY: head-synth head-floorplan head-place head-views head-early head-eqcheck head-picture
 .PHONY: top-synth top-floorplan top-place top-early top-picture
 .PHONY: head-cts head-grt head-route head-final top-cts top-grt top-route top-final final
@@ -134,6 +135,26 @@ $(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,typical,$(call VIEW_LIBS,TT),$(HEAD)/out/kvc_head_typical.lib)
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
 head-views: $(HEAD)/out/kvc_head.lef
+
+# hand-off views of the routed top, one corner a session, beside the partition's own
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) \
+	$(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(2).lib
+$(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/abstract.tcl
+	mkdir -p $(@D)
+	$(call block_view,temuco_kvc,$(TOP)/6_final.odb,slow,$(call TOP_VIEW_LIBS,SS,slow),$(HANDOFF)/temuco_kvc_slow.lib,$@)
+	$(call block_view,temuco_kvc,$(TOP)/6_final.odb,typical,$(call TOP_VIEW_LIBS,TT,typical),$(HANDOFF)/temuco_kvc_typical.lib)
+	$(call block_view,temuco_kvc,$(TOP)/6_final.odb,fast,$(call TOP_VIEW_LIBS,FF,fast),$(HANDOFF)/temuco_kvc_fast.lib)
+	cp $(TOP)/out/final.gds $(HANDOFF)/temuco_kvc.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/temuco_kvc.v
+	cp $(HANDOFF)/temuco_kvc_slow.lib.spef $(HANDOFF)/temuco_kvc.spef
+	cp $(HEAD)/6_final.v $(HANDOFF)/kvc_head.v
+	cp $(HEAD)/out/kvc_head.lef $(HEAD)/out/kvc_head_slow.lib $(HEAD)/out/kvc_head_typical.lib \
+	  $(HEAD)/out/kvc_head_fast.lib $(HANDOFF)/
+	cp $(HEAD)/out/kvc_head_slow.lib.spef $(HANDOFF)/kvc_head.spef
+	cp constraints/clock.sdc constraints/temuco_kvc.sdc constraints/temuco_kvc_func.sdc \
+	  constraints/temuco_kvc_shift.sdc $(HANDOFF)/
+handoff: $(HANDOFF)/temuco_kvc.lef
 
 # equivalence of the placed partition with its rtl
 head-eqcheck: $(HEAD)/3_place.odb
