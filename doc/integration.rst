@@ -23,8 +23,12 @@ SDC                               ``func`` and ``shift`` constraints of the top
 clock and timing reports          flat, both modes, slow and fast corners
 ================================  ==============================================
 
-``make`` builds every view from the checkout.  The sign-off state of each
-view is given in the README.
+``make handoff`` collects every view in ``build/handoff`` from the routed
+layouts.  The SDC files count the port delays from the mean clock arrival at
+the port registers through the sign-off command's helper
+(``/opt/signoff/sdc.tcl``), so a flow that lacks it must replace those lines
+by the measured arrival.  The sign-off state of each view is given in the
+README.
 
 Placing the block
 -----------------
