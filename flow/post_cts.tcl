@@ -2,5 +2,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # the top's scan hops and port registers need more hold buffers than the default cap of a fifth of the cells
-repair_timing_helper -max_buffer_percent 40
+if {![info exists ::env(HOLD_DELAY_CELLS)]} {
+  repair_timing_helper -max_buffer_percent 40
+  detailed_placement
+  return
+}
+
+# setup first, while the delay cells are still barred
+repair_timing_helper -setup -hold_margin 0
+
+# sign-off read the inputs' hold 7 ps worse than the flow did, so their minimum delay is lowered for the
+# hold repair alone and the constraints are read again after it
+set_input_delay -min -$::env(HOLD_INPUT_MARGIN) {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+source $::env(REPAIR_TOOL_TCL)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -hold {*}$hold_repair_options -max_buffer_percent 40
+set_dont_use $::env(HOLD_DELAY_CELLS)
+read_sdc $::env(FLOW_SDC)
 detailed_placement

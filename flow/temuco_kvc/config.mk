@@ -28,6 +28,10 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export CTS_PARTITIONS = kvc_head
 export CTS_BOUNDARY_SKEW = 20
 
+# hold repair: the kit's delay cells in place of plain buffers, and 12 ps more at the inputs
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export HOLD_INPUT_MARGIN = 12
+
 # global route: the stock repair on the first routes buffered most nets as long wires and overflowed,
 # so only timing is repaired there
 export SKIP_INCREMENTAL_REPAIR = 1
