@@ -206,7 +206,7 @@ bench:
 	signoff run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
-ci: bench head-place head-eqcheck head-early head-views top-synth top-early head-check-floorplan check-floorplan-bad
+ci: bench head-place head-eqcheck head-early top-synth top-early head-check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include formal/formal.mk
