@@ -77,6 +77,17 @@ something.
      - 0
      - 51,659
      - `top-route.rst`_
+   * - R6
+     - 9af052b
+     - temuco_kvc
+     - routed, GDS, whole sign-off
+     - +12.9
+     - 0
+     - +1.9
+     - none
+     - 0
+     - 48,944
+     - `top-hold.rst`_
    * - F1
      - 87b0cc5, b9778c3
      - interlock proof
@@ -96,3 +107,4 @@ something.
 .. _partition-route.rst: partition-route.rst
 .. _top-route.rst: top-route.rst
 .. _interlock-proof.rst: interlock-proof.rst
+.. _top-hold.rst: top-hold.rst
