@@ -192,10 +192,23 @@ def top_plan(args, areas, sizes):
         x = snap_down(14.0 + index * (list_width + 4.0), SITE_WIDTH)
         places.append({"master": free_list, "x": round(x, 3), "y": list_y, "orient": "MY"})
 
-    # the channel between the columns stays empty: cells there drew the upper partitions' nets into it
-    # and it overflowed; the middle channel takes repeaters and clock and hold buffers only
+    # the clock trunk: an H whose centre stands in the channel between the columns, halfway between
+    # its buffers below the lower and the upper partitions' clock pins (on their south edges)
+    clk_pin = next(pin["at"] for pin in head["pins"] if "clk" in pin["ports"])
     between_x = places[0]["x"] + head_width
     between_y = places[0]["y"] + head_height
+    trunk_gap = 3.0
+    trunk = {
+        "x": round((places[0]["x"] + places[1]["x"]) / 2 + clk_pin, 3),
+        "lower": round(places[0]["y"] - trunk_gap, 3),
+        "upper": round(places[2]["y"] - trunk_gap, 3),
+        "pins": [round(place["x"] + clk_pin, 3) for place in places[:2]],
+    }
+    trunk["centre"] = round((trunk["lower"] + trunk["upper"]) / 2, 3)
+
+    # the channel between the columns stays empty but for the trunk's buffers: cells there drew the
+    # upper partitions' nets into it and it overflowed; the middle channel takes repeaters and clock
+    # and hold buffers only
     channels = [[round(between_x, 3), places[0]["y"], places[1]["x"], round(height, 3)]]
     buffer_channels = [[places[0]["x"], round(between_y, 3), round(width, 3), places[2]["y"]]]
 
@@ -226,6 +239,7 @@ def top_plan(args, areas, sizes):
         "macros": places,
         "channels": channels,
         "buffer_channels": buffer_channels,
+        "trunk": trunk,
         "pins": pins,
         "pin_layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing_layers": ["M2", "M7"],
@@ -260,6 +274,7 @@ def write_outputs(plan, out_dir):
         f"set floorplan_die {tcl_value(plan['die'])}",
         f"set floorplan_channels {tcl_value(plan.get('channels', []))}",
         f"set floorplan_buffer_channels {tcl_value(plan.get('buffer_channels', []))}",
+        f"set floorplan_trunk {tcl_value(plan.get('trunk', {}))}",
     ]
     (out_dir / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 

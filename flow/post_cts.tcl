@@ -1,6 +1,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# the top's partitions are clocked through a trunk of placed buffers, in place of the tree builder's branch
+if {[info exists ::env(CTS_TRUNK_PORT)]} {
+  source $::env(FLOW_DIR)/trunk.tcl
+}
+
 # the top's scan hops and port registers need more hold buffers than the default cap of a fifth of the cells
 if {![info exists ::env(HOLD_DELAY_CELLS)]} {
   repair_timing_helper -max_buffer_percent 40

@@ -28,6 +28,14 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export CTS_PARTITIONS = kvc_head
 export CTS_BOUNDARY_SKEW = 20
 
+# the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the registers' tree gets the
+# trunk's extra delay in a buffer after the root, sized from the list
+export CTS_TRUNK_PORT = clk
+export CTS_TRUNK_BUF = BUFx24_ASAP7_75t_L
+export CTS_TRUNK_LEAF = BUFx12_ASAP7_75t_L
+export CTS_TRUNK_TOLERANCE = 3
+export CTS_TRUNK_DELAY_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 # hold repair: the kit's delay cells in place of plain buffers, and 12 ps more at the inputs
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_INPUT_MARGIN = 12

@@ -1,0 +1,253 @@
+# The top's clock trunk: an H of placed buffers from the tree's root at mid-south to the four
+# partition clock pins, so that the lower and the upper partitions see one arrival.
+#
+#   root -> centre buffer, in the window of the channel between the columns, halfway between
+#           the rows of the lower and the upper partitions' clock pins
+#        -> a buffer on the columns' axis below each row of pins
+#        -> a leaf buffer at each partition clock pin, through equal wires
+#
+# The tree builder has balanced the partition pins as sinks against the top's registers. The
+# trunk takes the place of that branch. Where it arrives later than the tree builder's branch,
+# the registers' tree gets the difference in a buffer after the root, so that the registers keep
+# their place against the partitions' flip-flops; they are then clocked from a tap of the trunk's
+# root net.
+
+proc trunk_arrival {names} {
+  set arrivals {}
+  foreach name $names {
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  list $mean [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc trunk_iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc trunk_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a hard blockage less one cell's box, as up to four blockages round it
+proc trunk_cut_blockage {block blockage x1 y1 x2 y2} {
+  set area [$blockage getBBox]
+  lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] bx1 by1 bx2 by2
+  odb::dbBlockage_destroy $blockage
+  foreach piece [list [list $bx1 $by1 $bx2 $y1] [list $bx1 $y2 $bx2 $by2] [list $bx1 $y1 $x1 $y2] [list $x2 $y1 $bx2 $y2]] {
+    lassign $piece px1 py1 px2 py2
+    if {$px2 > $px1 && $py2 > $py1} {
+      odb::dbBlockage_create $block $px1 $py1 $px2 $py2
+    }
+  }
+}
+
+# a buffer centred on a point, on the site and row there; outside the channels the legaliser
+# keeps it to within a few sites, and in the blocked channel between the columns it is fixed, as
+# nothing else stands there. Its output net takes the rule of the tree's root net.
+proc trunk_buffer {block name master x y input_net rule} {
+  set inst [odb::dbInst_create $block $master $name]
+  set units [$block getDbUnitsPerMicron]
+  set px [expr {round(($x - [$master getWidth] / 2.0 / $units) * $units)}]
+  set py [expr {round($y * $units)}]
+  set status PLACED
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$py < [$box yMin] || $py >= [$box yMax] || $px < [$box xMin] || $px >= [$box xMax]} continue
+    set step [[$row getSite] getWidth]
+    set px [expr {[$box xMin] + (($px - [$box xMin]) / $step) * $step}]
+    set py [$box yMin]
+    $inst setOrient [$row getOrient]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {![$blockage isSoft] && $px >= [$area xMin] && $px < [$area xMax] && $py >= [$area yMin] && $py < [$area yMax]} {
+        set status FIRM
+        trunk_cut_blockage $block $blockage $px $py [expr {$px + [$master getWidth]}] [expr {$py + [$master getHeight]}]
+        break
+      }
+    }
+    break
+  }
+  $inst setLocation $px $py
+  $inst setPlacementStatus $status
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $output_net setNonDefaultRule $rule
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $input_net
+    } else {
+      $iterm connect $output_net
+    }
+  }
+  list $inst $output_net
+}
+
+source $::env(FLOORPLAN_PLAN)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set trunk_plan [dict create {*}$floorplan_trunk]
+
+# the partitions' clock pins, by row and column
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_PARTITIONS)} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+      set box [$iterm getBBox]
+      lappend clock_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {[$box yMin] / double($units)}] $iterm]
+    }
+  }
+}
+if {[llength $clock_pins] != 4} {
+  utl::error FLW 60 "the trunk serves four partition clock pins, found [llength $clock_pins]"
+}
+set clock_pins [lsort -real -index 1 $clock_pins]
+set rows [list [lsort -real -index 0 [lrange $clock_pins 0 1]] [lsort -real -index 0 [lrange $clock_pins 2 3]]]
+foreach row $rows {
+  foreach point $row planned [dict get $trunk_plan pins] {
+    if {abs([lindex $point 0] - $planned) > 0.5} {
+      utl::error FLW 61 "partition clock pin [trunk_iterm_name [lindex $point 2]] at x [lindex $point 0], planned at $planned"
+    }
+  }
+}
+set pin_names [lmap point $clock_pins {trunk_iterm_name [lindex $point 2]}]
+
+estimate_parasitics -placement
+lassign [trunk_arrival $pin_names] target tree_spread
+utl::info FLW 62 [format "partition clock pins from the tree builder: mean %.1f ps, spread %.1f ps" $target $tree_spread]
+
+# the root: the first buffer after the clock port, and its loads
+set port_net [[$block findBTerm $::env(CTS_TRUNK_PORT)] getNet]
+set root NULL
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set root_net NULL
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_net [$iterm getNet]
+  }
+}
+set rule [$root_net getNonDefaultRule]
+set root_loads [lmap i [$root_net getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+set before_loads [lmap i $root_loads {trunk_iterm_name $i}]
+lassign [trunk_arrival $before_loads] root_loads_arrival
+
+# free the pins, and remove the tree's buffers that then drive nothing
+set dead_nets [lmap point $clock_pins {[[lindex $point 2] getNet] getName}]
+foreach point $clock_pins {
+  [lindex $point 2] disconnect
+}
+set removed 0
+while {[llength $dead_nets] > 0} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL"} continue
+  set loads [lmap i [$net getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+  if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} continue
+  set driver [trunk_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+        lappend dead_nets [$input getName]
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 63 "tree buffers that drove only the partition pins removed: $removed"
+
+# the trunk
+set x [dict get $trunk_plan x]
+set buffer [$db findMaster $::env(CTS_TRUNK_BUF)]
+set leaf [$db findMaster $::env(CTS_TRUNK_LEAF)]
+lassign [trunk_buffer $block clktrunk_centre $buffer $x [dict get $trunk_plan centre] $root_net $rule] centre centre_net
+set trunk [list $centre]
+foreach row $rows side {lower upper} {
+  lassign [trunk_buffer $block clktrunk_$side $buffer $x [dict get $trunk_plan $side] $centre_net $rule] row_inst row_net
+  lappend trunk $row_inst
+  foreach point $row column {west east} {
+    lassign [trunk_buffer $block clktrunk_${side}_$column $leaf [lindex $point 0] [dict get $trunk_plan $side] \
+      $row_net $rule] leaf_inst leaf_net
+    [lindex $point 2] connect $leaf_net
+    lappend trunk $leaf_inst
+  }
+}
+detailed_placement
+foreach inst $trunk {
+  lassign [$inst getLocation] px py
+  utl::info FLW 64 [format "trunk buffer %s at (%.3f, %.3f), %s" [$inst getName] [expr {$px / double($units)}] \
+    [expr {$py / double($units)}] [$inst getPlacementStatus]]
+}
+estimate_parasitics -placement
+lassign [trunk_arrival $pin_names] mean spread
+utl::info FLW 65 [format "trunk: partition clock pins at %.1f ps, spread %.1f ps (tree builder %.1f ps)" $mean $spread $target]
+
+# the registers' tree keeps its place against the partitions: a buffer after the root takes the
+# trunk's extra delay, sized to the nearest
+set extra [expr {$mean - $target}]
+if {$extra > $::env(CTS_TRUNK_TOLERANCE)} {
+  lassign [$root getLocation] rx ry
+  set delay_net [odb::dbNet_create $block clktrunk_registers_net]
+  $delay_net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $delay_net setNonDefaultRule $rule
+  }
+  set delay [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_TRUNK_DELAY_SIZES) 0]] clktrunk_registers]
+  $delay setLocation $rx [expr {$ry + [[$root getMaster] getHeight]}]
+  $delay setPlacementStatus PLACED
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  foreach iterm [$delay getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $root_net : $delay_net}]
+  }
+  detailed_placement
+  set best {}
+  foreach name $::env(CTS_TRUNK_DELAY_SIZES) {
+    $delay swapMaster [$db findMaster $name]
+    estimate_parasitics -placement
+    # the root then drives less, so the trunk too comes earlier
+    set added [expr {[lindex [trunk_arrival $before_loads] 0] - $root_loads_arrival}]
+    set extra [expr {[lindex [trunk_arrival $pin_names] 0] - $target}]
+    utl::info FLW 66 [format "registers' tree after %s: %.1f ps later, trunk %.1f ps later" $name $added $extra]
+    if {$best eq "" || abs($added - $extra) < [lindex $best 1]} {
+      set best [list $name [expr {abs($added - $extra)}] $added $extra]
+    }
+  }
+  $delay swapMaster [$db findMaster [lindex $best 0]]
+  lappend trunk $delay
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 67 [format "registers' tree %.1f ps later by %s, for a trunk %.1f ps later" \
+    [lindex $best 2] [lindex $best 0] [lindex $best 3]]
+} elseif {$extra < -$::env(CTS_TRUNK_TOLERANCE)} {
+  utl::error FLW 68 [format "the trunk arrives %.1f ps before the tree builder's branch: size it down" [expr {-$extra}]]
+}
+
+# the trunk stays where it stands through the repairs
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+}
