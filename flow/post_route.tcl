@@ -1,3 +1,8 @@
+# hold ECO on the routed layout, where the top sets a margin for it
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  source $::env(FLOW_DIR)/eco_hold.tcl
+}
+
 # the router can leave a few markers at the banks' pin edges: the nets there are routed again from
 # their guides, which closes them where another pass over the whole block does not
 set block [ord::get_db_block]

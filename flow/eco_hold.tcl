@@ -1,0 +1,84 @@
+# Hold ECO on the routed layout. The router's wires can leave a path short of the hold that the
+# global routes gave it, most often a long input wire: the layout is extracted, hold is read at the
+# fast corner with the inputs' extra margin, delay cells go in at the ends that miss, and only the
+# nets that they touch are routed again. The other cells stay where they are.
+set block [ord::get_db_block]
+
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/eco_hold.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+proc eco_hold_report {label} {
+  set slack [worst_slack -min]
+  utl::info FLW 50 [format "hold ECO, %s: worst hold %.1f ps" $label $slack]
+  return $slack
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_input_delay -min -$::env(HOLD_INPUT_MARGIN) {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+eco_extract
+set worst [eco_hold_report "extracted, before"]
+
+if {$worst < $::env(ECO_HOLD_MARGIN)} {
+  # the cells as they stand, to find what the repair adds or resizes
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  source $::env(REPAIR_TOOL_TCL)
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options -verbose
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  utl::info FLW 51 "hold ECO: $changed cells added or resized, [llength $touched] nets to route again"
+
+  # only the new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] &&
+        [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  eco_extract
+  eco_hold_report "extracted, after"
+}
