@@ -10,6 +10,10 @@ INSERTION_LIMIT_PS = 595.0
 # skew is the spread of the late clock arrivals over every flop of both levels, at the slow corner
 SKEW_LIMIT_PS = 100.0
 
+# the plan's trunk gives the lower and the upper partitions one arrival: their earliest flops, at the slow
+# corner, may differ by this much
+PARTITION_SPREAD_LIMIT_PS = 5.0
+
 LINES = {
     "mode": re.compile(r"mode (\w+)$"),
     "corner": re.compile(r"corner (\w+)$"),
@@ -102,6 +106,17 @@ def check_clocks(report, failures, slew_limit):
         if skew > SKEW_LIMIT_PS:
             failures.append(f"{name}: skew {skew:.1f} ps across the flops ({flops[3]} to {flops[4]}), "
                             f"limit {SKEW_LIMIT_PS:.0f}")
+        # the copies of a partition share one layout, so their earliest flops differ only by the trunk
+        copies = {kind: group for kind, group in groups.items() if re.fullmatch(r"u_head\d+_flop", kind)}
+        if copies:
+            earliest = {kind: group[1] for kind, group in copies.items()}
+            spread = max(earliest.values()) - min(earliest.values())
+            print(f"  {report['mode']} {report['corner']} partitions' earliest flops within {spread:.1f} ps")
+            if spread > PARTITION_SPREAD_LIMIT_PS:
+                first = min(earliest, key=earliest.get)
+                last = max(earliest, key=earliest.get)
+                failures.append(f"{name}: partitions' clocks {spread:.1f} ps apart ({first} to {last}), "
+                                f"limit {PARTITION_SPREAD_LIMIT_PS:.0f}")
     if slew_limit is not None and slew > slew_limit:
         failures.append(f"{name}: clock slew {slew:.1f} ps at {slew_pin}, limit {slew_limit:.0f}")
 

@@ -119,8 +119,15 @@ checks: check-flat-timing check-clocks check-cells check-utilization check-reset
 
 # each check must fail on its bad input
 BAD := $(BUILD)/checks/bad
-check-flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_targets.tcl
+check-flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_targets.tcl $(CHECKS)/clocks_func_slow.txt
 	mkdir -p $(BAD)
+	# the final report with one partition's flops 12 ps late, as an unbalanced trunk would leave them
+	python3 -c "import re, sys; sys.stdout.write(re.sub(r'(arrival u_head2_flop \d+) ([\d.]+) ([\d.]+)', \
+	  lambda m: f'{m[1]} {float(m[2]) + 12:.1f} {float(m[3]) + 12:.1f}', open(sys.argv[1]).read()))" \
+	  $(CHECKS)/clocks_func_slow.txt > $(BAD)/clocks_unbalanced.txt
+	if python3 scripts/check_flat.py --clocks $(BAD)/clocks_unbalanced.txt > $(BAD)/unbalanced.log; then \
+	  cat $(BAD)/unbalanced.log; echo "check_flat.py passed unbalanced partition clocks"; exit 1; fi
+	grep -q "partitions' clocks .* apart" $(BAD)/unbalanced.log
 	$(call flat_session,scripts/flat_timing.tcl,func_slow,tests/cases/flat_timing_bad/late_clock.sdc,$(BAD)/timing_late.txt)
 	$(call flat_session,scripts/clock_targets.tcl,func_slow,tests/cases/flat_timing_bad/late_clock.sdc,$(BAD)/clocks_late.txt)
 	$(call flat_session,scripts/flat_timing.tcl,func_slow,tests/cases/flat_timing_bad/no_clock.sdc,$(BAD)/timing_none.txt)
@@ -135,7 +142,7 @@ check-flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_targets.tcl
 	grep -q 'timing_missing.txt: missing' $(BAD)/flat.log
 	grep -q 'insertion delay' $(BAD)/flat.log
 	grep -q 'clocks_none.txt: no clock arrivals' $(BAD)/flat.log
-	@echo "flat timing and clock checks reject a late clock, no clock, an unparsed line and a missing report"
+	@echo "flat timing and clock checks reject a late clock, no clock, unbalanced partition clocks, an unparsed line and a missing report"
 
 check-cells-bad:
 	mkdir -p $(BAD)
