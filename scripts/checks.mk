@@ -176,10 +176,13 @@ check-scan-bad: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad
 
 # every level from the rtl to gds, the sign-off of each and the checks above
-# the top is signed off even when the partition fails, so that one run shows every miss
+# the top is signed off even when the partition fails, so that one run shows every miss;
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
 	$(MAKE) -k signoff-levels checks checks-bad
 
 signoff-levels:
-	status=0; signoff run signoff/kvc_head.toml || status=1; signoff run signoff/temuco_kvc.toml || status=1; exit $$status
+	status=0; signoff run signoff/kvc_head.toml $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/temuco_kvc.toml $(SIGNOFF_ARGS) || status=1; exit $$status
