@@ -2,7 +2,7 @@ include tools/checks_tools.mk
 
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
-.PHONY: signoff-levels
+.PHONY: signoff-levels top-clock-report
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -114,6 +114,16 @@ scan_shift = printf '%s\n' $(CHECKS)/kvc_head.v $(1) $(SIM_CELLS)/*.v tb/macros/
 check-scan: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 	$(call scan_shift,$(CHECKS)/temuco_kvc.v,$(CHECKS)/scan.log); status=$$?; \
 	  grep -e FAIL -e ERROR -e 'scan shift' $(CHECKS)/scan.log | tail -12; exit $$status
+
+# clock arrivals on the routed top by group at each corner, for the run records
+TOP_CLOCK_CORNERS := slow typical fast
+kit_corner_name = $(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))
+$(TOP)/clock_report_%.txt: $(TOP)/6_final.odb $(HEAD)/out/kvc_head.lef scripts/top_clock_report.tcl
+	REPORT_LIBS="$(call CORNER_CELLS,$(call kit_corner_name,$*)) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$*.lib" \
+	  REPORT_ODB=$(TOP)/6_final.odb REPORT_SPEF=$(TOP)/6_final.spef REPORT_SDC=constraints/temuco_kvc_func.sdc \
+	  REPORT_CORNER=$* REPORT_PARTITIONS=kvc_head REPORT_FILE=$@ $(PNR_SCRIPT) scripts/top_clock_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock_report_$(corner).txt)
+	cat $^
 
 checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan
 
