@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow.  Slacks are at the slow corner for setup and
 the fast corner for hold, in ps, and come from the sign-off run where there
-is one.  ``signoff.csv`` holds the figures recorded by the partition's whole
-sign-off, and the ``*.txt`` files hold excerpts of the clock-tree, route and
+is one.  ``signoff.csv`` holds the figures recorded by the last whole
+sign-off of each level, and the ``*.txt`` files hold excerpts of the clock-tree, route and
 sign-off reports.  A record follows for each run that decided
 something.
 
@@ -88,6 +88,28 @@ something.
      - 0
      - 48,944
      - `top-hold.rst`_
+   * - R7
+     - d26abcc
+     - temuco_kvc, R6's layout
+     - whole sign-off: PASS, recorded
+     - +12.9
+     - 0
+     - +1.9
+     - none
+     - 0
+     - 48,944
+     - `temuco_kvc-signoff.txt`_ (R7 part)
+   * - R8
+     - 323b990
+     - temuco_kvc, clock trunk
+     - routed, GDS, hold ECO, whole sign-off from a clean checkout
+     - +14.0
+     - 0
+     - +2.4
+     - none
+     - 0
+     - 48,531
+     - `top-clock-trunk.rst`_
    * - F1
      - 87b0cc5, b9778c3
      - interlock proof
@@ -108,3 +130,5 @@ something.
 .. _top-route.rst: top-route.rst
 .. _interlock-proof.rst: interlock-proof.rst
 .. _top-hold.rst: top-hold.rst
+.. _top-clock-trunk.rst: top-clock-trunk.rst
+.. _temuco_kvc-signoff.txt: temuco_kvc-signoff.txt
