@@ -47,9 +47,20 @@ proc trunk_cut_blockage {block blockage x1 y1 x2 y2} {
   }
 }
 
+# the kit's tap cell, as the tap step placed it
+proc trunk_tap_master {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      return [$inst getMaster]
+    }
+  }
+  utl::error FLW 69 "no tap cell in the block to copy"
+}
+
 # a buffer centred on a point, on the site and row there; outside the channels the legaliser
-# keeps it to within a few sites, and in the blocked channel between the columns it is fixed, as
-# nothing else stands there. Its output net takes the rule of the tree's root net.
+# keeps it to within a few sites. In the blocked channel between the columns, whose taps were
+# removed, it is fixed with a tap cell of its own on its west side, as nothing else stands there.
+# Its output net takes the rule of the tree's root net.
 proc trunk_buffer {block name master x y input_net rule} {
   set inst [odb::dbInst_create $block $master $name]
   set units [$block getDbUnitsPerMicron]
@@ -67,7 +78,13 @@ proc trunk_buffer {block name master x y input_net rule} {
       set area [$blockage getBBox]
       if {![$blockage isSoft] && $px >= [$area xMin] && $px < [$area xMax] && $py >= [$area yMin] && $py < [$area yMax]} {
         set status FIRM
-        trunk_cut_blockage $block $blockage $px $py [expr {$px + [$master getWidth]}] [expr {$py + [$master getHeight]}]
+        set tap_master [trunk_tap_master $block]
+        set tap [odb::dbInst_create $block $tap_master ${name}_tap]
+        set tap_x [expr {$px - [$tap_master getWidth]}]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $tap_x $py
+        $tap setPlacementStatus FIRM
+        trunk_cut_blockage $block $blockage $tap_x $py [expr {$px + [$master getWidth]}] [expr {$py + [$master getHeight]}]
         break
       }
     }
@@ -251,3 +268,4 @@ if {$extra > $::env(CTS_TRUNK_TOLERANCE)} {
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
 }
+global_connect
