@@ -44,7 +44,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         add partition_pin [get_pins $name/clk]
       }
     }
-  } elseif {[string match clktrunk_* $name]} {
+  } elseif {[string match clktrunk_* $name] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
     add trunk_buffer [get_pins $name/Y]
   }
 }
