@@ -66,6 +66,7 @@
       "+test=commands",
       "+test=conversion",
       "+test=selection",
+      "+test=histogram",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

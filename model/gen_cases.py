@@ -27,6 +27,7 @@ OP_WAIT_OPEN = 0x0D
 OP_FIGURE = 0x0E
 OP_WAIT_BEAT = 0x10
 OP_WAIT_WRITES = 0x11
+OP_SCAN = 0x12
 
 # command flags
 FLAG_MAP = 1
@@ -272,6 +273,11 @@ class Program:
         self.busy = False
         self.beats_open = False
         self.pause_queued = False
+
+    # the bench checks no output from the scan on, until the reset takes hold
+    def scan(self, cycles, reset_cycles=4):
+        self.op(OP_SCAN, cycles)
+        self.reset(reset_cycles)
 
     def wait_open(self, limit=2400):
         self.op(OP_WAIT_OPEN, limit)
@@ -621,6 +627,17 @@ def case_reset():
     p.settle()
     p.read_scores(1, [150, 151])
 
+    # after a scan session, with high scores in the words last read from the store
+    for h in range(HEADS):
+        p.set_head(h, 64, None, 0)
+    p.beat(2, MODE_CONSTANT, 0x3F00)
+    p.wait_beats()
+    for h in range(HEADS):
+        p.read_scores(h, [32])
+    p.settle()
+    p.scan(16)
+    p.wait_open()
+
     # the block still works
     full_setup(p, 128, 32, 16, base=0x9800, pool=200, seed=4)
     p.beats(0, 16, MODE_TYPICAL, 0x4500)
@@ -815,6 +832,50 @@ def case_selection():
     return p
 
 
+def case_histogram():
+    p = start("histogram", dict(latency=10, jitter=10))
+    rng = random.Random(19)
+
+    # Each half row of 8 tokens, one on each decode lane, scores into one bin index
+    # (1 to 47), with the fraction bits under the bin's own bit clear on lane 0 and
+    # set on lane 7. Half rows 47 to 49 score 0.
+    orders = [list(range(1, 48)) for _ in range(HEADS)]
+    orders[1].reverse()
+    for order in orders[2:]:
+        rng.shuffle(order)
+
+    def weight(index, lane):
+        if index == 0:
+            return 0x0000
+        position = index // 2
+        fraction = (index & 1) << 6 if position > 0 else 0
+        if lane == 7:
+            fraction |= 0x3F
+        elif lane > 0:
+            fraction |= rng.randrange(64)
+        return ((103 + position) << 7) | fraction
+
+    # thresholds at bin indices 0, 30, 20 and 6, the third taking the whole of its bin
+    cuts = [(0, 5), (30, 5), (20, 8), (6, 1)]
+    full_setup(p, 400, None, 0, base=0x5000, pool=200, seed=19)
+    for h, (index, quota) in enumerate(cuts):
+        p.set_head(h, None, 8 * (47 - index) + quota)
+    for row in range(25):
+        lanes = []
+        for h in range(HEADS):
+            for half in range(2):
+                n = 2 * row + half
+                index = orders[h][n] if n < 47 else 0
+                lanes += [weight(index, lane) for lane in range(8)]
+        p.table_beat(row, lanes)
+    p.wait_beats()
+    p.compact()
+    check_after_compaction(p, rng, 8)
+    p.release()
+    p.end()
+    return p
+
+
 def case_random(seed):
     rng = random.Random(100 + seed)
     p = start("random_s%d" % seed, dict(latency=rng.randint(5, 200), jitter=rng.randint(0, 100)))
@@ -891,7 +952,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     programs = [case_workload(), case_accumulate(), case_interlock(), case_freelist(), case_reset(),
                 case_network(), case_commands(), case_conversion(), case_selection(),
-                case_random(1), case_random(2)]
+                case_histogram(), case_random(1), case_random(2)]
     for program in programs:
         program.write()
         print("%-12s %6d operations %6d survivors" % (program.name, len(program.lines), len(program.survivors)))
