@@ -10,7 +10,7 @@ eval "$(python3 - "$design" <<'PY'
 import json, shlex, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
-files = bench["files"] if "instance" in bench else design["files"] + bench["files"]
+files = design["files"] + bench["files"]
 print("top=%s" % shlex.quote(bench["top"]))
 print("files=%s" % shlex.quote(" ".join(files)))
 print("period=%s" % design["clocks"][0]["period_ns"])
