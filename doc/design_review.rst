@@ -45,7 +45,7 @@ Findings
      - Bumps on a 30 um checkerboard, 15 um pads, feed points along the M9
        straps under each pad.  The limit is shared as 1.0% in the partition
        and 2.0% at the top.
-     - sign-off ``ir``: partition 0.19% (run R4), top 1.64% fed from the bumps (run R6)
+     - sign-off ``ir``: partition 0.19% (run R4), top 1.64% fed from the bumps (run R8)
    * - DR-4
      - The west column cannot hold the page map and the free list, and the
        weight pins do not fit beside the strip.
@@ -105,12 +105,13 @@ Findings
      - The top's launching registers are clocked about 20 ps after the
        partition's input registers, and its capturing registers 20 ps before
        the partition's output registers.
-     - top sign-off hold at the fast corner: +1.9 ps (run R6); flat hold +2.6 ps
+     - top sign-off hold at the fast corner: +2.0 ps (run R8); flat hold +3.1 ps
    * - L-2
      - The upper partitions' clock pins are 235 um from the root.
      - low
      - Trunk budget 200 ps, flat insertion planned at 450 ps.
-     - flat clock check (run R6): 422.5 ps at most
+     - top clock report (run R8): partition clock pins at 193.1 to 194.9 ps from
+       the root; flat clock check: insertion 439.4 ps at most
    * - L-3
      - SRAM inputs need 50 ps of hold at every corner.
      - low

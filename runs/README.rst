@@ -100,16 +100,27 @@ something.
      - 48,944
      - `temuco_kvc-signoff.txt`_ (R7 part)
    * - R8
-     - 323b990
+     - afb1cb2
      - temuco_kvc, clock trunk
      - routed, GDS, hold ECO, whole sign-off from a clean checkout
-     - +14.0
+     - +10.9
      - 0
-     - +2.4
+     - +2.0
      - none
      - 0
-     - 48,531
+     - 48,649
      - `top-clock-trunk.rst`_
+   * - T1
+     - 2f4cb56
+     - both levels, new tests
+     - sign-off bench, coverage, mutants and gate-level simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants.rst`_
    * - F1
      - 87b0cc5, b9778c3
      - interlock proof
@@ -131,4 +142,5 @@ something.
 .. _interlock-proof.rst: interlock-proof.rst
 .. _top-hold.rst: top-hold.rst
 .. _top-clock-trunk.rst: top-clock-trunk.rst
+.. _mutants.rst: mutants.rst
 .. _temuco_kvc-signoff.txt: temuco_kvc-signoff.txt
