@@ -58,7 +58,7 @@ top-synth: $(TOP)/synth/temuco_kvc.v
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/check_supply.tcl flow/clear_channels.tcl flow/dont_use.tcl flow/boundary.tcl flow/parasitics.tcl \
-	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/floorplan.py tools/cts.tcl \
+	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/partition_repeaters.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/floorplan.py tools/cts.tcl \
 	constraints/clock.sdc
 
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE

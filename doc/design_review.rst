@@ -190,3 +190,35 @@ Findings
        pages a head are open, and the merger keeps at least four page records
        a head.
      - ``test=network``
+   * - R3-1
+     - With the column at 36.018 um the partitions' pins lie 0.018 um off the
+       top's M3 and M5 tracks (``clk`` at 121.326 um is 2527.375 M5 pitches
+       from the track origin).
+     - low
+     - The column is 36.288 um, 84 steps of the 0.432 um grid on which sites,
+       M3 and M5 tracks meet, and the partitions stand whole steps apart.
+     - floorplan rule check; top detailed route, 0 violations (run R16)
+   * - R3-2
+     - The blocked vertical channel starts at the lower partitions' south
+       edge, which leaves 8 rows of 2.16 um at its mouth open to logic, the
+       cells that once drew the upper partitions' nets into it.
+     - low
+     - The hard blockage starts at the keep-out, 2.16 um below the partitions.
+     - floorplan rule check (keep-outs) on the placement of run R16
+   * - R3-3
+     - The middle channel of 7.83 um has 163 M4 and about 98 free M6 tracks
+       against 253 and 190 at 12.15 um, where the old layout already reached
+       114% just east of the crossing.  Scaled, that demand is 177%.
+     - medium
+     - Judged at global route.  The first route at 7.83 um overflowed there
+       (143%), because the repairs' repeaters on the upper partitions' nets
+       were legalized into the west column.  Each net between the strip and
+       an upper partition now has one fixed repeater and a wire that the
+       repairs leave alone, and the channel carries only short jogs.
+     - top global route, runs R9 to R16 (``runs/top-channels.rst``)
+   * - R3-4
+     - The plan gave the middle channel's repeaters as measured in a 10.8 um
+       channel, but that layout's middle channel was 12.15 um.
+     - low
+     - The plan states 12.15 um.
+     - document

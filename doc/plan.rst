@@ -160,9 +160,10 @@ partition routes on M1 to M6, with its supply pins on M6 straps.
 Top
 ~~~
 
-The top is about 355 x 265 um: a west column of 36 um, two partitions of
-156 um and a channel of 6 um across, and a south strip of 62 um, two partitions
-of 98 um and a channel of 6 um up.
+The top is 385.07 x 284.85 um: a west column of 36.29 um, two partitions of
+170.64 um and a vertical channel of 6.48 um across, and a south strip of
+62.64 um, two partitions of 106.65 um and a middle channel of 7.83 um up.
+Channels are at most 8 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +171,9 @@ of 98 um and a channel of 6 um up.
    * - Region
      - Contents
    * - south strip
-     - ``wt_`` pins on its west edge (M4, M6), the weight input register, slice registers under each column, free-list macros and allocator at the west end, read fan-out, read request arbiter, merger, clock entry in the middle, scan ports
+     - ``wt_`` pins on its west edge (M4, M6), the weight input register, each head's slice registers under its column's weight pins, read fan-out, read request arbiter, merger, repeaters of the upper partitions' inputs along its north edge, clock entry in the middle, scan ports
    * - west column
-     - ``cmd_`` and ``rsp_`` pins above the strip, command decoder, page map upright and mirrored so that its pins face east
+     - ``cmd_`` and ``rsp_`` pins above the strip, command decoder, the two free-list macros just above the strip with their pins facing each other, allocator, page map upright and mirrored so that its pins face east
    * - ``u_head0`` (west), ``u_head1`` (east)
      - lower partitions, pins facing the strip
    * - ``u_head2`` (west), ``u_head3`` (east)
@@ -187,13 +188,60 @@ traffic fills at most 70% of the usable tracks when the strip is
 
    h = 1180 / (0.70 x 0.75 x 36.5) = 62 um
 
-The first global-route congestion map of the top checks this figure.  The
-upper partitions' pins are reached over the lower ones: about 650 signals over
-156 um take about 40% of the M7 tracks once the supply connections are counted.
+The figure holds only where the whole height is open to M2 and M4, so no
+macro stands in the strip: the free lists, which close M1 to M4 over 42 um of
+its height, stand in the west column.  The upper partitions' pins are reached
+over the lower ones: about 575 signals of each upper partition over 170.64 um
+take about 30% of the free M7 tracks once the supply stripes are counted.
+
+Every net between the strip and an upper partition has one repeater, placed
+and fixed before global placement: under the pin at the strip's north edge for
+an input, and beside the pin in the middle channel for an output.  The wire
+between the repeater and the pin is kept from the repairs, so it runs straight
+up on M7.  Without them the repairs' repeaters on these 115 um wires were
+legalized to the nearest free rows, most often in the west column, and the
+nets then ran east along the middle channel.  For the same reason each head's
+slice registers are held by a placement region in the strip under its column's
+weight pins.
 
 Top signals route up to M7.  M8 and M9 carry the top's supply grid, which
 reaches the partitions' M6 straps through M7.  Top cells in the channels are
 repeaters, hold buffers and clock buffers only.
+
+Channels
+~~~~~~~~
+
+Each channel is sized from what it must hold.  The partitions' 2.16 um
+keep-outs stand on both sides of it.  The partitions stand on a grid of
+0.432 um from the die's origin (the column is 36.288 um), the step at which
+sites, M3 tracks and M5 tracks meet, so that the pins of all four copies land
+on the top's tracks.
+
+===============  ==========  =======================================================
+Channel          Width       Contents
+===============  ==========  =======================================================
+vertical         6.48 um     the clock trunk's centre buffer (BUFx24, 1.62 um) and
+                             its tap cell (0.11 um) in one 2.16 um column of rows
+                             between the keep-outs; a hard blockage elsewhere
+middle           7.83 um     13 rows (3.51 um) between the keep-outs for the trunk's
+                             upper buffer, the upper partitions' two clock leaves and
+                             the repeaters on their nets
+===============  ==========  =======================================================
+
+The vertical channel holds no logic.  Cells there drew the upper partitions'
+nets into it, and with 6 um soft channels the global route overflowed at
+146%.  Its width is 2 x 2.16 + 2.16 = 6.48 um, which is 15 steps of the grid.
+
+The middle channel faces the upper partitions' pins.  Their nets climb from
+the strip over the lower partitions on vertical M7 and drop to the M3 and M5
+pins in the channel, so its horizontal tracks (163 on M4 and 122 on M6) carry
+only the short jogs from an M7 track to its pin, plus the trunk's upper arm.
+Its rows take the repeaters of those nets, which held 241 um2 (2,118 cells)
+in the 12.15 um middle channel of the first full layout.  In 13 rows of 349 um
+(1,224 um2) that is 20% of the rows.  Hold cells on the upper partitions'
+input paths stand at the launching end, in the strip, where there is room.
+The width is the largest under 8 um that keeps the partitions on the 2.16 um
+grid on which rows and M4 tracks meet: 114.48 - 106.65 = 7.83 um.
 
 Clocks
 ------

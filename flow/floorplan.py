@@ -12,6 +12,9 @@ ROW_HEIGHT = 0.270
 # rows and M4 tracks (0.048) meet every 2.16 um, so macro pins land on track
 MACRO_Y_GRID = 2.160
 M5_PITCH = 0.048
+# partitions a whole number of sites, M3 and M5 tracks apart keep every copy's pins on the top's tracks
+PIN_GRID = 0.432
+CHANNEL_MAX = 8.0
 
 UTILIZATION = 0.56
 ASPECT = 1.6
@@ -172,25 +175,34 @@ def top_plan(args, areas, sizes):
     macros = {page_map: sizes[page_map], free_list: sizes[free_list], "kvc_head": (head_width, head_height)}
     cells, flops, std_area = cell_area(counts, areas, macros)
 
-    column = 36.018
+    column = snap_up(36.0, PIN_GRID)
     strip = snap_up(62.0, MACRO_Y_GRID)
-    # the middle channel takes the repeaters and clock and hold buffers at the upper partitions' pins
-    channel = 10.8
+    # the vertical channel holds the trunk's centre buffer and its tap between the partitions' keep-outs;
+    # the middle channel the upper partitions' clock leaves and the repeaters at their pins, in 13 rows
+    halo = 2.16
+    vertical_channel = snap_up(head_width + 2 * halo + 2.16, PIN_GRID) - head_width
+    middle_channel = snap_down(head_height + CHANNEL_MAX, MACRO_Y_GRID) - head_height
+    if vertical_channel > CHANNEL_MAX or middle_channel > CHANNEL_MAX:
+        raise SystemExit(f"channels of {vertical_channel:.3f} and {middle_channel:.3f} um, limit {CHANNEL_MAX}")
     places = []
     for index, (col, row) in enumerate([(0, 0), (1, 0), (0, 1), (1, 1)]):
-        x = snap_up(column + col * (head_width + channel), SITE_WIDTH)
-        y = snap_up(strip + row * (head_height + channel), MACRO_Y_GRID)
+        x = column + col * (head_width + vertical_channel)
+        y = strip + row * (head_height + middle_channel)
         places.append({"master": "kvc_head", "name": f"u_head{index}", "x": round(x, 3), "y": round(y, 3), "orient": "R0"})
     width = snap_up(places[-1]["x"] + head_width + 1.0, SITE_WIDTH)
     height = snap_up(places[-1]["y"] + head_height + 1.0, ROW_HEIGHT)
 
     map_width, map_height = sizes[page_map]
     places.append({"master": page_map, "x": 0.0, "y": round(snap_down(height - map_height, MACRO_Y_GRID), 3), "orient": "MY"})
+    # the free lists stand in the west column just above the strip, pins facing each other across a
+    # shared gap: at the strip's west end they closed M2 and M4 across the weight bus
     list_width, list_height = sizes[free_list]
-    list_y = round(snap_down(strip - list_height - 4.0, MACRO_Y_GRID), 3)
-    for index in range(2):
-        x = snap_down(14.0 + index * (list_width + 4.0), SITE_WIDTH)
-        places.append({"master": free_list, "x": round(x, 3), "y": list_y, "orient": "MY"})
+    list_y = round(snap_up(strip + halo, MACRO_Y_GRID), 3)
+    list_gap = 6.048
+    east_list = snap_down(column - halo - list_width, SITE_WIDTH)
+    west_list = snap_down(east_list - list_gap - list_width, SITE_WIDTH)
+    places.append({"master": free_list, "x": round(west_list, 3), "y": list_y, "orient": "MY"})
+    places.append({"master": free_list, "x": round(east_list, 3), "y": list_y, "orient": "R0"})
 
     # the clock trunk: an H whose centre stands in the channel between the columns, halfway between
     # its buffers below the lower and the upper partitions' clock pins (on their south edges)
@@ -209,8 +221,31 @@ def top_plan(args, areas, sizes):
     # the channel between the columns stays empty but for the trunk's buffers: cells there drew the
     # upper partitions' nets into it and it overflowed; the middle channel takes repeaters and clock
     # and hold buffers only
-    channels = [[round(between_x, 3), places[0]["y"], places[1]["x"], round(height, 3)]]
+    channels = [[round(between_x, 3), round(places[0]["y"] - halo, 3), places[1]["x"], round(height, 3)]]
     buffer_channels = [[places[0]["x"], round(between_y, 3), round(width, 3), places[2]["y"]]]
+
+    # the upper partitions' nets to and from the strip get one repeater each, fixed before global
+    # placement under the pin at the strip's top for an input and beside the pin in the middle channel
+    # for an output; the wire between the repeater and the pin is left alone by the repairs, so that it
+    # runs straight on M7 over the lower partition, and the placer keeps the strip's end of the net
+    # in the strip
+    repeaters = {
+        "partitions": [place["name"] for place in places[2:4]],
+        "pins": ["wt_*", "rw_*", "rq_*", "ww_*"],
+        "strip_y": round(strip - halo - ROW_HEIGHT, 3),
+        "channel_y": round(places[2]["y"] - halo - ROW_HEIGHT, 3),
+    }
+
+    # each head's weight slice registers stand fixed under its weight pins in the strip's north part,
+    # neighbours spread over 16 rows three apart; left to the placer they met at the west end of the
+    # strip, where the weight bus enters, and overflowed it
+    slices = {
+        "partitions": [place["name"] for place in places[:4]],
+        "pins": ["wt_*"],
+        "y": round(strip - halo - 3 * ROW_HEIGHT, 3),
+        "rows": 16,
+        "pitch": round(3 * ROW_HEIGHT, 3),
+    }
 
     # scan ports under the partition or strip half whose chain they carry
     west_chains = list(range(0, 16)) + list(range(32, 48)) + list(range(64, 76))
@@ -234,12 +269,14 @@ def top_plan(args, areas, sizes):
         "std_area": round(std_area, 1),
         "strip": strip,
         "column": column,
-        "channel": channel,
-        "halo": 2.16,
+        "channel": {"vertical": round(vertical_channel, 3), "middle": round(middle_channel, 3)},
+        "halo": halo,
         "macros": places,
         "channels": channels,
         "buffer_channels": buffer_channels,
         "trunk": trunk,
+        "repeaters": repeaters,
+        "slices": slices,
         "pins": pins,
         "pin_layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing_layers": ["M2", "M7"],
@@ -257,7 +294,8 @@ def tcl_value(value):
         return "{" + " ".join(tcl_value(item) for item in value) + "}"
     if isinstance(value, dict):
         return "{" + " ".join(f"{key} {tcl_value(item)}" for key, item in value.items()) + "}"
-    return str(value)
+    text = str(value)
+    return "{" + text + "}" if any(c in text for c in "[]\\$ ") else text
 
 
 def write_outputs(plan, out_dir):
@@ -275,6 +313,8 @@ def write_outputs(plan, out_dir):
         f"set floorplan_channels {tcl_value(plan.get('channels', []))}",
         f"set floorplan_buffer_channels {tcl_value(plan.get('buffer_channels', []))}",
         f"set floorplan_trunk {tcl_value(plan.get('trunk', {}))}",
+        f"set floorplan_repeaters {tcl_value(plan.get('repeaters', {}))}",
+        f"set floorplan_slices {tcl_value(plan.get('slices', {}))}",
     ]
     (out_dir / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 

@@ -52,16 +52,27 @@ proc walk {strip} {
     [lsort -integer -index 1 -decreasing [lrange $strip $half end]]
 }
 
+# with SCAN_CLOCK_GROUPS, a chain also walks the flops of each clock net (the root's or a clock gate's)
+# in a run of their own, so that a hop stays under one branch of the tree and its common path
+set by_clock [expr {[info exists ::env(SCAN_CLOCK_GROUPS)] && $::env(SCAN_CLOCK_GROUPS)}]
+
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set parts {{} {} {}}
+  set parts {}
   foreach flop [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
-    set name [[lindex $flop 2] getName]
-    set group [expr {[dict exists $groups $name] ? [dict get $groups $name] : 1}]
-    lset parts $group [concat [lindex $parts $group] [list $flop]]
+    set inst [lindex $flop 2]
+    set group [expr {[dict exists $groups [$inst getName]] ? [dict get $groups [$inst getName]] : 1}]
+    set clock [expr {$by_clock ? [[[$inst findITerm CLK] getNet] getName] : ""}]
+    dict lappend parts [list $group $clock] $flop
   }
-  set strip [concat {*}[lmap part $parts {walk $part}]]
+  # clock nets from south to north by their first flop, within each boundary group
+  set order {}
+  dict for {key part} $parts {
+    lappend order [list [lindex $key 0] [tcl::mathfunc::min {*}[lmap flop $part {lindex $flop 1}]] $key]
+  }
+  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+  set strip [concat {*}[lmap entry $order {walk [dict get $parts [lindex $entry 2]]}]]
 
   set previous [[$block findBTerm "scan_in\[[expr {$first_port + $chain}]\]"] getNet]
   foreach flop $strip {

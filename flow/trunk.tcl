@@ -160,9 +160,6 @@ foreach iterm [$root getITerms] {
   }
 }
 set rule [$root_net getNonDefaultRule]
-set root_loads [lmap i [$root_net getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
-set before_loads [lmap i $root_loads {trunk_iterm_name $i}]
-lassign [trunk_arrival $before_loads] root_loads_arrival
 
 # free the pins, and remove the tree's buffers that then drive nothing
 set dead_nets [lmap point $clock_pins {[[lindex $point 2] getNet] getName}]
@@ -192,6 +189,12 @@ while {[llength $dead_nets] > 0} {
   odb::dbNet_destroy $net
 }
 utl::info FLW 63 "tree buffers that drove only the partition pins removed: $removed"
+
+# the root's loads that remain, the registers' tree
+set root_loads [lmap i [$root_net getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]
+set before_loads [lmap i $root_loads {trunk_iterm_name $i}]
+estimate_parasitics -placement
+lassign [trunk_arrival $before_loads] root_loads_arrival
 
 # the trunk
 set x [dict get $trunk_plan x]

@@ -24,6 +24,15 @@ export SCAN_FIRST_PORT = 64
 # the 1,033 weight pins need every track of the strip's west edge on M4 and M6
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
+# one repeater on each net between the strip and an upper partition, and the weight slice registers
+# under their pins, fixed before global placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/partition_repeaters.tcl
+export PARTITION_REPEATER = BUFx6f_ASAP7_75t_R
+
+# scan chains walk the flops of each clock net in a run of their own (flow/scan_stitch.tcl): hops
+# between gated branches of the tree took a hold cell each
+export SCAN_CLOCK_GROUPS = 1
+
 # clock tree: boundary registers 20 ps off the partitions' flops
 export CTS_PARTITIONS = kvc_head
 export CTS_BOUNDARY_SKEW = 20
