@@ -179,15 +179,21 @@ top-check-floorplan: $(TOP)/3_place.odb
 	  --macro-lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef
 check-floorplan: head-check-floorplan top-check-floorplan
 
-# the rule script must reject a floorplan whose bank pair and pin are wrong
+# the rule script must reject a partition whose bank pair and pin are wrong, and a top whose
+# channels are too wide
 BAD_CASE := tests/cases/floorplan_bad
+BAD_TOP := tests/cases/floorplan_bad_top
 check-floorplan-bad:
 	@if $(CHECK_FLOORPLAN) --plan $(BAD_CASE)/plan.json --floorplan $(BAD_CASE)/kvc_head.def \
 	  --placed $(BAD_CASE)/kvc_head.def --config flow/kvc_head/config.mk --macro-lef $(MACRO_LEFS_kvc_head) \
 	  > $(BUILD)/floorplan_bad.log; then echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 	@grep -q 'do not face each other' $(BUILD)/floorplan_bad.log
 	@grep -q 'sts_ready on the top edge' $(BUILD)/floorplan_bad.log
-	@echo "check_floorplan.py rejects the bad floorplan"
+	@if $(CHECK_FLOORPLAN) --plan $(BAD_TOP)/plan.json --floorplan $(BAD_TOP)/temuco_kvc.def \
+	  --config flow/temuco_kvc/config.mk --macro-lef $(MACRO_LEFS_temuco_kvc) $(BAD_TOP)/kvc_head.lef \
+	  > $(BUILD)/floorplan_bad_top.log; then echo "check_floorplan.py passed a top with wide channels"; exit 1; fi
+	@grep -q 'channel of 10.80 um between u_head0 and u_head1, limit 8.0' $(BUILD)/floorplan_bad_top.log
+	@echo "check_floorplan.py rejects the bad floorplans"
 
 # pictures of the placed and routed layouts, and the top's global-route congestion
 picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(3)) \

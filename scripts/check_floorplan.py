@@ -24,6 +24,7 @@ RULES = {
                   "rd_*": "bottom", "wr_*": "bottom", "scan_*": "bottom", "clk": "bottom", "rst_n": "bottom"},
         "layers": {"left": ["M4", "M6"], "bottom": ["M5", "M7"]},
         "routing": ("M2", "M7"),
+        "channel_max": 8.0,
         "chains": (64, 24),
         "chain_max": 600,
     },
@@ -144,6 +145,8 @@ def check_level(plan, def_path, lefs, cell_areas, check):
                          f"{level}: {hit['name']} turned {hit['orient']}, planned {place['orient']}")
             check.expect(hit["status"] == "FIXED", f"{level}: {hit['name']} is {hit['status']}, not FIXED")
     check_facing(level, macros, sizes, die, check)
+    if "channel_max" in RULES[level]:
+        check_channels(level, macros, sizes, RULES[level]["channel_max"], check)
     boxes = []
     for macro in macros:
         w, h = rotated(sizes[macro["master"]], macro["orient"])
@@ -219,6 +222,36 @@ def check_facing(level, macros, sizes, die, check):
             check.expect(PIN_SIDE.get(west["orient"]) == "east" and PIN_SIDE.get(east["orient"]) == "west",
                          f"{level}: {west['name']} and {east['name']} do not face each other")
             check.expect(8.0 <= channel <= 12.0, f"{level}: channel of {channel:.2f} um between {west['name']} and {east['name']}")
+
+
+def check_channels(level, macros, sizes, limit, check):
+    """every gap between facing edges of two partitions, where they overlap across it"""
+    partitions = [m for m in macros if m["master"] == "kvc_head"]
+    boxes = []
+    for macro in partitions:
+        w, h = rotated(sizes[macro["master"]], macro["orient"])
+        boxes.append((macro["name"], (macro["x"], macro["y"], macro["x"] + w, macro["y"] + h)))
+    channels = []
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            across_y = min(box[3], other_box[3]) - max(box[1], other_box[1])
+            across_x = min(box[2], other_box[2]) - max(box[0], other_box[0])
+            if across_y > 0:
+                gap = max(other_box[0] - box[2], box[0] - other_box[2])
+            elif across_x > 0:
+                gap = max(other_box[1] - box[3], box[1] - other_box[3])
+            else:
+                continue
+            # a partition between the two makes them no channel
+            between = [n for n, b in boxes if n not in (name, other)
+                       and b[0] < max(box[2], other_box[2]) and b[2] > min(box[0], other_box[0])
+                       and b[1] < max(box[3], other_box[3]) and b[3] > min(box[1], other_box[1])]
+            if gap > 0 and not between:
+                channels.append((name, other, gap))
+    check.expect(len(channels) == 4, f"{level}: {len(channels)} channels between partitions, planned 4")
+    for name, other, gap in channels:
+        print(f"{level}: channel of {gap:.3f} um between {name} and {other}")
+        check.expect(gap <= limit + 1e-6, f"{level}: channel of {gap:.2f} um between {name} and {other}, limit {limit:.1f}")
 
 
 def trace_chains(nets, components, flops, first, count):
