@@ -74,12 +74,12 @@ def main():
               f"{figures['area']:14.1f} {figures['hold_area']:10.1f} {hold:6.1%}")
         if slvt > SLVT_LIMIT:
             failures.append(f"{level}: SLVT {slvt:.1%} of cells, limit {SLVT_LIMIT:.0%}")
-        if level in levels and hold >= HOLD_LIMIT:
+        if hold >= HOLD_LIMIT:
             failures.append(f"{level}: hold buffers {hold:.1%} of standard-cell area, limit {HOLD_LIMIT:.0%}")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{2 * len(levels) + 1 - len(failures)} passed, {len(failures)} failed")
+    print(f"{2 * (len(levels) + 1) - len(failures)} passed, {len(failures)} failed")
     sys.exit(1 if failures else 0)
 
 

@@ -2,7 +2,7 @@ include tools/checks_tools.mk
 
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
-.PHONY: signoff-levels top-clock-report
+.PHONY: signoff-levels top-clock-report hold-causes
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -73,6 +73,13 @@ HOLD_BUFFERS ?= hold*
 check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 	python3 scripts/cell_shares.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
 	  --cell-lef $(CELL_LEFS) --hold-pattern '$(HOLD_BUFFERS)'
+
+# hold cells of each level by cause: input port, partition boundary, scan hop or other
+HOLD_CAUSES = python3 scripts/hold_causes.py --hold-pattern '$(HOLD_BUFFERS)' --lef $(CELL_LEFS)
+hold-causes: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
+	$(HOLD_CAUSES) $(MACRO_LEFS_kvc_head) --netlist $(CHECKS)/kvc_head.v --top kvc_head | tee $(CHECKS)/hold_causes.txt
+	$(HOLD_CAUSES) $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef --netlist $(CHECKS)/temuco_kvc.v \
+	  --top temuco_kvc | tee -a $(CHECKS)/hold_causes.txt
 
 # partition utilization and aspect at the floorplan, by the floorplan rules
 check-utilization: $(HEAD)/2_floorplan.odb
