@@ -147,14 +147,15 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 	$(call block_view,temuco_kvc,$(TOP)/6_final.odb,fast,$(call TOP_VIEW_LIBS,FF,fast),$(HANDOFF)/temuco_kvc_fast.lib)
 	cp $(TOP)/out/final.gds $(HANDOFF)/temuco_kvc.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/temuco_kvc.v
-	cp $(HANDOFF)/temuco_kvc_slow.lib.spef $(HANDOFF)/temuco_kvc.spef
 	cp $(HEAD)/6_final.v $(HANDOFF)/kvc_head.v
 	cp $(HEAD)/out/kvc_head.lef $(HEAD)/out/kvc_head_slow.lib $(HEAD)/out/kvc_head_typical.lib \
 	  $(HEAD)/out/kvc_head_fast.lib $(HANDOFF)/
-	cp $(HEAD)/out/kvc_head_slow.lib.spef $(HANDOFF)/kvc_head.spef
-	cp constraints/clock.sdc constraints/temuco_kvc.sdc constraints/temuco_kvc_func.sdc \
-	  constraints/temuco_kvc_shift.sdc $(HANDOFF)/
-handoff: $(HANDOFF)/temuco_kvc.lef
+	for corner in slow typical fast; do \
+	  mv $(HANDOFF)/temuco_kvc_$$corner.lib.spef $(HANDOFF)/temuco_kvc_$$corner.spef; \
+	  cp $(HEAD)/out/kvc_head_$$corner.lib.spef $(HANDOFF)/kvc_head_$$corner.spef; done
+# the project's own constraints count port delays through the sign-off command's helper, so the
+# hand-off carries the stand-alone ones that handoff-sdc writes
+handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-reports
 
 # equivalence of the placed partition with its rtl
 head-eqcheck: $(HEAD)/3_place.odb
@@ -201,7 +202,7 @@ picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICT
 head-picture: $(HEAD)/3_place.odb $(HEAD)/out/final.def
 	$(call picture,$(HEAD)/3_place.def,$(MACRO_LEFS_kvc_head),$(HEAD)/place.png)
 	$(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/route.png,0.3)
-top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def
+top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 	$(call picture,$(TOP)/3_place.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/place.png,0.6)
 	$(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/route.png,0.6)
 	python3 flow/congestion_map.py --plan $(TOP)/floorplan.json --head $(HEAD)/floorplan.json \
@@ -215,4 +216,6 @@ bench:
 ci: bench head-place head-eqcheck head-early top-synth top-early head-check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
+include scripts/handoff_sdc.mk
+include scripts/handoff_reports.mk
 include formal/formal.mk
