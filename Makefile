@@ -153,9 +153,11 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 	for corner in slow typical fast; do \
 	  mv $(HANDOFF)/temuco_kvc_$$corner.lib.spef $(HANDOFF)/temuco_kvc_$$corner.spef; \
 	  cp $(HEAD)/out/kvc_head_$$corner.lib.spef $(HANDOFF)/kvc_head_$$corner.spef; done
+	mkdir -p $(BUILD)/handoff_logs
+	mv $(HANDOFF)/*.log $(BUILD)/handoff_logs/
 # the project's own constraints count port delays through the sign-off command's helper, so the
 # hand-off carries the stand-alone ones that handoff-sdc writes
-handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-reports
+handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports
 
 # equivalence of the placed partition with its rtl
 head-eqcheck: $(HEAD)/3_place.odb
