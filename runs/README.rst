@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow.  Slacks are at the slow corner for setup and
-the fast corner for hold, in ps, and come from the sign-off run where there
-is one.  ``signoff.csv`` holds the figures recorded by the last whole
-sign-off of each level, and the ``*.txt`` files hold excerpts of the clock-tree, route and
-sign-off reports.  A record follows for each run that decided
-something.
+Each row is one run of the flow. Slacks are at the slow corner for setup and
+the fast corner for hold, in ps, and come from the sign-off run where there is
+one, and otherwise from the flow's final report. Area is the level's
+standard-cell area in the flow's final report; it was not kept for the early
+runs, which give their cell count instead, and n/r marks a figure that was not
+recorded. ``signoff.csv`` holds the figures recorded by the last whole
+sign-off of each level, and the ``*.txt`` files hold excerpts of the
+clock-tree, route and sign-off reports. A record follows for each run that
+decided something.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +23,7 @@ something.
      - Hold WNS
      - Overflow
      - DRC
-     - Cells
+     - Area
      - Record
    * - R1
      - 21fa39e
@@ -31,7 +34,7 @@ something.
      - -3.9
      - not run
      - not run
-     - 32,445
+     - not kept (32,445 cells)
      - `first-synthesis.rst`_, `partition-placement.rst`_
    * - R2
      - 21fa39e
@@ -42,7 +45,7 @@ something.
      - -6.6
      - not run
      - not run
-     - 27,631
+     - not kept (27,631 cells)
      - `top-placement.rst`_
    * - R3
      - 6375ea2
@@ -53,7 +56,7 @@ something.
      - -10.0
      - not run
      - not run
-     - 28,295
+     - not kept (28,295 cells)
      - `partition-placement.rst`_
    * - R4
      - d320a7b
@@ -64,7 +67,7 @@ something.
      - +7.5
      - none
      - 0
-     - 34,672
+     - 5,794.5 um2
      - `partition-route.rst`_
    * - R5
      - d320a7b
@@ -75,7 +78,7 @@ something.
      - -3.1
      - none
      - 0
-     - 51,659
+     - not kept (51,659 cells)
      - `top-route.rst`_
    * - R6
      - 9af052b
@@ -86,7 +89,7 @@ something.
      - +1.9
      - none
      - 0
-     - 48,944
+     - not kept (48,944 cells)
      - `top-hold.rst`_
    * - R7
      - d26abcc
@@ -97,7 +100,7 @@ something.
      - +1.9
      - none
      - 0
-     - 48,944
+     - not kept (48,944 cells)
      - `temuco_kvc-signoff.txt`_ (R7 part)
    * - R8
      - afb1cb2
@@ -108,8 +111,107 @@ something.
      - +2.0
      - none
      - 0
-     - 48,649
+     - 7,869.2 um2
      - `top-clock-trunk.rst`_
+   * - R9
+     - before fb505e8
+     - temuco_kvc, 8 um channels
+     - routed, GDS
+     - -41.8
+     - -197.0
+     - +2.9 (flow)
+     - 18,487 tracks
+     - 0
+     - 8,743.2 um2
+     - `top-channels.rst`_
+   * - R10
+     - before fb505e8
+     - temuco_kvc, slice regions
+     - global route failed
+     - n/r
+     - n/r
+     - n/r
+     - failed, 1,573%
+     - not run
+     - not kept
+     - `top-channels.rst`_
+   * - R11
+     - before fb505e8
+     - temuco_kvc, partition repeaters
+     - global route failed
+     - n/r
+     - n/r
+     - n/r
+     - failed, 444%
+     - not run
+     - not kept
+     - `top-channels.rst`_
+   * - R12
+     - before fb505e8
+     - temuco_kvc, free lists moved
+     - routed, GDS, hold ECO
+     - -15.8
+     - -282.9
+     - +3.1 (flow)
+     - 2,267 tracks
+     - 0
+     - 8,434.1 um2
+     - `top-channels.rst`_
+   * - R13
+     - before fb505e8
+     - temuco_kvc, density 0.45
+     - routed, dropped
+     - -94.6 (global route)
+     - n/r
+     - n/r
+     - 2,854 tracks
+     - 0
+     - not kept
+     - `top-channels.rst`_
+   * - R14
+     - before fb505e8
+     - temuco_kvc, slice registers fixed
+     - routed, GDS, hold ECO, own checks
+     - 0.0
+     - 0
+     - +2.2 (flow)
+     - 233 tracks
+     - 0
+     - 7,817.1 um2
+     - `top-channels.rst`_
+   * - R15
+     - before fb505e8
+     - temuco_kvc, slice rows spread
+     - routed, GDS, hold ECO
+     - -0.3
+     - -0.3
+     - +1.0 (flow)
+     - 66 tracks
+     - 0
+     - 7,870.2 um2
+     - `top-channels.rst`_
+   * - R16
+     - fb505e8
+     - temuco_kvc, scan chains by clock net
+     - routed, GDS, hold ECO, own checks, hand-off
+     - 0.0
+     - 0
+     - +4.5 (flow)
+     - 56 tracks, none short
+     - 0
+     - 7,440.1 um2
+     - `top-channels.rst`_
+   * - R17
+     - bc72438
+     - both levels, release 1.0
+     - whole sign-off of both levels from a clean checkout: PASS, recorded; hand-off
+     - +13.8
+     - 0
+     - +5.3
+     - 56 tracks, none short
+     - 0
+     - 7,440.1 um2 (top), 5,794.5 um2 (partition)
+     - `top-channels.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -144,3 +246,4 @@ something.
 .. _top-clock-trunk.rst: top-clock-trunk.rst
 .. _mutants.rst: mutants.rst
 .. _temuco_kvc-signoff.txt: temuco_kvc-signoff.txt
+.. _top-channels.rst: top-channels.rst

@@ -17,15 +17,15 @@ kvc_head,wire_length_um,282559
 temuco_kvc,bench_cycles,31280
 temuco_kvc,bench_move_beats_per_cycle,0.442
 temuco_kvc,bench_scores_per_cycle,64
-temuco_kvc,cell_area_um2,7739.75
-temuco_kvc,core_area_um2,112313
-temuco_kvc,die_area_um2,112523
+temuco_kvc,cell_area_um2,7315.95
+temuco_kvc,core_area_um2,109480
+temuco_kvc,die_area_um2,109688
 temuco_kvc,excepted_endpoints,0
 temuco_kvc,exceptions,1
-temuco_kvc,hold_slack_ns,0.002019
+temuco_kvc,hold_slack_ns,0.005318
 temuco_kvc,period_ns,0.8695
-temuco_kvc,power_mw,194.58
-temuco_kvc,setup_slack_ns,0.010888
+temuco_kvc,power_mw,193.904
+temuco_kvc,setup_slack_ns,0.013794
 temuco_kvc,synth_cells,27719
 temuco_kvc,timed_endpoints,66792
-temuco_kvc,wire_length_um,859532
+temuco_kvc,wire_length_um,895239
