@@ -151,30 +151,30 @@ Hand-off views
 ``make handoff`` builds every view in ``build/handoff`` from the routed
 layouts of both levels.
 
-==============================  ===========  ===============  ======  ======================================
-File                            Level        Corner           Mode    Contents
-==============================  ===========  ===============  ======  ======================================
-``temuco_kvc.gds``              top          all              all     the top with the partitions merged
-``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions
-``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner
+==============================  ===========  ===============  ======  ======================================  =====
+File                            Level        Corner           Mode    Contents                                Run
+==============================  ===========  ===============  ======  ======================================  =====
+``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R17
+``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R17
+``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R17
                                              fast
-``temuco_kvc.v``                top          all              all     routed netlist
-``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics
+``temuco_kvc.v``                top          all              all     routed netlist                          R17
+``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R17
                                              fast
-``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints
+``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R17
                                              fast             shift
-``kvc_head.lef``                partition    all              all     abstract
-``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view
+``kvc_head.lef``                partition    all              all     abstract                                R17
+``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R17
                                              fast
-``kvc_head.v``                  partition    all              all     routed netlist
-``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics
+``kvc_head.v``                  partition    all              all     routed netlist                          R17
+``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R17
                                              fast
-``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary
+``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R17
                                                               shift
-``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group
-``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks
+``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R17
+``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R17
                                              fast             shift
-==============================  ===========  ===============  ======  ======================================
+==============================  ===========  ===============  ======  ======================================  =====
 
 Every file comes from run R17.  The kit has one set of extraction rules, so
 the three SPEF files of a level hold the same capacitance on every net and
