@@ -196,3 +196,13 @@ Estimates and limits of the sign-off
 - The sign-off measures the mean arrival on its own extraction: 388.2 ps
   (slow) and 236.3 ps (fast), within 1 ps of the figures that the hand-off SDC
   takes from the hand-off parasitics.
+- The port slacks that the sign-off run reports do not match those of the
+  hand-off views.  On the 757 output ports, the hand-off gives 14.9 ps less
+  setup slack than the sign-off at the median at the slow corner (66.6 ps less
+  at most, 3.1 ps more at most) and 26.2 ps less at the fast corner (16.1 to
+  29.3 ps less).  The sign-off times its own extraction, its own copy of the
+  sequential Liberty and its own reading of the delays counted from a
+  register, and counts them from another register near the mean
+  (``u_read_fanout.g_head[2].held[354]``).  The cause was not traced further.
+  The project's own constraints give the same slacks as the hand-off SDC on
+  the hand-off views.
