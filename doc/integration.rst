@@ -200,9 +200,15 @@ Estimates and limits of the sign-off
   hand-off views.  On the 757 output ports, the hand-off gives 14.9 ps less
   setup slack than the sign-off at the median at the slow corner (66.6 ps less
   at most, 3.1 ps more at most) and 26.2 ps less at the fast corner (16.1 to
-  29.3 ps less).  The sign-off times its own extraction, its own copy of the
-  sequential Liberty and its own reading of the delays counted from a
-  register, and counts them from another register near the mean
-  (``u_read_fanout.g_head[2].held[354]``).  The cause was not traced further.
-  The project's own constraints give the same slacks as the hand-off SDC on
-  the hand-off views.
+  29.3 ps less).  The main cause is the timer: the hand-off SDC was resolved
+  in the layout tool's timer, which reads a delay counted from a register
+  (``-reference_pin``) differently from the open timer that the sign-off
+  runs.  Read by the open timer (``sta``) on the hand-off views, the project's
+  own constraints give the output ports setup slacks 1.2 ps below the
+  sign-off's at the median at the slow corner (21.2 ps below to 11.3 ps
+  above), the rest coming from the sign-off's own extraction and its choice of
+  another register near the mean (``u_read_fanout.g_head[2].held[354]``).  The
+  hand-off SDC, which holds plain figures, gives the same slack in both timers
+  on the port checked (``rsp_data[41]``: 73.4 and 73.3 ps).  Resolving the
+  figures in the open timer would bring the hand-off to the sign-off's
+  reading; that is not done.
