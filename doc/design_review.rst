@@ -222,3 +222,73 @@ Findings
      - low
      - The plan states 12.15 um.
      - document
+   * - R4-1
+     - The top's side of the partition boundary takes more than the
+       partition's 300 ps port budget on 291 inputs and 334 outputs:
+       ``u_head3/rw_data[104]`` arrives 499.5 ps after the clock at the
+       partition's reference flop, because its launching register
+       ``u_read_fanout.rw_data[488]`` stands 164 um west of the pin and an
+       INVx1 drives the wire.  Flat timing passes only because the partition
+       needs 74 ps there.
+     - high
+     - None in release 1.0.  A check of the top's share against the budget,
+       and the read fan-out's ``rw_`` registers and the merger's ``ww_``
+       capture registers placed under their head's pins, are left open.
+     - flat timing (run R17); no check of the top's share
+   * - R4-2
+     - The flow's default macro halo keeps logic 10 um from every macro and
+       partition, not 2.16 um, so the west column above the strip holds no
+       logic and the decoder and allocator stand in the strip.
+     - medium
+     - None in release 1.0; the plan now states it.  A 2.16 um halo needs the
+       strip and column to be judged again at global route.
+     - macro placement log of run R17
+   * - R4-3
+     - 315 nets between the strip and an upper partition have several loads
+       (``ww_`` to eight gather slots, ``rw_slot``) and get no fixed repeater;
+       their first buffer stands up to 79 um aside of the pin in the middle
+       channel (``u_head2/ww_data[51]``: pin at x 186.6, buffer at 213.4).
+     - medium
+     - None in release 1.0; the plan now states it.  A repeater that splits a
+       net with several loads is left open.
+     - global route of run R17 (no crowded edge in the middle channel)
+   * - R4-4
+     - Both heads of a column target the same 16 rows under the same 59 um of
+       weight pins (151% of the rows' length), and the input repeaters of a
+       head need 242% of their row, so the registers spread over 54 rows and
+       the repeaters up to 9.2 um below it.
+     - low
+     - The plan states the rows as built.
+     - run R17 placement
+   * - R4-5
+     - The chain order (capturing registers first, launching last) makes
+       every change of group a hop from an earlier to a later clock (+27 and
+       +21.5 ps): those hops needed hold cells on 34 of 41, against 50 of
+       1,666 launching-to-launching hops.  The top's worst fast-corner hold
+       (+5.3 ps) is one of them.
+     - low
+     - None in release 1.0: the reverse order is left open.
+     - top sign-off hold (run R17)
+   * - R4-6
+     - Chains that walk each clock net in a run of its own loop over the
+       strip once a run: scan wire is 51.9 mm against 31.0 mm by place alone.
+     - low
+     - None in release 1.0: walking each run on from where the last ended is
+       left open.
+     - global route of run R17
+   * - R4-7
+     - Two flops (``u_command_decoder.cfg_op[7]`` and ``[8]``) stand in the
+       middle channel, which the plan keeps to buffers.
+     - low
+     - None in release 1.0.
+     - run R17 placement
+   * - R4-8
+     - The partition's handshake and status outputs (``ww_valid``,
+       ``ww_word``, ``rq_valid``, ``sts_*`` flags) pass through the top's
+       logic before a register: ``u_head2/ww_valid`` takes 605 ps to a clock
+       gate's enable, against the 300 ps budget (flat slack +98.8 ps).
+     - medium
+     - The plan now states it.  The RTL is frozen, and no report, finding
+       before this one or failing test asked for a change; registering them
+       at the top, or a written budget exception, is left open.
+     - flat timing (run R17)

@@ -173,7 +173,7 @@ Channels are at most 8 um wide.
    * - south strip
      - ``wt_`` pins on its west edge (M4, M6), the weight input register, each head's slice registers under its column's weight pins, read fan-out, read request arbiter, merger, repeaters of the upper partitions' inputs along its north edge, clock entry in the middle, scan ports
    * - west column
-     - ``cmd_`` and ``rsp_`` pins above the strip, command decoder, the two free-list macros just above the strip with their pins facing each other, allocator, page map upright and mirrored so that its pins face east
+     - ``cmd_`` and ``rsp_`` pins above the strip, the two free-list macros just above the strip with their pins facing each other, page map upright and mirrored so that its pins face east; the command decoder and allocator logic in the strip's west end below them
    * - ``u_head0`` (west), ``u_head1`` (east)
      - lower partitions, pins facing the strip
    * - ``u_head2`` (west), ``u_head3`` (east)
@@ -194,15 +194,26 @@ its height, stand in the west column.  The upper partitions' pins are reached
 over the lower ones: about 575 signals of each upper partition over 170.64 um
 take about 30% of the free M7 tracks once the supply stripes are counted.
 
-Every net between the strip and an upper partition has one repeater, placed
-and fixed before global placement: under the pin at the strip's north edge for
-an input, and beside the pin in the middle channel for an output.  The wire
-between the repeater and the pin is kept from the repairs, so it runs straight
-up on M7.  Without them the repairs' repeaters on these 115 um wires were
-legalized to the nearest free rows, most often in the west column, and the
-nets then ran east along the middle channel.  For the same reason each head's
-slice registers are held by a placement region in the strip under its column's
-weight pins.
+Every net between the strip and an upper partition that has one load there
+gets one repeater, placed and fixed before global placement: under the pin at
+the strip's north edge for an input, and beside the pin in the middle channel
+for an output.  The wire between the repeater and the pin is kept from the
+repairs, so it runs straight up on M7.  Without them the repairs' repeaters on
+these 115 um wires were legalized to the nearest free rows, most often in the
+west column, and the nets then ran east along the middle channel.  The nets
+with several loads get none (315 of them: the ``ww_`` outputs, which reach
+the merger's eight gather slots, and ``rw_slot``), and their first buffer
+stands in the middle channel up to 79 um aside of the pin.  For the same
+reason each head's weight slice registers stand fixed under their weight pins
+in the strip's north part.  The two heads of a column share those rows, so
+the registers fill 54 rows from y 43.2 to 57.5 um, and the repeaters stand up
+to 9.2 um below the strip's north edge.
+
+Around every macro and partition the flow keeps logic 10 um away with a soft
+blockage (its default macro halo), besides the rows cut 2.16 um around them.
+That closes the west column above the strip to logic, so the command decoder
+and the allocator stand in the strip's west end, and the column holds the
+macros, pins and buffers.
 
 Top signals route up to M7.  M8 and M9 carry the top's supply grid, which
 reaches the partitions' M6 straps through M7.  Top cells in the channels are
@@ -270,8 +281,12 @@ insertion delay to any flip-flop or SRAM clock pin  450 ps      595 ps
 skew across every flip-flop, flat                   60 ps       100 ps
 ==================================================  ==========  ==========
 
-Every partition boundary signal is registered on both sides, so a boundary
-path is one wire and at most a buffer or two.  Hold at the boundary is planned
+Every partition boundary signal is registered on the partition's side, and
+every data signal on both sides, so a data path across the boundary is one
+wire and at most a buffer or two.  The partition's handshake and status
+outputs (``ww_valid``, ``ww_word``, ``rq_valid``, ``sts_ready``,
+``sts_pass_done``, ``sts_move_done``, ``sts_score_valid``) pass through the
+top's logic before a register.  Hold at the boundary is planned
 by skew and not by buffers in the channels.  The top's launching registers
 (slice registers, read serializers) are clocked about 20 ps after the
 partition's input registers, and the top's capturing registers (merger) about
@@ -295,8 +310,11 @@ Delays count from the mean clock arrival at the port registers.  Drivers are
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every boundary signal is registered on both sides, so the part of a boundary
-path outside the partition is one wire and a buffer or two.  The farthest
+Every boundary data signal is registered on both sides, so the part of a
+boundary path outside the partition is meant to be one wire and a buffer or
+two.  In the final layout the top's side takes more than the 300 ps budget on
+291 inputs and 334 outputs (design review R4-1); flat timing is met because
+the partition needs far less than its budget at those pins.  The farthest
 placement sets the budget: the upper partitions, whose pins face the middle
 channel about 115 um above the strip and are reached over the lower partitions
 on M7.

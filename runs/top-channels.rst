@@ -39,11 +39,15 @@ channel.  With 12.15 um the channel had held that traffic; at 7.83 um it has
 
 Holding the slice registers in the strip (R10) was not enough: 293 of
 ``u_head2``'s input paths still passed a repeater in the west column.  From
-R11 on, each net between the strip and an upper partition gets one repeater,
-placed and fixed before global placement under the pin at the strip's north
-edge (inputs) or beside the pin in the middle channel (outputs), and the wire
-from it to the pin is kept from the repairs (``flow/partition_repeaters.tcl``,
-837 repeaters).  The middle channel then carried only short jogs.
+R11 on, each net between the strip and an upper partition that has one load
+there gets one repeater, placed and fixed before global placement under the
+pin at the strip's north edge (inputs) or beside the pin in the middle channel
+(outputs), and the wire from it to the pin is kept from the repairs
+(``flow/partition_repeaters.tcl``, 837 repeaters).  The 315 nets with several
+loads (``ww_`` outputs to the merger's eight gather slots, ``rw_slot``) get
+none, and their first buffer still stands up to 79 um aside of the pin in the
+middle channel (design review R4-3); the channel's global route is clear all
+the same.
 
 The weight bus then ran all east-west in the strip, and at its west end the
 two free-list macros closed M1 to M4 over 42 um of the strip's 62.64 um (R11).
@@ -55,7 +59,9 @@ the same wire.  A lower placement density spread the whole strip and moved
 the clock tree and the scan outputs out of reach (R13, setup -94.6 ps at
 ``scan_out[39]``), so it was dropped.  The slice registers now stand fixed
 under their own weight pins (R14), spread over 16 rows three rows apart
-(R15), so that the bus reaches them over 13 um of the strip's height.
+(R15), so that the bus reaches them over the strip's height.  Since both
+heads of a column share those rows, the registers spread over 54 rows, from
+y 43.2 to 57.5 um.
 
 In R16 the global route ends with no gcell edge short of tracks.  56 edges,
 each one track over, are over the router's derated capacity (the share that
@@ -136,4 +142,8 @@ insertion grew by 15 ps, and the top's registers span 380.3 to 454.8 ps
 against 368.6 to 439.4 ps in R8.
 
 Not checked: the global route of the partition was not repeated, since its
-layout is the same as R4's.
+layout is the same as R4's.  A second review of these floorplan changes,
+after R17, found the faults listed in the design review as R4-1 to R4-8; the
+largest is that the top's side of the boundary takes more than the
+partition's 300 ps port budget on 625 pins, while flat timing is met.  None
+is fixed in release 1.0.
