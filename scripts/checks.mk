@@ -2,7 +2,7 @@ include tools/checks_tools.mk
 
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
-.PHONY: signoff-levels top-clock-report hold-causes
+.PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -74,6 +74,31 @@ check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 	python3 scripts/cell_shares.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
 	  --cell-lef $(CELL_LEFS) --hold-pattern '$(HOLD_BUFFERS)'
 
+# the top's share of each placed partition's port budgets, func mode at the slow corner: the budgets
+# and the reference flop's latency from the partition alone, the times at its pins from the top
+$(CHECKS)/port_budgets_alone.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl
+	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_kvc_head)" BUDGET_ODB=$(HEAD_CHECK_ODB) \
+	  BUDGET_SPEF=$(CHECKS)/kvc_head.spef BUDGET_SDC=constraints/kvc_head_func.sdc BUDGET_MODE=func \
+	  BUDGET_CORNER=slow BUDGET_REPORT=$(@:.txt=.rpt) BUDGET_PORTS=$@ $(PNR_SCRIPT) scripts/partition_budgets.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(CHECKS)/port_budgets_top.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef scripts/port_budgets.tcl
+	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_slow.lib" \
+	  BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef BUDGET_SDC=constraints/temuco_kvc_func.sdc \
+	  BUDGET_PARTITIONS=kvc_head BUDGET_REPORT=$@ $(PNR_SCRIPT) scripts/port_budgets.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+check-port-budgets: $(CHECKS)/port_budgets_alone.txt $(CHECKS)/port_budgets_top.txt
+	python3 scripts/check_port_budgets.py --budgets $(CHECKS)/port_budgets_alone.txt --times $(CHECKS)/port_budgets_top.txt
+
+check-port-budgets-bad:
+	mkdir -p $(BAD)
+	if python3 scripts/check_port_budgets.py --budgets tests/cases/port_budgets_bad/budgets.txt \
+	  --times tests/cases/port_budgets_bad/times.txt > $(BAD)/port_budgets.log; then \
+	  cat $(BAD)/port_budgets.log; echo "check_port_budgets.py passed a pin over its budget"; exit 1; fi
+	grep -q "over the partition's budget on 1 pins, worst u_head2/rw_data\[1\] by 40.0 ps" $(BAD)/port_budgets.log
+	python3 scripts/check_port_budgets.py --budgets tests/cases/port_budgets_bad/budgets.txt \
+	  --times tests/cases/port_budgets_bad/times_within.txt > $(BAD)/port_budgets_within.log
+	@echo "the port budget check rejects a pin 40 ps over its budget and passes the same pins within it"
+
 # hold cells of each level by cause: input port, partition boundary, scan hop or other
 HOLD_CAUSES = python3 scripts/hold_causes.py --hold-pattern '$(HOLD_BUFFERS)' --lef $(CELL_LEFS)
 hold-causes: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
@@ -132,7 +157,8 @@ $(TOP)/clock_report_%.txt: $(TOP)/6_final.odb $(HEAD)/out/kvc_head.lef scripts/t
 top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock_report_$(corner).txt)
 	cat $^
 
-checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan
+checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan \
+	check-port-budgets
 
 # each check must fail on its bad input
 BAD := $(BUILD)/checks/bad
@@ -190,7 +216,7 @@ check-scan-bad: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 	grep -q 'scan shift failed on 1 chains' $(BAD)/scan.log
 	@echo "the chain trace and the scan shift reject a cut chain"
 
-checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad
+checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad
 
 # every level from the rtl to gds, the sign-off of each and the checks above
 # the top is signed off even when the partition fails, so that one run shows every miss;

@@ -127,6 +127,21 @@ if {$alone} {
     lappend budget($interface,$direction,$side) $delay
     set references($reference) 1
     set constrained($port) 1
+    if {$side eq "max"} {
+      lappend port_budgets [list $port $direction $delay]
+    }
+  }
+
+  # each port's budget and the reference flop's latency, for the check of the top's share
+  if {[info exists ::env(BUDGET_PORTS)]} {
+    set file [open $::env(BUDGET_PORTS) w]
+    foreach reference [array names references] {
+      puts $file [format "reference %s %.1f" $reference [expr {[clock_arrival [get_pins $reference]] - $root(alone)}]]
+    }
+    foreach entry [lsort -index 0 -dictionary $port_budgets] {
+      puts $file [join $entry]
+    }
+    close $file
   }
   puts $report ""
   puts $report "Port delays outside the partition, from the clock at the reference flop"
