@@ -231,10 +231,12 @@ Findings
        INVx1 drives the wire.  Flat timing passes only because the partition
        needs 74 ps there.
      - high
-     - None in release 1.0.  A check of the top's share against the budget,
-       and the read fan-out's ``rw_`` registers and the merger's ``ww_``
-       capture registers placed under their head's pins, are left open.
-     - flat timing (run R17); no check of the top's share
+     - A check of the top's share against each pin's budget now runs in
+       ``make checks`` and fails: 779 of 2,696 pins over (``port_budgets`` in
+       ``signoff/pending``).  Placing the read fan-out's ``rw_`` registers and
+       the merger's ``ww_`` capture registers under their head's pins, and
+       registering the handshake outputs at the top (R4-8), are left open.
+     - ``make check-port-budgets`` on the layouts of run R17
    * - R4-2
      - The flow's default macro halo keeps logic 10 um from every macro and
        partition, not 2.16 um, so the west column above the strip holds no

@@ -146,7 +146,8 @@ placements, is at least 30.3 ps of setup at the slow corner (``scan_`` at
 in ``partition_budgets.rpt``.  The budgets themselves are not held by the
 top: its side takes more than 300 ps on 291 inputs and 334 outputs, up to
 541 ps (``u_head1/rw_data[54]``) and 605 ps (``u_head2/ww_valid``), measured
-in a review of the final layout (design review R4-1).  The flat slacks stay
+in a review of the final layout and by ``make check-port-budgets`` (779 of
+2,696 pins over, design review R4-1).  The flat slacks stay
 positive because the partition needs far less than its share at those pins,
 so a partition rebuilt to use its whole budget would not fit these
 placements.
