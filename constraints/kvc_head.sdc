@@ -16,24 +16,36 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# before the tree is built, the registers are taken at the planned 250 ps from the clock pin and
+# the port delays with them, since the budgets count from the registers' mean arrival; synthesis
+# would otherwise count an estimated tree against the outputs' budgets only
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 250 [get_clocks clk]
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# registered boundary
-set boundary_inputs [get_ports {wt_* cfg_* rw_* rq_credit ww_credit rst_n}]
-set boundary_outputs [get_ports {sts_* rq_valid rq_page rq_beat rq_slot ww_valid ww_page ww_beat ww_word ww_beats ww_data}]
-set boundary_max [expr {$timing_mode eq "shift" ? 4000 : 300}]
-set_input_delay {*}$outside -max $boundary_max $boundary_inputs
-set_input_delay {*}$outside -min 20 $boundary_inputs
-set_output_delay {*}$outside -max $boundary_max $boundary_outputs
-set_output_delay {*}$outside -min 0 $boundary_outputs
-
-# scan chains, wired straight to the top's ports
-set scan_max [expr {$timing_mode eq "shift" ? 4000 : 500}]
-set_input_delay {*}$outside -max $scan_max [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max $scan_max [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# registered boundary and scan chains, budgets by interface; the scan chains are wired straight to
+# the top's ports
+foreach {boundary_direction boundary_ports boundary_max boundary_min} {
+  input {wt_*} 380 20
+  input {cfg_*} 480 20
+  input {rst_n} 380 20
+  input {rq_credit ww_credit} 430 20
+  input {rw_*} 580 20
+  output {sts_*} 510 0
+  output {rq_valid rq_page rq_beat rq_slot} 590 0
+  output {ww_valid ww_page ww_beat ww_word ww_beats ww_data} 640 0
+  input {scan_in} 650 0
+  output {scan_out} 690 0
+} {
+  if {$timing_mode eq "shift"} {
+    set boundary_max 4000
+  }
+  set_${boundary_direction}_delay {*}$outside -max $boundary_max [get_ports $boundary_ports]
+  set_${boundary_direction}_delay {*}$outside -min $boundary_min [get_ports $boundary_ports]
+}
 
 # scan enable, through the top's buffer tree to every flop and clock gate
 set enable_max [expr {$timing_mode eq "shift" ? 4000 : 300}]

@@ -1,3 +1,6 @@
+# the tree replaces the latency that the constraints plan for it before it is built
+unset_clock_latency [all_clocks]
+
 source $::env(FLOORPLAN_PLAN)
 set block [ord::get_db_block]
 set halo [expr {round($floorplan_halo * [$block getDbUnitsPerMicron])}]

@@ -1,25 +1,59 @@
 include = "signoff/kvc_head.limits.toml"
 design = "designs/kvc_head.json"
 
-# port budgets of the partition, derived in the design plan from the top's boundary registers
+# port budgets of the partition, derived in the design plan from the top's share in its farthest placement
 [[timing.port]]
-name = ["wt_*", "cfg_*", "rw_*", "rq_credit", "ww_credit", "rst_n"]
+name = ["wt_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.020, 0.300]
+input_ns = [0.020, 0.380]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["sts_*", "rq_valid", "rq_page", "rq_beat", "rq_slot", "ww_valid", "ww_page", "ww_beat", "ww_word", "ww_beats", "ww_data"]
+name = ["cfg_*"]
 modes = ["func"]
-output_ns = [0.0, 0.300]
+input_ns = [0.020, 0.480]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rq_credit", "ww_credit"]
+modes = ["func"]
+input_ns = [0.020, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rw_*"]
+modes = ["func"]
+input_ns = [0.020, 0.580]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["rq_valid", "rq_page", "rq_beat", "rq_slot"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.590]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ww_valid", "ww_page", "ww_beat", "ww_word", "ww_beats", "ww_data"]
+modes = ["func"]
+output_ns = [0.0, 0.640]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.690]
 load_ff = 5.0
 
 [[timing.port]]
