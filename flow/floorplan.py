@@ -224,14 +224,14 @@ def top_plan(args, areas, sizes):
     channels = [[round(between_x, 3), round(places[0]["y"] - halo, 3), places[1]["x"], round(height, 3)]]
     buffer_channels = [[places[0]["x"], round(between_y, 3), round(width, 3), places[2]["y"]]]
 
-    # the upper partitions' nets to and from the strip get one repeater each, fixed before global
-    # placement under the pin at the strip's top for an input and beside the pin in the middle channel
-    # for an output; the wire between the repeater and the pin is left alone by the repairs, so that it
-    # runs straight on M7 over the lower partition, and the placer keeps the strip's end of the net
-    # in the strip
+    # the upper partitions' nets to and from the strip or a scan port get one repeater each, fixed before
+    # global placement under the pin at the strip's top for an input and beside the pin in the middle
+    # channel for an output; the wire between the repeater and the pin is left alone by the repairs, so
+    # that it runs straight on M7 over the lower partition, and the placer keeps the strip's end of the
+    # net in the strip
     repeaters = {
         "partitions": [place["name"] for place in places[2:4]],
-        "pins": ["wt_*", "rw_*", "rq_*", "ww_*"],
+        "pins": ["wt_*", "rw_*", "rq_*", "ww_*", "scan_in*", "scan_out*"],
         "strip_y": round(strip - halo - ROW_HEIGHT, 3),
         "channel_y": round(places[2]["y"] - halo - ROW_HEIGHT, 3),
     }

@@ -2,6 +2,7 @@ source $::env(FLOORPLAN_PLAN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(PARTITION_REPEATER)]
+set port_master [[ord::get_db] findMaster $::env(PARTITION_PORT_REPEATER)]
 set site [[lindex [$block getRows] 0] getSite]
 set step [$site getWidth]
 
@@ -22,20 +23,22 @@ foreach partition [dict get $floorplan_repeaters partitions] {
     set pin [[$iterm getMTerm] getName]
     if {![tcl::mathop::+ {*}[lmap pattern [dict get $floorplan_repeaters pins] {string match $pattern $pin}]]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    if {$net eq "NULL"} continue
     set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
-    if {[llength $others] != 1} continue
+    if {[llength $others] + [llength [$net getBTerms]] != 1} continue
 
-    # an input gets its repeater at the strip's top, an output beside its pin in the channel
+    # an input gets its repeater at the strip's top, an output beside its pin in the channel; a net
+    # to a port runs on to the die's edge and gets a stronger one
     set input [$iterm isInputSignal]
+    set cell [expr {[llength [$net getBTerms]] ? $port_master : $master}]
     set y [dict get $floorplan_repeaters [expr {$input ? "strip_y" : "channel_y"}]]
     set row [repeater_row $block [expr {round($y * $units)}]]
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$cell getWidth] / 2}]
     set origin [[$row getBBox] xMin]
     set x [expr {$origin + (($x - $origin) / $step) * $step}]
 
-    set inst [odb::dbInst_create $block $master partition_repeater_$added]
+    set inst [odb::dbInst_create $block $cell partition_repeater_$added]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus PLACED
@@ -52,6 +55,30 @@ foreach partition [dict get $floorplan_repeaters partitions] {
       }
     }
     $long setDoNotTouch 1
+    incr added
+
+    # an output to a port gets a second repeater under its pin at the strip's top, so that the wire
+    # over the lower partition is driven by a fixed repeater and left alone by the repairs
+    if {$input || [llength [$net getBTerms]] == 0} continue
+    set row [repeater_row $block [expr {round([dict get $floorplan_repeaters strip_y] * $units)}]]
+    set origin [[$row getBBox] xMin]
+    set second [odb::dbInst_create $block $cell partition_repeater_$added]
+    $second setOrient [$row getOrient]
+    $second setLocation $x [[$row getBBox] yMin]
+    $second setPlacementStatus PLACED
+    set over [odb::dbNet_create $block partition_wire_$added]
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        $term disconnect
+        $term connect $over
+      }
+    }
+    foreach term [$second getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      $term connect [expr {[$mterm getIoType] eq "INPUT" ? $over : $net}]
+    }
+    $over setDoNotTouch 1
     incr added
   }
 }

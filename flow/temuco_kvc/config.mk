@@ -28,6 +28,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # under their pins, fixed before global placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/partition_repeaters.tcl
 export PARTITION_REPEATER = BUFx6f_ASAP7_75t_R
+export PARTITION_PORT_REPEATER = BUFx12f_ASAP7_75t_R
 
 # scan chains walk the flops of each clock net in a run of their own (flow/scan_stitch.tcl): hops
 # between gated branches of the tree took a hold cell each
