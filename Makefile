@@ -129,12 +129,23 @@ clean:
 
 # views of the routed partition for the top, one corner a session
 VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) $(MACRO_LIBS_kvc_head)
-$(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl
+$(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl flow/budget_view.py scripts/partition_budgets.tcl
 	mkdir -p $(@D)
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,slow,$(call VIEW_LIBS,SS),$(HEAD)/out/kvc_head_slow.lib,$@)
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,typical,$(call VIEW_LIBS,TT),$(HEAD)/out/kvc_head_typical.lib)
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
+	BUDGET_LIBS="$(call VIEW_LIBS,SS)" BUDGET_ODB=$(HEAD)/6_final.odb BUDGET_SPEF=$(HEAD)/out/kvc_head_slow.lib.spef \
+	  BUDGET_SDC=constraints/kvc_head_func.sdc BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORT=$(HEAD)/out/budgets.rpt \
+	  BUDGET_PORTS=$(HEAD)/out/budgets.txt $(PNR_SCRIPT) scripts/partition_budgets.tcl > $(HEAD)/out/budgets.log 2>&1 \
+	  || { tail -20 $(HEAD)/out/budgets.log; exit 1; }
+	python3 flow/budget_view.py --liberty $(HEAD)/out/kvc_head_slow.lib --budgets $(HEAD)/out/budgets.txt \
+	  --period $(FUNCTION_PERIOD) --uncertainty $(SETUP_UNCERTAINTY) --derate 1.05 --out $(HEAD)/out/kvc_head_budget_slow.lib
 head-views: $(HEAD)/out/kvc_head.lef
+
+# the top's layout flow times the partition by its budget view, whose setup and clock-to-output arcs
+# leave the top no more than the port budgets; the period and setup uncertainty of constraints/clock.sdc
+FUNCTION_PERIOD := 869.5
+SETUP_UNCERTAINTY := 26
 
 # hand-off views of the routed top, one corner a session, beside the partition's own
 HANDOFF := $(BUILD)/handoff
