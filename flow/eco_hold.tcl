@@ -1,7 +1,8 @@
-# Hold ECO on the routed layout. The router's wires can leave a path short of the hold that the
-# global routes gave it, most often a long input wire: the layout is extracted, hold is read at the
-# fast corner with the inputs' extra margin, delay cells go in at the ends that miss, and only the
-# nets that they touch are routed again. The other cells stay where they are.
+# Timing ECO on the routed layout. The router's wires can leave a path short of the hold that the
+# global routes gave it, most often a long input wire, and a few paths short of setup: the layout is
+# extracted, setup is mended on the cells of the paths that miss, hold is read at the fast corner
+# with the inputs' extra margin, delay cells go in at the ends that miss, and only the nets that
+# they touch are routed again. The other cells stay where they are.
 set block [ord::get_db_block]
 
 proc eco_extract {} {
@@ -25,8 +26,10 @@ read_sdc $::env(FLOW_SDC)
 set_input_delay -min -$::env(HOLD_INPUT_MARGIN) {*}[at_mean_arrival clk] [all_inputs -no_clocks]
 eco_extract
 set worst [eco_hold_report "extracted, before"]
+set setup_worst [worst_slack -max]
+utl::info FLW 52 [format "timing ECO, extracted, before: worst setup %.1f ps" $setup_worst]
 
-if {$worst < $::env(ECO_HOLD_MARGIN)} {
+if {$worst < $::env(ECO_HOLD_MARGIN) || $setup_worst < $::env(ECO_SETUP_MARGIN)} {
   # the cells as they stand, to find what the repair adds or resizes
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -35,6 +38,11 @@ if {$worst < $::env(ECO_HOLD_MARGIN)} {
 
   global_route -start_incremental
   source $::env(REPAIR_TOOL_TCL)
+
+  # setup first, on the cells of the failing paths, so that the hold repair sees the final sizes
+  if {$setup_worst < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_repair_options -verbose
+  }
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options -verbose
   set_dont_use $::env(HOLD_DELAY_CELLS)
@@ -81,4 +89,5 @@ if {$worst < $::env(ECO_HOLD_MARGIN)} {
 
   eco_extract
   eco_hold_report "extracted, after"
+  utl::info FLW 53 [format "timing ECO, extracted, after: worst setup %.1f ps" [worst_slack -max]]
 }

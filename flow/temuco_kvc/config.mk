@@ -52,8 +52,10 @@ export CTS_TRUNK_DELAY_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_INPUT_MARGIN = 12
 
-# hold ECO on the routed layout (flow/eco_hold.tcl): the extracted fast corner, with the inputs' margin
+# timing ECO on the routed layout (flow/eco_hold.tcl): setup at the extracted slow corner, hold at the
+# extracted fast corner with the inputs' margin
 export ECO_HOLD_MARGIN = 2
+export ECO_SETUP_MARGIN = 25
 
 # global route: the stock repair on the first routes buffered most nets as long wires and overflowed,
 # so only timing is repaired there
