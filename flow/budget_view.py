@@ -40,34 +40,48 @@ def main():
             return args.period - args.uncertainty - reference - budget
         return (reference + args.period - budget) / args.derate
 
+    # each table of a budgeted arc is raised by one offset, so that its slope, which the delay
+    # calculator reads as drive, stays; the groups with an sdf_cond are the early arcs, which hold
+    # repair reads, and stay as they are
     lines = Path(args.liberty).read_text().splitlines(keepends=True)
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
     pin = None
     timing_type = None
-    table = False
+    early = False
+    table = None
     raised = {}
     out = []
     for line in lines:
         found = re.match(r'^    pin\("([^"]+)"\) \{', line)
         if found:
             pin = found[1]
-            timing_type = None
         elif line.startswith("    }"):
             pin = None
+        if re.match(r"^\s*timing\(\) \{", line):
+            timing_type = None
+            early = False
         found = re.match(r"^\s*timing_type : (\w+);", line)
         if found:
             timing_type = found[1]
-        if re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
-            table = True
+        if re.match(r"^\s*sdf_cond :", line):
+            early = True
         entry = budgets.get(pin)
-        wanted = entry and ((entry[0] == "input" and timing_type == "setup_rising")
-                            or (entry[0] == "output" and timing_type == "rising_edge"))
-        if table and wanted and "values(" in line or (table and wanted and line.lstrip().startswith('"')):
-            floor = target(*entry)
-            line = re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?",
-                          lambda number: f"{max(float(number[0]), floor):.2f}", line)
-            raised[pin] = floor
-        if table and line.rstrip().endswith(");"):
-            table = False
+        wanted = entry and not early and ((entry[0] == "input" and timing_type == "setup_rising")
+                                          or (entry[0] == "output" and timing_type == "rising_edge"))
+        if wanted and re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
+            table = [line]
+            continue
+        if table is not None:
+            table.append(line)
+            if not line.rstrip().endswith(");"):
+                continue
+            values = [float(value) for row in table[1:] for value in number.findall(row)]
+            offset = max(0.0, target(*entry) - min(values))
+            out.append(table[0])
+            out.extend(number.sub(lambda value: f"{float(value[0]) + offset:.2f}", row) for row in table[1:])
+            raised[pin] = target(*entry)
+            table = None
+            continue
         out.append(line)
 
     missing = sorted(set(budgets) - set(raised))
