@@ -26,31 +26,27 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# registered boundary and scan chains, budgets by interface; the scan chains are wired straight to
-# the top's ports
-foreach {boundary_direction boundary_ports boundary_max boundary_min} {
-  input {wt_*} 380 20
-  input {cfg_*} 480 20
-  input {rst_n} 380 20
-  input {rq_credit ww_credit} 430 20
-  input {rw_*} 580 20
-  output {sts_*} 510 0
-  output {rq_valid rq_page rq_beat rq_slot} 590 0
-  output {ww_valid ww_page ww_beat ww_word ww_beats ww_data} 640 0
-  input {scan_in} 650 0
-  output {scan_out} 690 0
+# registered boundary and scan chains, budgets by interface in function and in shift; the scan chains
+# and scan_en come straight from the top's ports, which take 4 ns of the shift cycle themselves
+foreach {boundary_direction boundary_ports boundary_max shift_max boundary_min} {
+  input {wt_*} 380 4000 20
+  input {cfg_*} 480 4000 20
+  input {rst_n} 380 4000 20
+  input {rq_credit ww_credit} 430 4000 20
+  input {rw_*} 580 4000 20
+  output {sts_*} 510 4000 0
+  output {rq_valid rq_page rq_beat rq_slot} 590 4000 0
+  output {ww_valid ww_page ww_beat ww_word ww_beats ww_data} 640 4000 0
+  input {scan_in} 650 5000 0
+  output {scan_out} 690 5000 0
+  input {scan_en} 300 5000 0
 } {
   if {$timing_mode eq "shift"} {
-    set boundary_max 4000
+    set boundary_max $shift_max
   }
   set_${boundary_direction}_delay {*}$outside -max $boundary_max [get_ports $boundary_ports]
   set_${boundary_direction}_delay {*}$outside -min $boundary_min [get_ports $boundary_ports]
 }
-
-# scan enable, through the top's buffer tree to every flop and clock gate
-set enable_max [expr {$timing_mode eq "shift" ? 4000 : 300}]
-set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 if {$timing_mode eq "flow"} {
   # scan_en moves only while the clock runs at the shift rate, so the flow gives its setup four function

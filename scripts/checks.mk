@@ -76,18 +76,24 @@ check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 
 # the top's share of each placed partition's port budgets, func mode at the slow corner: the budgets
 # and the reference flop's latency from the partition alone, the times at its pins from the top
-$(CHECKS)/port_budgets_alone.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl
+# the top's share of each placed partition pin against its budget, in both modes at the slow corner
+BUDGET_MODES := func shift
+$(CHECKS)/port_budgets_alone_%.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl \
+  constraints/kvc_head.sdc constraints/kvc_head_%.sdc
 	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_kvc_head)" BUDGET_ODB=$(HEAD_CHECK_ODB) \
-	  BUDGET_SPEF=$(CHECKS)/kvc_head.spef BUDGET_SDC=constraints/kvc_head_func.sdc BUDGET_MODE=func \
+	  BUDGET_SPEF=$(CHECKS)/kvc_head.spef BUDGET_SDC=constraints/kvc_head_$*.sdc BUDGET_MODE=$* \
 	  BUDGET_CORNER=slow BUDGET_REPORT=$(@:.txt=.rpt) BUDGET_PORTS=$@ $(PNR_SCRIPT) scripts/partition_budgets.tcl \
 	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-$(CHECKS)/port_budgets_top.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef scripts/port_budgets.tcl
+$(CHECKS)/port_budgets_top_%.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef scripts/port_budgets.tcl \
+  constraints/temuco_kvc.sdc constraints/temuco_kvc_%.sdc
 	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_slow.lib" \
-	  BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef BUDGET_SDC=constraints/temuco_kvc_func.sdc \
+	  BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef BUDGET_SDC=constraints/temuco_kvc_$*.sdc \
 	  BUDGET_PARTITIONS=kvc_head BUDGET_REPORT=$@ $(PNR_SCRIPT) scripts/port_budgets.tcl \
 	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-check-port-budgets: $(CHECKS)/port_budgets_alone.txt $(CHECKS)/port_budgets_top.txt
-	python3 scripts/check_port_budgets.py --budgets $(CHECKS)/port_budgets_alone.txt --times $(CHECKS)/port_budgets_top.txt
+check-port-budgets: $(foreach mode,$(BUDGET_MODES),$(CHECKS)/port_budgets_alone_$(mode).txt $(CHECKS)/port_budgets_top_$(mode).txt)
+	status=0; for mode in $(BUDGET_MODES); do echo "mode $$mode"; \
+	  python3 scripts/check_port_budgets.py --budgets $(CHECKS)/port_budgets_alone_$$mode.txt \
+	    --times $(CHECKS)/port_budgets_top_$$mode.txt || status=1; done; exit $$status
 
 check-port-budgets-bad:
 	mkdir -p $(BAD)

@@ -76,6 +76,15 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the scan ports and scan_en come from the top's ports, which take 4 ns of the shift cycle
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [files]
 synth = "build/kvc_head/out/synth.v"
 def = "build/kvc_head/out/final.def"
