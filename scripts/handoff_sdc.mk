@@ -11,56 +11,79 @@ handoff_libs = $(call CORNER_CELLS,$(call handoff_kit,$(1))) $(MACRO_LIBS_temuco
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_SDC_FILES): $(HANDOFF)/temuco_kvc_%.sdc: $(TOP)/6_final.odb $(TOP)/6_final.spef $(HEAD)/out/kvc_head.lef \
+# the sign-off run of the top: the figures are resolved on its extraction, so that they count from the
+# register that it counts from, and its record of slacks is what the hand-off must reproduce
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/temuco_kvc
+HANDOFF_SDC_SPEFS := $(foreach kit,SS TT FF,$(SIGNOFF_TOP_DIR)/parasitics/$(kit).spef)
+signoff_spef = $(SIGNOFF_TOP_DIR)/parasitics/$(call handoff_kit,$(1)).spef
+signoff_record = $(SIGNOFF_TOP_DIR)/timing/$(call handoff_mode,$(1))/$(call handoff_kit,$(call handoff_corner,$(1)))/sta.tsv
+$(HANDOFF_SDC_SPEFS):
+	@echo "$@ is missing: the hand-off constraints follow the sign-off's extraction, so make signoff comes first"; exit 1
+
+# the open timer, as the sign-off runs it; the netlist is read with LEF views, without which the mean
+# arrival counts the macros' clock pins among the registers and picks another register
+OPEN_TIMER := openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
+HANDOFF_SDC_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef
+
+$(HANDOFF_SDC_FILES): $(HANDOFF)/temuco_kvc_%.sdc: $(TOP)/6_final.v $(HANDOFF_SDC_SPEFS) $(HEAD)/out/kvc_head.lef \
   constraints/clock.sdc constraints/temuco_kvc.sdc constraints/temuco_kvc_func.sdc constraints/temuco_kvc_shift.sdc \
   scripts/handoff_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_SDC_DIR)
-	HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" HANDOFF_ODB=$(TOP)/6_final.odb \
-	  HANDOFF_SPEF=$(TOP)/6_final.spef HANDOFF_SDC=constraints/temuco_kvc_$(call handoff_mode,$*).sdc \
-	  HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_OUT=$@ $(PNR_SCRIPT) scripts/handoff_sdc.tcl \
-	  > $(HANDOFF_SDC_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_SDC_DIR)/sdc_$*.log; exit 1; }
-	grep -e '^reference' -e 'credit' $(HANDOFF_SDC_DIR)/sdc_$*.log
+	HANDOFF_LEFS="$(HANDOFF_SDC_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
+	  HANDOFF_NETLIST=$(TOP)/6_final.v HANDOFF_SPEF=$(call signoff_spef,$(call handoff_corner,$*)) \
+	  HANDOFF_SDC=constraints/temuco_kvc_$(call handoff_mode,$*).sdc HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_OUT=$@ $(OPEN_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_SDC_DIR)/sdc_$*.log; exit 1; }
+	grep '^reference' $(HANDOFF_SDC_DIR)/sdc_$*.log
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# worst setup and hold slack of every port on the hand-off views alone: the top's netlist and parasitics,
-# the partition's timing view and the kit's Liberty; port_slacks SDC CORNER REPORT
-port_slacks = SLACK_LIBS="$(call handoff_libs,$(2))" SLACK_NETLIST=$(TOP)/6_final.v SLACK_SPEF=$(TOP)/6_final.spef \
-	SLACK_TOP=temuco_kvc SLACK_SDC=$(1) SLACK_REPORT=$(3) $(PNR_SCRIPT) scripts/port_slacks.tcl > $(3:.txt=.log) 2>&1 \
-	|| { tail -20 $(3:.txt=.log); exit 1; }
-HANDOFF_SDC_INPUTS := $(TOP)/6_final.v $(TOP)/6_final.spef $(HEAD)/out/kvc_head.lef scripts/port_slacks.tcl
+# slacks of the top's netlist, partition view and kit Liberty with one SDC and one extraction, in the
+# sign-off's own record format; port_slacks SDC SPEF CORNER REPORT
+port_slacks = SLACK_LEFS="$(HANDOFF_SDC_LEFS)" SLACK_LIBS="$(call handoff_libs,$(3))" SLACK_NETLIST=$(TOP)/6_final.v \
+	SLACK_SPEF=$(2) SLACK_TOP=temuco_kvc SLACK_SDC=$(1) SLACK_REPORT=$(4) $(OPEN_TIMER) scripts/port_slacks.tcl \
+	> $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }
+HANDOFF_SDC_INPUTS := $(TOP)/6_final.v $(HANDOFF_SDC_SPEFS) $(HEAD)/out/kvc_head.lef scripts/port_slacks.tcl
 
-$(HANDOFF_SDC_DIR)/reference_%.txt: $(HANDOFF_SDC_INPUTS) constraints/clock.sdc constraints/temuco_kvc.sdc \
+# the project's constraints as the sign-off reads them, and the hand-off's, on the sign-off's extraction
+$(HANDOFF_SDC_DIR)/reading_%.tsv: $(HANDOFF_SDC_INPUTS) constraints/clock.sdc constraints/temuco_kvc.sdc \
   constraints/temuco_kvc_func.sdc constraints/temuco_kvc_shift.sdc
 	mkdir -p $(@D)
-	$(call port_slacks,constraints/temuco_kvc_$(call handoff_mode,$*).sdc,$(call handoff_corner,$*),$@)
-$(HANDOFF_SDC_DIR)/handoff_%.txt: $(HANDOFF)/temuco_kvc_%.sdc $(HANDOFF_SDC_INPUTS)
+	$(call port_slacks,constraints/temuco_kvc_$(call handoff_mode,$*).sdc,$(call signoff_spef,$(call handoff_corner,$*)),$(call handoff_corner,$*),$@)
+$(HANDOFF_SDC_DIR)/handoff_%.tsv: $(HANDOFF)/temuco_kvc_%.sdc $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(@D)
-	$(call port_slacks,$<,$(call handoff_corner,$*),$@)
+	$(call port_slacks,$<,$(call signoff_spef,$(call handoff_corner,$*)),$(call handoff_corner,$*),$@)
 
-# the hand-off against the project's own constraints, by port and check
+# the hand-off against the sign-off run's record, and against the project's constraints port by port
 HANDOFF_SDC_RUNS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
-handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_DIR)/reference_$(run).txt $(HANDOFF_SDC_DIR)/handoff_$(run).txt)
-	status=0; for run in $(HANDOFF_SDC_RUNS); do \
-	  python3 scripts/compare_port_slacks.py $(HANDOFF_SDC_DIR)/reference_$$run.txt $(HANDOFF_SDC_DIR)/handoff_$$run.txt \
-	    --label $$run || status=1; done; exit $$status
+handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_DIR)/reading_$(run).tsv $(HANDOFF_SDC_DIR)/handoff_$(run).tsv)
+	status=0; $(foreach run,$(HANDOFF_SDC_RUNS),python3 scripts/compare_port_slacks.py $(call signoff_record,$(run)) \
+	  $(HANDOFF_SDC_DIR)/handoff_$(run).tsv --reading $(HANDOFF_SDC_DIR)/reading_$(run).tsv --label $(run) || status=1;) \
+	  exit $$status
 
-# the comparison must reject a hand-off with one input 20 ps late, a missing port, an unparsed line and an empty file
+# the comparison must reject a hand-off with one input 20 ps late, a missing port, an unparsed line, an empty
+# or cut-off file, and a missing sign-off record
 HANDOFF_SDC_BAD := $(HANDOFF_SDC_DIR)/bad
-handoff-sdc-bad: $(HANDOFF)/temuco_kvc_func_slow.sdc $(HANDOFF_SDC_DIR)/reference_func_slow.txt $(HANDOFF_SDC_INPUTS)
+HANDOFF_SDC_BAD_CASE := tests/cases/handoff_sdc_bad
+handoff-sdc-bad: $(HANDOFF)/temuco_kvc_func_slow.sdc $(HANDOFF_SDC_DIR)/reading_func_slow.tsv \
+  $(HANDOFF_SDC_DIR)/handoff_func_slow.tsv $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(HANDOFF_SDC_BAD)
-	awk -f tests/cases/handoff_sdc_bad/late_input.awk $< > $(HANDOFF_SDC_BAD)/late_input.sdc
-	$(call port_slacks,$(HANDOFF_SDC_BAD)/late_input.sdc,slow,$(HANDOFF_SDC_BAD)/late_input.txt)
-	if python3 scripts/compare_port_slacks.py $(HANDOFF_SDC_DIR)/reference_func_slow.txt $(HANDOFF_SDC_BAD)/late_input.txt \
-	  > $(HANDOFF_SDC_BAD)/late_input.log; then \
-	  cat $(HANDOFF_SDC_BAD)/late_input.log; echo "compare_port_slacks.py passed an input 20 ps late"; exit 1; fi
-	grep '^FAIL .* setup: reference' $(HANDOFF_SDC_BAD)/late_input.log
-	sed 1,2d $(HANDOFF_SDC_DIR)/reference_func_slow.txt > $(HANDOFF_SDC_BAD)/missing.txt
-	sed '1s/ [-0-9.]*$$/ about zero/' $(HANDOFF_SDC_DIR)/reference_func_slow.txt > $(HANDOFF_SDC_BAD)/unparsed.txt
-	: > $(HANDOFF_SDC_BAD)/empty.txt
-	for case in missing unparsed empty; do \
-	  if python3 scripts/compare_port_slacks.py $(HANDOFF_SDC_DIR)/reference_func_slow.txt $(HANDOFF_SDC_BAD)/$$case.txt \
-	    > $(HANDOFF_SDC_BAD)/$$case.log; then echo "compare_port_slacks.py passed the $$case case"; exit 1; fi; done
-	grep -q 'missing from' $(HANDOFF_SDC_BAD)/missing.log
-	grep -q 'unparsed line' $(HANDOFF_SDC_BAD)/unparsed.log
-	grep -q 'empty' $(HANDOFF_SDC_BAD)/empty.log
-	@echo "the port slack comparison rejects an input 20 ps late, a missing port, an unparsed line and an empty file"
+	awk -f $(HANDOFF_SDC_BAD_CASE)/late_input.awk $< > $(HANDOFF_SDC_BAD)/late_input.sdc
+	$(call port_slacks,$(HANDOFF_SDC_BAD)/late_input.sdc,$(call signoff_spef,slow),slow,$(HANDOFF_SDC_BAD)/late_input.tsv)
+	awk -f $(HANDOFF_SDC_BAD_CASE)/missing_port.awk $(HANDOFF_SDC_DIR)/handoff_func_slow.tsv > $(HANDOFF_SDC_BAD)/missing.tsv
+	awk -f $(HANDOFF_SDC_BAD_CASE)/unparsed.awk $(HANDOFF_SDC_DIR)/handoff_func_slow.tsv > $(HANDOFF_SDC_BAD)/unparsed.tsv
+	sed '$$d' $(HANDOFF_SDC_DIR)/handoff_func_slow.tsv > $(HANDOFF_SDC_BAD)/cut_off.tsv
+	: > $(HANDOFF_SDC_BAD)/empty.tsv
+	for case in late_input missing unparsed cut_off empty; do \
+	  if python3 scripts/compare_port_slacks.py $(call signoff_record,func_slow) $(HANDOFF_SDC_BAD)/$$case.tsv \
+	    --reading $(HANDOFF_SDC_DIR)/reading_func_slow.tsv > $(HANDOFF_SDC_BAD)/$$case.log; then \
+	    cat $(HANDOFF_SDC_BAD)/$$case.log; echo "compare_port_slacks.py passed the $$case case"; exit 1; fi; done
+	if python3 scripts/compare_port_slacks.py $(HANDOFF_SDC_BAD)/none/sta.tsv $(HANDOFF_SDC_DIR)/handoff_func_slow.tsv \
+	  > $(HANDOFF_SDC_BAD)/no_record.log; then \
+	  cat $(HANDOFF_SDC_BAD)/no_record.log; echo "compare_port_slacks.py passed without a sign-off record"; exit 1; fi
+	grep '^FAIL .* setup: ' $(HANDOFF_SDC_BAD)/late_input.log
+	grep -m 3 'missing from' $(HANDOFF_SDC_BAD)/missing.log
+	grep 'unparsed line' $(HANDOFF_SDC_BAD)/unparsed.log
+	grep 'ends early' $(HANDOFF_SDC_BAD)/cut_off.log
+	grep 'empty' $(HANDOFF_SDC_BAD)/empty.log
+	grep 'missing (' $(HANDOFF_SDC_BAD)/no_record.log
+	@echo "the port slack comparison rejects an input 20 ps late, a missing port, an unparsed line, an empty and a cut-off file, and a missing sign-off record"
