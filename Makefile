@@ -147,8 +147,10 @@ head-views: $(HEAD)/out/kvc_head.lef
 FUNCTION_PERIOD := 869.5
 SETUP_UNCERTAINTY := 26
 
-# hand-off views of the routed top, one corner a session, beside the partition's own
+# hand-off views of the routed top, one corner a session, beside the partition's own; the SPEF of
+# both levels is the sign-off's own extraction, so make signoff comes first
 HANDOFF := $(BUILD)/handoff
+SIGNOFF_DIR := $(BUILD)/signoff
 TOP_VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) \
 	$(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(2).lib
 $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/abstract.tcl
@@ -161,11 +163,11 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 	cp $(HEAD)/6_final.v $(HANDOFF)/kvc_head.v
 	cp $(HEAD)/out/kvc_head.lef $(HEAD)/out/kvc_head_slow.lib $(HEAD)/out/kvc_head_typical.lib \
 	  $(HEAD)/out/kvc_head_fast.lib $(HANDOFF)/
-	for corner in slow typical fast; do \
-	  mv $(HANDOFF)/temuco_kvc_$$corner.lib.spef $(HANDOFF)/temuco_kvc_$$corner.spef; \
-	  cp $(HEAD)/out/kvc_head_$$corner.lib.spef $(HANDOFF)/kvc_head_$$corner.spef; done
+	for corner in slow:SS typical:TT fast:FF; do \
+	  cp $(SIGNOFF_DIR)/temuco_kvc/parasitics/$${corner#*:}.spef $(HANDOFF)/temuco_kvc_$${corner%:*}.spef && \
+	  cp $(SIGNOFF_DIR)/kvc_head/parasitics/$${corner#*:}.spef $(HANDOFF)/kvc_head_$${corner%:*}.spef || exit 1; done
 	mkdir -p $(BUILD)/handoff_logs
-	mv $(HANDOFF)/*.log $(BUILD)/handoff_logs/
+	mv $(HANDOFF)/*.log $(HANDOFF)/*.lib.spef $(BUILD)/handoff_logs/
 # the project's own constraints count port delays through the sign-off command's helper, so the
 # hand-off carries the stand-alone ones that handoff-sdc writes
 handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports
