@@ -212,6 +212,105 @@ decided something.
      - 0
      - 7,440.1 um2 (top), 5,794.5 um2 (partition)
      - `top-channels.rst`_, `temuco_kvc-signoff.txt`_
+   * - R18
+     - working tree, not committed as such
+     - both levels, budgets by interface, scan repeaters
+     - routed, GDS, own checks
+     - -13.7 (flow)
+     - -30.4
+     - +1.1 (flat)
+     - not judged
+     - n/r
+     - n/r
+     - `port-budgets.rst`_
+   * - R19
+     - working tree, not committed as such
+     - both levels, registers at 250 ps before the tree
+     - routed, GDS, own checks
+     - +13.4 (flow)
+     - 0
+     - +6.3 (flat)
+     - not judged
+     - n/r
+     - n/r
+     - `port-budgets.rst`_
+   * - R20
+     - working tree, not committed as such
+     - both levels, ``scan_out`` 690 ps, second repeater
+     - routed, GDS, own checks
+     - -2.6 (flow)
+     - n/r
+     - +5.1 (flat)
+     - not judged
+     - n/r
+     - n/r
+     - `port-budgets.rst`_
+   * - R21
+     - working tree, later f764828 and fe3dd34
+     - top, BUFx12f scan repeaters
+     - routed, GDS, own checks
+     - +16.6 (flow)
+     - 0
+     - +7.3 (flat)
+     - not judged
+     - n/r
+     - n/r
+     - `port-budgets.rst`_
+   * - R22
+     - working tree, later e5b015f
+     - top on the partition's budget view
+     - routed, GDS, own checks
+     - -9.4 (flow)
+     - n/r
+     - +6.0 (flat)
+     - not judged
+     - n/r
+     - n/r
+     - `port-budgets.rst`_
+   * - R23
+     - working tree, later 7fb592d
+     - top, setup in the routed ECO
+     - routed, GDS, own checks
+     - +3.5 (flow)
+     - 0
+     - +8.4 (flat)
+     - not judged
+     - n/r
+     - 7,399.2 um2 (top)
+     - `port-budgets.rst`_
+   * - R24
+     - working tree, later 2d0d2f1 and c85e04b
+     - both levels, review fixes
+     - routed, GDS, own checks
+     - +13.7 (flow)
+     - 0
+     - +6.0 (flat)
+     - not judged
+     - n/r
+     - 7,394.2 um2 (top), 5,934.6 um2 (partition)
+     - `port-budgets.rst`_
+   * - R25
+     - c85e04b
+     - both levels
+     - whole sign-off of both levels from a clean checkout: PASS, recorded; own checks
+     - +19.6
+     - 0
+     - +8.7
+     - not judged
+     - 0
+     - 7,394.2 um2 (top), 5,934.6 um2 (partition)
+     - `port-budgets.rst`_
+   * - R26
+     - 9daa982
+     - both levels, release 1.1
+     - whole sign-off of both levels from a clean checkout: PASS, recorded; own checks; hand-off
+     - +19.6
+     - 0
+     - +8.7
+     - not judged
+     - 0
+     - 7,394.2 um2 (top), 5,934.6 um2 (partition)
+     - `port-budgets.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -247,3 +346,4 @@ decided something.
 .. _mutants.rst: mutants.rst
 .. _temuco_kvc-signoff.txt: temuco_kvc-signoff.txt
 .. _top-channels.rst: top-channels.rst
+.. _port-budgets.rst: port-budgets.rst
