@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later.  Each fault below was shown with a concrete failing case.  The
-table gives the case, its severity, the fix taken into the plan or the
-interface specification, and the test or run that covers it.  A test named
-``test=NAME`` is a run of the top-level testbench.
+and again later, last after the port budgets were set by interface and the
+top's flow was given the partition's budget view (R5).  Each fault below was
+shown with a concrete failing case.  The table gives the case, its
+severity, the fix taken into the plan or the interface specification, and the
+test or run that covers it.  A test named ``test=NAME`` is a run of the
+top-level testbench.
 
 Findings
 --------
@@ -231,12 +233,14 @@ Findings
        INVx1 drives the wire.  Flat timing passes only because the partition
        needs 74 ps there.
      - high
-     - A check of the top's share against each pin's budget now runs in
-       ``make checks`` and fails: 779 of 2,696 pins over (``port_budgets`` in
-       ``signoff/pending``).  Placing the read fan-out's ``rw_`` registers and
-       the merger's ``ww_`` capture registers under their head's pins, and
-       registering the handshake outputs at the top (R4-8), are left open.
-     - ``make check-port-budgets`` on the layouts of run R17
+     - A check of the top's share against each pin's budget runs in ``make
+       checks``.  The budgets are now set per interface from the top's share
+       in the farthest placement plus at least 35 ps (380 to 690 ps), the
+       partition meets them alone, and the top's flow times the partition by
+       a budget view whose arcs leave the top no more than its budgets.  All
+       2,692 timed pins are within budget in ``func`` and 2,696 in shift,
+       the closest ``scan_out`` at 640.3 ps against 690 ps.
+     - ``make check-port-budgets``, runs R17 to R26 (``runs/port-budgets.rst``)
    * - R4-2
      - The flow's default macro halo keeps logic 10 um from every macro and
        partition, not 2.16 um, so the west column above the strip holds no
@@ -290,7 +294,69 @@ Findings
        logic before a register: ``u_head2/ww_valid`` takes 605 ps to a clock
        gate's enable, against the 300 ps budget (flat slack +98.8 ps).
      - medium
-     - The plan now states it.  The RTL is frozen, and no report, finding
-       before this one or failing test asked for a change; registering them
-       at the top, or a written budget exception, is left open.
-     - flat timing (run R17)
+     - The ``ww_`` outputs' budget is 640 ps, which the partition meets
+       alone; under the budget view the top's share of ``ww_valid`` is at
+       most 556.9 ps.  The RTL is frozen, and registering the outputs at the
+       top is left open.
+     - ``make check-port-budgets`` (run R26)
+   * - R5-1
+     - In shift the partition allowed 4 ns outside for its scan ports and
+       ``scan_en``, the same 4 ns that the top's own scan ports take, so every
+       one of the 132 pins was over (``u_head0/scan_en`` 4,644.8 ps).  The
+       budget check ran in function mode only, where ``scan_en`` is
+       constant.
+     - medium
+     - The three take 5 ns in shift, and the check runs in both modes.
+     - ``make check-port-budgets``, func and shift
+   * - R5-2
+     - The budget view clamped each table entry to its floor, which flattened
+       the load slope of the clock-to-output arcs.  The delay calculator reads
+       that slope as drive, so on 845 outputs the top's flow saw up to 4.5 ps
+       more slack than the budget check gives (``u_head0/ww_word[0]``: flow
+       459.3 ps, check 463.8 ps).
+     - low
+     - Each table is raised by one offset, which keeps its slope.
+     - budget view, run R24
+   * - R5-3
+     - The budget view also raised the early clock-to-output groups, so the
+       top's repairs saw slow-corner hold at the partition's outputs at
+       +153.0 ps where it is +41.1 ps.
+     - low
+     - The early groups (those with an ``sdf_cond``) stay as they are.
+     - budget view, run R24
+   * - R5-4
+     - About 34 ps of every output path belongs to neither side: the
+       partition alone delivers its outputs against the reference flop's
+       early clock less 26 ps of uncertainty, while the budget counts the
+       top's share from its late clock and that share already holds the top's
+       26 ps.
+     - low
+     - None: it is margin on both sides, and the plan states that an output's
+       budget holds the top's uncertainty.
+     - ``make check-port-budgets``
+   * - R5-5
+     - The reference latency is measured with an ideal edge at the
+       partition's ``clk`` pin, but the trunk drives it with 21 to 23 ps of
+       slew, which puts the flip-flops about 4 ps later in place.  The check
+       reads outputs about 4 ps low and inputs about 4 ps high.
+     - low
+     - None: the smallest margin is 49.7 ps (``scan_out``, run R26).
+     - flat clock report against ``budgets.rpt``
+   * - R5-6
+     - The minimum delays (20 ps in, 0 out) are not checked: at the fast
+       corner the top gives every input at least 18.1 ps more hold slack than
+       the partition alone needs, but on 115 outputs of the lower placements
+       up to 10.7 ps less (``u_head1/ww_data[80]``: 20.1 against 30.8 ps),
+       which leaves the 0 ps minimum with almost no margin.
+     - low
+     - Measured once on the layouts of run R23; a check of the minimum side
+       is left open.  Flat hold is met at both corners.
+     - review measurement, run R23
+   * - R5-7
+     - The top applies its 5% late derate to the partition view's arcs,
+       which hold the partition's own derate already: about 10 ps of hold at
+       the fast corner and 17 ps of setup on outputs.
+     - low
+     - None: the sign-off asks for the derate on every cell.  The budget view
+       divides its clock-to-output floor by 1.05 to undo it there.
+     - budget view

@@ -5,7 +5,7 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.0 (run R17) unless it says
+measured on the final layouts of release 1.1 (run R26) unless it says
 otherwise.
 
 Outline and pins
@@ -40,12 +40,12 @@ parasitics:
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      380.3 to     228.0 to
-                                            454.8 ps     284.3 ps
-skew across every flip-flop                 74.5 ps      56.3 ps
-SRAM clock pins                             354.2 to     215.3 to
-                                            376.8 ps     233.3 ps
-mean arrival at the top's registers         388.3 ps     235.4 ps
+flip-flops, all levels                      412.5 to     253.6 to
+                                            476.2 ps     297.5 ps
+skew across every flip-flop                 63.7 ps      43.9 ps
+SRAM clock pins                             394.7 to     240.8 to
+                                            402.3 ps     257.6 ps
+mean arrival at the top's registers         411.4 ps     256.2 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -59,11 +59,13 @@ Port budgets
 The ``wt_``, ``cmd_`` and ``rsp_`` ports need 390 ps of the cycle outside the
 block, and the ``rd_``, ``wr_``, ``rst_n`` and ``scan_`` ports 435 ps, with a
 minimum of 0 on every port.  In scan shift every port has 4 ns.  The delays
-count from the mean clock arrival at the top's registers.  The hand-off SDC
-states them as plain figures against the clock at the register nearest that
-mean: it is 388.3 ps (slow), 290.1 ps (typical) and 235.4 ps (fast).  A port
-that the chip's timing sees with the block's own parasitics then has the
-slack that the block's sign-off gave it.
+count from the mean clock arrival at the top's registers, 411.4 ps (slow),
+312.1 ps (typical) and 256.2 ps (fast).  The hand-off SDC states them as plain
+figures against the register nearest that mean that the sign-off counts from
+(``u_page_write_merger.wr_data[304]`` at the slow corner): a maximum from its
+late arrival (440.8, 333.9 and 273.4 ps) and a minimum from its early one
+(382.1, 290.4 and 239.1 ps).  A port that the chip's timing sees with the
+block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
 ------
@@ -76,8 +78,8 @@ each partition, and the two levels' drops add.
 =======  ==========  ===========  ==========  ===========
 Rail     Top         Partition    Sum         Limit
 =======  ==========  ===========  ==========  ===========
-VDD      1.63%       0.19%        1.82%       3%
-VSS      1.23%       0.17%        1.41%       3%
+VDD      1.69%       0.16%        1.85%       3%
+VSS      1.28%       0.18%        1.46%       3%
 =======  ==========  ===========  ==========  ===========
 
 Scan and reset
@@ -113,83 +115,98 @@ from its ``clk`` pin to its sinks:
 =============  ====================  ====================  ====================
 Corner         Flip-flops            SRAM clock pins       Mean, flip-flops
 =============  ====================  ====================  ====================
-slow           194.5 to 215.3 ps     156.6 to 167.8 ps     206.1 ps
-typical        151.5 to 167.4 ps     120.2 to 128.9 ps     159.5 ps
-fast           123.6 to 140.6 ps     99.4 to 107.4 ps      133.2 ps
+slow           228.5 to 250.7 ps     198.1 to 202.3 ps     240.5 ps
+typical        173.7 to 193.2 ps     153.1 to 156.8 ps     184.7 ps
+fast           143.2 to 160.8 ps     127.5 to 131.8 ps     153.4 ps
 =============  ====================  ====================  ====================
 
 The same latency holds in all four placements: measured flat from each
 placement's ``clk`` pin, the four differ by at most 0.2 ps at either corner.
 The flat figures are about 8 ps (slow) and 4 ps (fast) above those alone,
 because the flat session counts the top's last wire to the pin and the real
-slew at it.  The placements' ``clk`` pins themselves arrive within 2.9 ps of
-each other (193.5 to 196.4 ps, slow), all on one trunk of placed buffers.
+slew at it.  The placements' ``clk`` pins themselves arrive within 3.5 ps of
+each other (192.4 to 195.9 ps, slow, ``make top-clock-report``), all on one
+trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
-the mean arrival, in both modes the same except that every maximum is 4 ns in
-shift:
+the mean arrival.  They are set per interface from the top's share in the
+farthest placement (the plan, section Partition port budgets):
 
-==========================================  ===========  ========  =====
-Ports                                       Direction    Maximum   Minimum
-==========================================  ===========  ========  =====
-``wt_``, ``cfg_``, ``rw_``, ``rq_credit``,  input        300 ps    20 ps
-``ww_credit``, ``rst_n``
-``sts_``, ``rq_``, ``ww_``                  output       300 ps    0
-``scan_en``                                 input        300 ps    0
-``scan_in``                                 input        500 ps    0
-``scan_out``                                output       500 ps    0
-==========================================  ===========  ========  =====
+==================================  =========  ==============  ==========  =======
+Ports                               Direction  func, maximum   shift,      Minimum
+                                                               maximum
+==================================  =========  ==============  ==========  =======
+``wt_*``, ``rst_n``                 input      380 ps          4 ns        20 ps
+``cfg_*``                           input      480 ps          4 ns        20 ps
+``rq_credit``, ``ww_credit``        input      430 ps          4 ns        20 ps
+``rw_*``                            input      580 ps          4 ns        20 ps
+``sts_*``                           output     510 ps          4 ns        0
+``rq_valid``, ``rq_page``,          output     590 ps          4 ns        0
+``rq_beat``, ``rq_slot``
+``ww_`` outputs                     output     640 ps          4 ns        0
+``scan_in``                         input      650 ps          5 ns        0
+``scan_out``                        output     690 ps          5 ns        0
+``scan_en``                         input      held at 0       5 ns        0
+==================================  =========  ==============  ==========  =======
 
-In the flat design the worst slack through each group of pins, over the four
-placements, is at least 30.3 ps of setup at the slow corner (``scan_`` at
-``u_head3``) and 15.8 ps of hold at the fast corner (``ww_`` at ``u_head1``),
-in ``partition_budgets.rpt``.  The budgets themselves are not held by the
-top: its side takes more than 300 ps on 291 inputs and 334 outputs, up to
-541 ps (``u_head1/rw_data[54]``) and 605 ps (``u_head2/ww_valid``), measured
-in a review of the final layout and by ``make check-port-budgets`` (779 of
-2,696 pins over, design review R4-1).  The flat slacks stay
-positive because the partition needs far less than its share at those pins,
-so a partition rebuilt to use its whole budget would not fit these
-placements.
+An output's budget holds the top's clock uncertainty.  ``make
+check-port-budgets`` measures the top's share at every placed partition pin
+in both modes.  In ``func`` all 2,692 timed pins are within budget, the
+closest ``u_head2/scan_out[0]`` at 640.3 ps against 690 ps; in shift all
+2,696, the closest ``u_head1/scan_en`` at 4,419.2 ps against 5 ns.  In the
+flat design the worst slack through each group of pins, over the four
+placements, is at least 109.0 ps of setup at the slow corner (``scan_`` at
+``u_head0``) and 14.9 ps of hold at the fast corner (``ww_`` at ``u_head0``),
+in ``partition_budgets.rpt``.  The minimum delays are not checked by a script; a
+review measured them once at the fast corner (design review R5-6).  The top's
+layout flow times the partition by a budget view, its slow timing view with
+the setup and clock-to-output arcs raised to what the budgets leave it, so
+that a rebuilt top keeps its share within the budgets; the hand-off and the
+sign-off use the partition's own views.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view in ``build/handoff`` from the routed
-layouts of both levels.
+layouts of both levels, after ``make signoff``, whose extraction and record of
+slacks it uses.
 
 ==============================  ===========  ===============  ======  ======================================  =====
 File                            Level        Corner           Mode    Contents                                Run
 ==============================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R17
-``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R17
-``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R17
+``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R26
+``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R26
+``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R26
                                              fast
-``temuco_kvc.v``                top          all              all     routed netlist                          R17
-``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R17
+``temuco_kvc.v``                top          all              all     routed netlist                          R26
+``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R26
                                              fast
-``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R17
+``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R26
                                              fast             shift
-``kvc_head.lef``                partition    all              all     abstract                                R17
-``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R17
+``kvc_head.lef``                partition    all              all     abstract                                R26
+``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R26
                                              fast
-``kvc_head.v``                  partition    all              all     routed netlist                          R17
-``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R17
+``kvc_head.v``                  partition    all              all     routed netlist                          R26
+``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R26
                                              fast
-``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R17
+``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R26
                                                               shift
-``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R17
-``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R17
+``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R26
+``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R26
                                              fast             shift
 ==============================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R17.  The kit has one set of extraction rules, so
-the three SPEF files of a level hold the same capacitance on every net and
-differ only in node numbering.  The stand-alone SDC files were read back in a
-timing session on the hand-off views alone (netlist, SPEF, Liberty, SDC), and
-every port's setup and hold slack agreed with the project's own constraints
-within 0.002 ps at each mode and corner (``make handoff`` runs that
-comparison).
+Every file comes from run R26.  The SPEF files of both levels are the
+sign-off's own extraction; the kit has one set of extraction rules, so the
+three of a level are the same.  The stand-alone SDC files are resolved in the
+open timer that the sign-off runs, on that extraction and against the
+register that the sign-off counts the port delays from (a ``-max`` delay from
+its late clock arrival, a ``-min`` delay from its early one).  Read back on
+the hand-off views alone (netlist, SPEF, Liberty, SDC), they give every
+output port and every path from an input the slack that the sign-off run
+recorded, within 0.001 ps at each mode and corner, and every port the slack
+of the project's own constraints (``make handoff`` runs both comparisons,
+with a tolerance of 0.01 ps).
 
 Estimates and limits of the sign-off
 ------------------------------------
@@ -200,22 +217,6 @@ Estimates and limits of the sign-off
   that the requirements give per macro.
 - The timing views and SPEF rest on one set of extraction rules for every
   corner.
-- The sign-off measures the mean arrival on its own extraction: 388.2 ps
-  (slow) and 236.3 ps (fast), within 1 ps of the figures that the hand-off SDC
-  takes from the hand-off parasitics.
-- The port slacks that the sign-off run reports do not match those of the
-  hand-off views.  On the 757 output ports, the hand-off gives 14.9 ps less
-  setup slack than the sign-off at the median at the slow corner (66.6 ps less
-  at most, 3.1 ps more at most) and 26.2 ps less at the fast corner (16.1 to
-  29.3 ps less).  The main cause is the timer: the hand-off SDC was resolved
-  in the layout tool's timer, which reads a delay counted from a register
-  (``-reference_pin``) differently from the open timer that the sign-off
-  runs.  Read by the open timer (``sta``) on the hand-off views, the project's
-  own constraints give the output ports setup slacks 1.2 ps below the
-  sign-off's at the median at the slow corner (21.2 ps below to 11.3 ps
-  above), the rest coming from the sign-off's own extraction and its choice of
-  another register near the mean (``u_read_fanout.g_head[2].held[354]``).  The
-  hand-off SDC, which holds plain figures, gives the same slack in both timers
-  on the port checked (``rsp_data[41]``: 73.4 and 73.3 ps).  Resolving the
-  figures in the open timer would bring the hand-off to the sign-off's
-  reading; that is not done.
+- The hand-off SDC follows the sign-off's extraction.  On the layout tool's
+  own extraction the same constraints give port paths slacks up to about
+  22 ps apart from the sign-off's, so the hand-off SPEF is the sign-off's.

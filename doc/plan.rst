@@ -198,7 +198,11 @@ Every net between the strip and an upper partition that has one load there
 gets one repeater, placed and fixed before global placement: under the pin at
 the strip's north edge for an input, and beside the pin in the middle channel
 for an output.  The wire between the repeater and the pin is kept from the
-repairs, so it runs straight up on M7.  Without them the repairs' repeaters on
+repairs, so it runs straight up on M7.  The scan nets between the south edge's
+ports and an upper partition get a stronger repeater (BUFx12f) at the same
+places, and each ``scan_out`` a second one under its pin at the strip's north
+edge, so that both ends of the wire over the lower partition are fixed.
+Without them the repairs' repeaters on
 these 115 um wires were legalized to the nearest free rows, most often in the
 west column, and the nets then ran east along the middle channel.  The nets
 with several loads get none (315 of them: the ``ww_`` outputs, which reach
@@ -310,38 +314,64 @@ Delays count from the mean clock arrival at the port registers.  Drivers are
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every boundary data signal is registered on both sides, so the part of a
-boundary path outside the partition is meant to be one wire and a buffer or
-two.  In the final layout the top's side takes more than the 300 ps budget on
-291 inputs and 334 outputs (design review R4-1); flat timing is met because
-the partition needs far less than its budget at those pins.  The farthest
-placement sets the budget: the upper partitions, whose pins face the middle
-channel about 115 um above the strip and are reached over the lower partitions
-on M7.
+Every boundary data signal is registered on both sides, so the partition
+needs little of the cycle at its pins: a clock-to-output and a buffer for an
+output, a wire and the setup for an input.  The top's side of a boundary path
+takes more than its wire.  Counted from the partition's reference flop, it
+carries the top register's clock-to-output, the 5% derate on both clock paths
+(about 20 ps each at 400 ps of latency), the 26 ps setup uncertainty for an
+output, the hold delay of short paths, a clock gate's earlier clock where an
+output enables one in the merger, and up to 280 um of wire.  The scan ports
+also carry the top's own 435 ps port delay in ``func``.
 
-- Inputs: the top's launching register is clocked 20 ps after the partition's
-  input registers, its clock-to-output is 76 ps at the slow corner (SDFHx1),
-  and about 130 um of M7 with two buffers takes about 80 ps.  That is about
-  176 ps outside, so the budget is 300 ps and the partition keeps about 520 ps
-  from pin to input register.
-- Outputs: the top's capturing register is clocked 20 ps early, needs about
-  20 ps of setup and the same wire, about 120 ps in all.  A budget of 300 ps
-  keeps the partition's output registers beside the pins.
-- Minimum input delay: only the planned 20 ps launch skew is promised, and the
-  clock-to-output is left as margin.
+The budgets are therefore set per interface from the top's share in its
+farthest placement, measured on the layouts of run R17 (``make
+check-port-budgets``), plus at least 35 ps, rounded up to 10 ps.  The
+partition meets each of them alone, with its own layout, and keeps the rest
+of the cycle.
 
-==================================================  =================  =============
-Ports                                               func, max / min    shift
-==================================================  =================  =============
-``wt_*``, ``cfg_*``, ``rw_*``, credits, ``rst_n``   300 / 20 ps        4 ns / 20 ps
-``sts_*``, ``rq_*`` outputs, ``ww_*``               300 / 0 ps         4 ns / 0
-``scan_in``, ``scan_out``                           500 / 0 ps         4 ns / 0
-``scan_en``                                         300 / 0 ps         4 ns / 0
-==================================================  =================  =============
+==================================  ===============  =============  =============
+Ports                               Top's share      func, max /    shift
+                                    (run R17, ps)    min (ps)
+==================================  ===============  =============  =============
+``wt_*``, ``rst_n``                 341, 340         380 / 20       4 ns / 20 ps
+``cfg_*``                           442              480 / 20       4 ns / 20 ps
+``rq_credit``, ``ww_credit``        377, 387         430 / 20       4 ns / 20 ps
+``rw_*``                            541              580 / 20       4 ns / 20 ps
+``sts_*``                           470              510 / 0        4 ns / 0
+``rq_`` outputs                     548              590 / 0        4 ns / 0
+``ww_`` outputs                     605              640 / 0        4 ns / 0
+``scan_in``                         665              650 / 0        5 ns / 0
+``scan_out``                        707              690 / 0        5 ns / 0
+``scan_en``                         held at 0        300 / 0        5 ns / 0
+==================================  ===============  =============  =============
 
-The scan ports take the top's 435 ps and about 65 ps of wire.  ``scan_en`` is
-held at 0 in function and leaves about 540 ps for the partition's buffer tree
-and the scan-enable setup.
+An output's budget counts from the late clock at the reference flop and
+holds the top's 26 ps of uncertainty.  The partition alone times its outputs
+against the early clock less the uncertainty again, so about 34 ps of each
+output path is margin that neither side uses.  In shift the top's scan ports
+take 4 ns of the 10 ns cycle themselves, so the partition's scan ports and
+``scan_en`` allow 5 ns outside, and keep almost 5 ns.
+
+The scan ports are the exception.  Their share is the top's 435 ps, the
+uncertainty and the derates (about 500 ps) and the wire from the south edge,
+up to 280 um.  The partition can give them at most about 650 ps in and
+700 ps out, so the top's wire was shortened in time instead: the repeaters
+above bring the upper partitions' scan pins to about 550 ps in and 640 ps out.
+
+The top's layout flow times the partition by a budget view: the partition's
+slow timing view with each input's setup arc and each output's
+clock-to-output arc raised to what its budget leaves the partition
+(``flow/budget_view.py``).  Setup repair at the top then keeps every boundary
+path within its budget in all four placements, which the top's timing alone
+does not see.  Sign-off, the flat checks and the hand-off read the
+partition's own views.
+
+Before the tree is built, the partition's constraints give its registers the
+planned 250 ps of latency, so that port delays, which count from the
+registers' mean arrival, count from the same time in synthesis.  Without it
+synthesis set an estimated tree against the outputs' budgets alone, missed
+``ww_word`` by 66 ps, and built a slower netlist.
 
 Reset
 -----
