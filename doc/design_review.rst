@@ -344,14 +344,16 @@ Findings
      - flat clock report against ``budgets.rpt``
    * - R5-6
      - The minimum delays (20 ps in, 0 out) are not checked: at the fast
-       corner the top gives every input at least 18.1 ps more hold slack than
-       the partition alone needs, but on 115 outputs of the lower placements
-       up to 10.7 ps less (``u_head1/ww_data[80]``: 20.1 against 30.8 ps),
-       which leaves the 0 ps minimum with almost no margin.
+       corner the top gives every input more hold slack than the partition
+       alone needs (at least 8.7 ps more in run R26), but on 79 outputs of
+       the lower placements up to 11.4 ps less (``u_head0/rq_slot[4]``: 19.9
+       against 31.3 ps), about 10 ps of which is the second derate of R5-7.
+       That leaves the 0 ps minimum with almost no margin.
      - low
-     - Measured once on the layouts of run R23; a check of the minimum side
-       is left open.  Flat hold is met at both corners.
-     - review measurement, run R23
+     - Measured on the layouts of runs R23 (115 outputs, up to 10.7 ps) and
+       R26; a check of the minimum side is left open.  Flat hold is met at
+       both corners.
+     - review measurement, runs R23 and R26
    * - R5-7
      - The top applies its 5% late derate to the partition view's arcs,
        which hold the partition's own derate already: about 10 ps of hold at

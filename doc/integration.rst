@@ -157,8 +157,9 @@ closest ``u_head2/scan_out[0]`` at 640.3 ps against 690 ps; in shift all
 flat design the worst slack through each group of pins, over the four
 placements, is at least 109.0 ps of setup at the slow corner (``scan_`` at
 ``u_head0``) and 14.9 ps of hold at the fast corner (``ww_`` at ``u_head0``),
-in ``partition_budgets.rpt``.  The minimum delays are not checked by a script; a
-review measured them once at the fast corner (design review R5-6).  The top's
+in ``partition_budgets.rpt``.  The minimum delays are not checked by a
+script; they were measured at the fast corner on the layouts of runs R23 and
+R26 (design review R5-6).  The top's
 layout flow times the partition by a budget view, its slow timing view with
 the setup and clock-to-output arcs raised to what the budgets leave it, so
 that a rebuilt top keeps its share within the budgets; the hand-off and the
