@@ -231,6 +231,7 @@ bench:
 ci: bench head-place head-eqcheck head-early top-synth top-early head-check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
+include scripts/gate_activity.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_reports.mk
 include formal/formal.mk
