@@ -74,36 +74,58 @@ check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 	python3 scripts/cell_shares.py --block $(CHECKS)/kvc_head.v --netlist $(CHECKS)/temuco_kvc.v --top temuco_kvc \
 	  --cell-lef $(CELL_LEFS) --hold-pattern '$(HOLD_BUFFERS)'
 
-# the top's share of each placed partition's port budgets, func mode at the slow corner: the budgets
-# and the reference flop's latency from the partition alone, the times at its pins from the top
-# the top's share of each placed partition pin against its budget, in both modes at the slow corner
+# the top's share of each placed partition pin against both sides of its budget, one mode and corner
+# a session: the budgets and the reference flop's latency from the partition alone, the times at its
+# pins from the top; the kit has one set of extraction rules, so the fast corner reads the same parasitics
 BUDGET_MODES := func shift
+BUDGET_CORNERS := slow fast
+BUDGET_RUNS := $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(mode)_$(corner)))
 $(CHECKS)/port_budgets_alone_%.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl \
-  constraints/kvc_head.sdc constraints/kvc_head_%.sdc
-	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_kvc_head)" BUDGET_ODB=$(HEAD_CHECK_ODB) \
-	  BUDGET_SPEF=$(CHECKS)/kvc_head.spef BUDGET_SDC=constraints/kvc_head_$*.sdc BUDGET_MODE=$* \
-	  BUDGET_CORNER=slow BUDGET_REPORT=$(@:.txt=.rpt) BUDGET_PORTS=$@ $(PNR_SCRIPT) scripts/partition_budgets.tcl \
-	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-$(CHECKS)/port_budgets_top_%.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef scripts/port_budgets.tcl \
-  constraints/temuco_kvc.sdc constraints/temuco_kvc_%.sdc
-	BUDGET_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_slow.lib" \
-	  BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef BUDGET_SDC=constraints/temuco_kvc_$*.sdc \
-	  BUDGET_PARTITIONS=kvc_head BUDGET_REPORT=$@ $(PNR_SCRIPT) scripts/port_budgets.tcl \
-	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
-check-port-budgets: $(foreach mode,$(BUDGET_MODES),$(CHECKS)/port_budgets_alone_$(mode).txt $(CHECKS)/port_budgets_top_$(mode).txt)
-	status=0; for mode in $(BUDGET_MODES); do echo "mode $$mode"; \
-	  python3 scripts/check_port_budgets.py --budgets $(CHECKS)/port_budgets_alone_$$mode.txt \
-	    --times $(CHECKS)/port_budgets_top_$$mode.txt || status=1; done; exit $$status
+  constraints/kvc_head.sdc constraints/kvc_head_func.sdc constraints/kvc_head_shift.sdc
+	BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_kvc_head)" \
+	  BUDGET_ODB=$(HEAD_CHECK_ODB) BUDGET_SPEF=$(CHECKS)/kvc_head.spef \
+	  BUDGET_SDC=constraints/kvc_head_$(call mode_of,$*).sdc BUDGET_MODE=$(call mode_of,$*) \
+	  BUDGET_CORNER=$(call corner_of,$*) BUDGET_REPORT=$(@:.txt=.rpt) BUDGET_LIMITS=$@ \
+	  $(PNR_SCRIPT) scripts/partition_budgets.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(CHECKS)/port_budgets_top_%.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef $(HEAD)/out/kvc_head_slow.lib \
+  $(HEAD)/out/kvc_head_fast.lib scripts/port_budgets.tcl constraints/temuco_kvc.sdc constraints/temuco_kvc_func.sdc \
+  constraints/temuco_kvc_shift.sdc
+	BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_temuco_kvc) \
+	  $(HEAD)/out/kvc_head_$(call corner_of,$*).lib" BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef \
+	  BUDGET_SDC=constraints/temuco_kvc_$(call mode_of,$*).sdc BUDGET_MODE=$(call mode_of,$*) \
+	  BUDGET_CORNER=$(call corner_of,$*) BUDGET_PARTITIONS=kvc_head BUDGET_REPORT=$@ \
+	  $(PNR_SCRIPT) scripts/port_budgets.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+check-port-budgets: $(foreach run,$(BUDGET_RUNS),$(CHECKS)/port_budgets_alone_$(run).txt \
+  $(CHECKS)/port_budgets_top_$(run).txt)
+	status=0; for run in $(BUDGET_RUNS); do \
+	  python3 scripts/check_port_budgets.py --budgets $(CHECKS)/port_budgets_alone_$$run.txt \
+	    --times $(CHECKS)/port_budgets_top_$$run.txt || status=1; done; exit $$status
 
+BUDGET_BAD := tests/cases/port_budgets_bad
+check_budgets_bad = if python3 scripts/check_port_budgets.py --budgets $(BUDGET_BAD)/budgets.txt --times $(1) \
+	> $(2); then cat $(2); echo "check_port_budgets.py passed $(3)"; exit 1; fi
 check-port-budgets-bad:
 	mkdir -p $(BAD)
-	if python3 scripts/check_port_budgets.py --budgets tests/cases/port_budgets_bad/budgets.txt \
-	  --times tests/cases/port_budgets_bad/times.txt > $(BAD)/port_budgets.log; then \
-	  cat $(BAD)/port_budgets.log; echo "check_port_budgets.py passed a pin over its budget"; exit 1; fi
-	grep -q "over the partition's budget on 1 pins, worst u_head2/rw_data\[1\] by 40.0 ps" $(BAD)/port_budgets.log
-	python3 scripts/check_port_budgets.py --budgets tests/cases/port_budgets_bad/budgets.txt \
-	  --times tests/cases/port_budgets_bad/times_within.txt > $(BAD)/port_budgets_within.log
-	@echo "the port budget check rejects a pin 40 ps over its budget and passes the same pins within it"
+	$(call check_budgets_bad,$(BUDGET_BAD)/times.txt,$(BAD)/port_budgets.log,a pin over its budget)
+	grep -qx "FAIL the top's share is over the partition's budget on 1 pins, worst u_head2/rw_data\[1\] by 40.0 ps over 300 ps" \
+	  $(BAD)/port_budgets.log
+	$(call check_budgets_bad,$(BUDGET_BAD)/times_min.txt,$(BAD)/port_budgets_min.log,pins outside their minimum delays)
+	grep -qx "under min: u_head2/rw_data\[0\] input, arrives 15.0 ps after the reference clock, minimum 20 ps" \
+	  $(BAD)/port_budgets_min.log
+	grep -qx "over min: u_head2/ww_data\[0\] output, held 6.0 ps after the reference clock, minimum 0 ps" \
+	  $(BAD)/port_budgets_min.log
+	grep -qx "FAIL the top's side breaks the partition's minimum delay on 2 pins, worst u_head2/ww_data\[0\] output by 6.0 ps against 0 ps" \
+	  $(BAD)/port_budgets_min.log
+	sed 's/^corner slow$$/corner fast/' $(BUDGET_BAD)/times_within.txt > $(BAD)/port_budgets_fast.txt
+	$(call check_budgets_bad,$(BAD)/port_budgets_fast.txt,$(BAD)/port_budgets_corner.log,times of another corner)
+	grep -q "port_budgets_fast.txt: mode func, corner fast, against mode func, corner slow" $(BAD)/port_budgets_corner.log
+	rm -f $(BAD)/port_budgets_missing.txt
+	$(call check_budgets_bad,$(BAD)/port_budgets_missing.txt,$(BAD)/port_budgets_missing.log,a missing report)
+	grep -q "port_budgets_missing.txt: missing" $(BAD)/port_budgets_missing.log
+	python3 scripts/check_port_budgets.py --budgets $(BUDGET_BAD)/budgets.txt --times $(BUDGET_BAD)/times_within.txt \
+	  > $(BAD)/port_budgets_within.log
+	@echo "the port budget check rejects a pin 40 ps over its budget, an input 5 ps early, an output held 6 ps," \
+	  "another corner's times and a missing report, and passes the same pins within both sides"
 
 # hold cells of each level by cause: input port, partition boundary, scan hop or other
 HOLD_CAUSES = python3 scripts/hold_causes.py --hold-pattern '$(HOLD_BUFFERS)' --lef $(CELL_LEFS)

@@ -24,13 +24,13 @@ if {$alone} {
 }
 set interfaces {wt_ cfg_ sts_ rq_ rw_ ww_ scan_ rst_n}
 
-# late arrival of the rising clock edge, from the clock's own line of the arrival report
-proc clock_arrival {pin} {
+# early or late arrival of the rising clock edge, from the clock's own line of the arrival report
+proc clock_arrival {pin {side late}} {
   sta::with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r -?[\d.]+:(-?[\d.]+)} $text -> arrival]} {
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
     utl::error FLW 85 "no clock arrival at [get_full_name $pin]"
   }
-  return $arrival
+  return [set $side]
 }
 
 proc summary {values} {
@@ -126,7 +126,8 @@ if {$alone} {
     }
     lappend budget($interface,$direction,$side) $delay
     set references($reference) 1
-    set constrained($port) 1
+    set constrained($port) $direction
+    set port_delay($port,$side) $delay
     if {$side eq "max"} {
       lappend port_budgets [list $port $direction $delay]
     }
@@ -140,6 +141,28 @@ if {$alone} {
     }
     foreach entry [lsort -index 0 -dictionary $port_budgets] {
       puts $file [join $entry]
+    }
+    close $file
+  }
+
+  # both sides of each port's budget and the reference flop's early and late latency
+  if {[info exists ::env(BUDGET_LIMITS)]} {
+    set file [open $::env(BUDGET_LIMITS) w]
+    puts $file "mode $mode"
+    puts $file "corner $corner"
+    set root_early [clock_arrival [get_ports clk] early]
+    foreach reference [array names references] {
+      set pin [get_pins $reference]
+      puts $file [format "reference %s %.1f %.1f" $reference [expr {[clock_arrival $pin early] - $root_early}] \
+        [expr {[clock_arrival $pin] - $root(alone)}]]
+    }
+    foreach port [lsort -dictionary [array names constrained]] {
+      foreach side {max min} {
+        if {![info exists port_delay($port,$side)]} {
+          utl::error FLW 92 "port $port has no $side delay"
+        }
+      }
+      puts $file [format "%s %s %.1f %.1f" $port $constrained($port) $port_delay($port,max) $port_delay($port,min)]
     }
     close $file
   }

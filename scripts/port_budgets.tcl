@@ -1,5 +1,5 @@
-# arrival and required time at every signal pin of the placed partitions, and the clock at each
-# partition's clock pin, on the routed top with the partitions' timing views; one corner a session
+# both sides at every signal pin of the placed partitions, the arrival at an input and the required
+# time at an output, and the clock at each partition's clock pin; one corner a session
 foreach lib $::env(BUDGET_LIBS) {
   read_liberty $lib
 }
@@ -10,60 +10,57 @@ read_sdc $::env(BUDGET_SDC)
 read_spef $::env(BUDGET_SPEF)
 set_propagated_clock [all_clocks]
 
-# the clock's own line of the arrival report, as the clock report reads it
+# early and late arrival of the rising edge, from the clock's own line as the clock report reads it
 proc clock_arrival {pin} {
   sta::with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r -?[\d.]+:(-?[\d.]+)} $text -> arrival]} {
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
     utl::error FLW 90 "no clock arrival at [get_full_name $pin]"
   }
-  return $arrival
+  return [list $early $late]
 }
 
-proc worst {pin property} {
-  set values {}
+# the worst time for the top on one side: an input's latest or earliest arrival, an output's earliest
+# required time or latest hold requirement
+proc pin_time {pin direction side} {
+  set times {}
   foreach edge {rise fall} {
-    set value [get_property $pin ${property}_max_$edge]
-    if {$value ne "" && abs($value) < 1e6} {
-      lappend values $value
+    set arrival [get_property $pin arrival_${side}_$edge]
+    set slack [get_property $pin slack_${side}_$edge]
+    if {$direction eq "input"} {
+      if {$arrival ne "" && abs($arrival) < 1e6} {
+        lappend times $arrival
+      }
+    } elseif {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+      lappend times [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
     }
   }
-  return $values
+  if {![llength $times]} {
+    return unconstrained
+  }
+  if {($direction eq "input") == ($side eq "max")} {
+    return [format %.1f [tcl::mathfunc::max {*}$times]]
+  }
+  return [format %.1f [tcl::mathfunc::min {*}$times]]
 }
 
 set report [open $::env(BUDGET_REPORT) w]
+puts $report "mode $::env(BUDGET_MODE)"
+puts $report "corner $::env(BUDGET_CORNER)"
 puts $report "period [get_property [get_clocks clk] period]"
 set partitions 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni $::env(BUDGET_PARTITIONS)} continue
   incr partitions
   set head [$inst getName]
-  puts $report "clock $head [clock_arrival [get_pins $head/clk]]"
+  puts $report "clock $head [join [clock_arrival [get_pins $head/clk]]]"
   foreach pin [get_pins $head/*] {
     set name [string range [get_full_name $pin] [string length $head/] end]
     set direction [get_property $pin direction]
     if {$name eq "clk" || $direction ni {input output}} continue
-
-    # an input's latest arrival, an output's latest time that the top's registers still take
-    if {$direction eq "input"} {
-      set times [worst $pin arrival]
-    } else {
-      set times {}
-      foreach edge {rise fall} {
-        set arrival [get_property $pin arrival_max_$edge]
-        set slack [get_property $pin slack_max_$edge]
-        if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
-          lappend times [expr {$arrival + $slack}]
-        }
-      }
-    }
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
       puts $report "pin $head $name $direction constant"
-    } elseif {![llength $times]} {
-      puts $report "pin $head $name $direction unconstrained"
-    } elseif {$direction eq "input"} {
-      puts $report [format "pin %s %s input %.1f" $head $name [tcl::mathfunc::max {*}$times]]
     } else {
-      puts $report [format "pin %s %s output %.1f" $head $name [tcl::mathfunc::min {*}$times]]
+      puts $report "pin $head $name $direction [pin_time $pin $direction max] [pin_time $pin $direction min]"
     }
   }
 }
