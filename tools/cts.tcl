@@ -1,3 +1,4 @@
-# laypnr's tree builder: skew bounded, and the latencies that the hook set on pins built as skew
+# laypnr's tree builder: skew bounded, the latencies that the hook set on pins built as skew, and the
+# leaves' slew aim raised from the libraries' pace, which had clustered the leaves at half the fanout
 set ::env(CTS_ARGS) [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew]
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -latency_as_skew]
