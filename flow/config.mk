@@ -25,12 +25,14 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree: lvt buffers, wires on M5, SRAM clock pins ahead of the flops
+# clock tree: lvt buffers, wires on M5, SRAM clock pins ahead of the flops; small buffers at a 65 ps
+# slew aim (about 50 ps at typical) keep the leaves at 20 to 35 flops each
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 65
 export CTS_SRAM_LEAD = 40
 
 # port budgets follow the tree, so the constraints are read again before repair

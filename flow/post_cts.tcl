@@ -6,6 +6,14 @@ if {[info exists ::env(CTS_TRUNK_PORT)]} {
   source $::env(FLOW_DIR)/trunk.tcl
 }
 
+# the rest of the planned latency, at the root
+if {[info exists ::env(CTS_PLANNED_LATENCY)]} {
+  source $::env(FLOW_DIR)/root_delay.tcl
+}
+
+# scan chains by the tree's leaves, before hold repair
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # the top's scan hops and port registers need more hold buffers than the default cap of a fifth of the cells
 if {![info exists ::env(HOLD_DELAY_CELLS)]} {
   repair_timing_helper -max_buffer_percent 40
