@@ -97,11 +97,16 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
 	  $(call odb_to_def,$(TOP)/$$stage.odb,$(TOP)/$$stage.def); done
 top-place: $(TOP)/3_place.odb
 
-# clock tree, global route, detailed route and the final layout, a database a stage
+# clock tree, global route, detailed route and the final layout, a database a stage; the tree's
+# report stops the flow before global route where its latency or power misses the plan
 define layout_stages
 $(1)/4_cts.odb: $(1)/3_place.odb
 	$$(call orfs,$(2),do-cts)
-$(1)/5_1_grt.odb: $(1)/4_cts.odb
+$(1)/reports/tree_slow.rpt: $(1)/4_cts.odb flow/tree_report.tcl flow/gate_activity/$(2).tsv
+	$$(call tree_report,$(2),$(1),slow,SS)
+	$$(call tree_report,$(2),$(1),typical,TT)
+	cat $(1)/reports/tree_slow.rpt $(1)/reports/tree_typical.rpt
+$(1)/5_1_grt.odb: $(1)/4_cts.odb $(1)/reports/tree_slow.rpt
 	$$(call orfs,$(2),do-5_1_grt)
 $(1)/5_route.odb: $(1)/5_1_grt.odb
 	$$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -115,11 +120,25 @@ endef
 $(eval $(call layout_stages,$(HEAD),kvc_head))
 $(eval $(call layout_stages,$(TOP),temuco_kvc))
 
-head-cts: $(HEAD)/4_cts.odb
+# clock tree report of a level at one corner: tree_report LEVEL DIR CORNER KIT_CORNER
+TREE_LIBS_kvc_head = $(MACRO_LIBS_kvc_head)
+TREE_LIBS_temuco_kvc = $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(1).lib
+TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_POWER_LIMIT=2.7
+TREE_SETTINGS_temuco_kvc := TREE_PLANNED_LATENCY=450 TREE_PLANNED_PIN_LATENCY=200 TREE_POWER_LIMIT=3.3 \
+	TREE_PARTITIONS=kvc_head
+define tree_report
+	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \
+	  TREE_ODB=$(2)/4_cts.odb TREE_SDC=constraints/$(1).sdc TREE_CORNER=$(3) TREE_REPORT=$(2)/reports/tree_$(3).rpt \
+	  TREE_ACTIVITY=flow/gate_activity/$(1).tsv TREE_LATENCY_TOLERANCE=15 $(TREE_SETTINGS_$(1)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
+	  $(PNR_SCRIPT) flow/tree_report.tcl > $(2)/reports/tree_$(3).log 2>&1 || { tail -5 $(2)/reports/tree_$(3).log; exit 1; }
+endef
+
+head-cts: $(HEAD)/reports/tree_slow.rpt
 head-grt: $(HEAD)/5_1_grt.odb
 head-route: $(HEAD)/5_route.odb
 head-final: $(HEAD)/out/final.def
-top-cts: $(TOP)/4_cts.odb
+top-cts: $(TOP)/reports/tree_slow.rpt
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/out/final.def
