@@ -101,9 +101,13 @@ def share(side, direction, time, clock, reference, period):
     return time - (early + reference_late)
 
 
+# an output's minimum delay is the outside's hold requirement with its sign turned, so a partition that
+# holds its outputs 30 ps past the reference clock sets -30
 def margin(side, direction, value, limit):
     if side == "min" and direction == "input":
         return value - limit
+    if side == "min":
+        return -limit - value
     return limit - value
 
 

@@ -112,9 +112,9 @@ check-port-budgets-bad:
 	$(call check_budgets_bad,$(BUDGET_BAD)/times_min.txt,$(BAD)/port_budgets_min.log,pins outside their minimum delays)
 	grep -qx "under min: u_head2/rw_data\[0\] input, arrives 15.0 ps after the reference clock, minimum 20 ps" \
 	  $(BAD)/port_budgets_min.log
-	grep -qx "over min: u_head2/ww_data\[0\] output, held 6.0 ps after the reference clock, minimum 0 ps" \
+	grep -qx "over min: u_head2/ww_data\[0\] output, held 36.0 ps after the reference clock, minimum -30 ps" \
 	  $(BAD)/port_budgets_min.log
-	grep -qx "FAIL the top's side breaks the partition's minimum delay on 2 pins, worst u_head2/ww_data\[0\] output by 6.0 ps against 0 ps" \
+	grep -qx "FAIL the top's side breaks the partition's minimum delay on 2 pins, worst u_head2/ww_data\[0\] output by 6.0 ps against -30 ps" \
 	  $(BAD)/port_budgets_min.log
 	sed 's/^corner slow$$/corner fast/' $(BUDGET_BAD)/times_within.txt > $(BAD)/port_budgets_fast.txt
 	$(call check_budgets_bad,$(BAD)/port_budgets_fast.txt,$(BAD)/port_budgets_corner.log,times of another corner)
