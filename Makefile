@@ -156,14 +156,23 @@ $(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl flow/budget_view
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,fast,$(call VIEW_LIBS,FF),$(HEAD)/out/kvc_head_fast.lib)
 	BUDGET_LIBS="$(call VIEW_LIBS,SS)" BUDGET_ODB=$(HEAD)/6_final.odb BUDGET_SPEF=$(HEAD)/out/kvc_head_slow.lib.spef \
 	  BUDGET_SDC=constraints/kvc_head_func.sdc BUDGET_MODE=func BUDGET_CORNER=slow BUDGET_REPORT=$(HEAD)/out/budgets.rpt \
-	  BUDGET_PORTS=$(HEAD)/out/budgets.txt $(PNR_SCRIPT) scripts/partition_budgets.tcl > $(HEAD)/out/budgets.log 2>&1 \
-	  || { tail -20 $(HEAD)/out/budgets.log; exit 1; }
+	  BUDGET_PORTS=$(HEAD)/out/budgets.txt BUDGET_LIMITS=$(HEAD)/out/limits_slow.txt \
+	  $(PNR_SCRIPT) scripts/partition_budgets.tcl > $(HEAD)/out/budgets.log 2>&1 || { tail -20 $(HEAD)/out/budgets.log; exit 1; }
+	BUDGET_LIBS="$(call VIEW_LIBS,FF)" BUDGET_ODB=$(HEAD)/6_final.odb BUDGET_SPEF=$(HEAD)/out/kvc_head_fast.lib.spef \
+	  BUDGET_SDC=constraints/kvc_head_func.sdc BUDGET_MODE=func BUDGET_CORNER=fast BUDGET_REPORT=$(HEAD)/out/budgets_fast.rpt \
+	  BUDGET_LIMITS=$(HEAD)/out/limits_fast.txt \
+	  $(PNR_SCRIPT) scripts/partition_budgets.tcl > $(HEAD)/out/budgets_fast.log 2>&1 || { tail -20 $(HEAD)/out/budgets_fast.log; exit 1; }
 	python3 flow/budget_view.py --liberty $(HEAD)/out/kvc_head_slow.lib --budgets $(HEAD)/out/budgets.txt \
-	  --period $(FUNCTION_PERIOD) --uncertainty $(SETUP_UNCERTAINTY) --derate 1.05 --out $(HEAD)/out/kvc_head_budget_slow.lib
+	  --period $(FUNCTION_PERIOD) --uncertainty $(SETUP_UNCERTAINTY) --derate 1.05 \
+	  --limits $(HEAD)/out/limits_slow.txt --early-derate 0.95 --out $(HEAD)/out/kvc_head_budget_slow.lib
+	python3 flow/budget_view.py --liberty $(HEAD)/out/kvc_head_fast.lib \
+	  --limits $(HEAD)/out/limits_fast.txt --early-derate 0.95 --out $(HEAD)/out/kvc_head_budget_fast.lib
 head-views: $(HEAD)/out/kvc_head.lef
 
-# the top's layout flow times the partition by its budget view, whose setup and clock-to-output arcs
-# leave the top no more than the port budgets; the period and setup uncertainty of constraints/clock.sdc
+# the top's layout flow times the partition by its budget views: at the slow corner setup and late
+# clock-to-output arcs leave the top no more than the port budgets, and at both corners the early
+# clock-to-output arcs have the outputs change at their minimum delay; the period and setup
+# uncertainty of constraints/clock.sdc
 FUNCTION_PERIOD := 869.5
 SETUP_UNCERTAINTY := 26
 

@@ -22,16 +22,42 @@ def read_budgets(path):
     return reference, budgets
 
 
+def read_limits(path):
+    late = None
+    minimums = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in ("mode", "corner"):
+            continue
+        if len(words) == 4 and words[0] == "reference":
+            late = float(words[3])
+        elif len(words) == 4 and words[1] in ("input", "output"):
+            if words[1] == "output":
+                minimums[words[0]] = float(words[3])
+        else:
+            sys.exit(f"{path}: unparsed line: {line!r}")
+    if late is None or not minimums:
+        sys.exit(f"{path}: no reference latency or no output minimums")
+    return late, minimums
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True, help="the partition's slow timing view")
-    parser.add_argument("--budgets", required=True, help="reference flop latency and each port's budget, in ps")
-    parser.add_argument("--period", type=float, required=True, help="function clock period, ps")
-    parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ps")
-    parser.add_argument("--derate", type=float, required=True, help="late cell derate that the top applies to the arcs")
+    parser.add_argument("--budgets", help="reference flop latency and each port's budget, in ps")
+    parser.add_argument("--limits", help="reference latency and each port's minimum delay at the view's corner")
+    parser.add_argument("--period", type=float, help="function clock period, ps")
+    parser.add_argument("--uncertainty", type=float, help="setup uncertainty, ps")
+    parser.add_argument("--derate", type=float, help="late cell derate that the top applies to the arcs")
+    parser.add_argument("--early-derate", type=float, help="early cell derate that the top applies to the arcs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    reference, budgets = read_budgets(args.budgets)
+    reference, budgets = read_budgets(args.budgets) if args.budgets else (None, {})
+    hold_reference, minimums = read_limits(args.limits) if args.limits else (None, {})
+    if args.budgets and None in (args.period, args.uncertainty, args.derate):
+        sys.exit("--budgets needs --period, --uncertainty and --derate")
+    if args.limits and args.early_derate is None:
+        sys.exit("--limits needs --early-derate")
 
     # an input's setup arc and an output's clock-to-output arc, from the partition's clock pin, at which
     # the top meets timing exactly when its share equals the budget
@@ -40,9 +66,15 @@ def main():
             return args.period - args.uncertainty - reference - budget
         return (reference + args.period - budget) / args.derate
 
-    # each table of a budgeted arc is raised by one offset, so that its slope, which the delay
+    # an output's early clock-to-output arc, at which the output changes exactly as late past the
+    # reference flop's clock as its minimum delay promises, so that the top's hold repair takes no more
+    # from the partition; the minimum is the outside's hold requirement with its sign turned
+    def early_target(budget):
+        return (hold_reference - budget) / args.early_derate
+
+    # each table of a budgeted arc is moved by one offset, so that its slope, which the delay
     # calculator reads as drive, stays; the groups with an sdf_cond are the early arcs, which hold
-    # repair reads, and stay as they are
+    # repair reads
     lines = Path(args.liberty).read_text().splitlines(keepends=True)
     number = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
     pin = None
@@ -50,6 +82,7 @@ def main():
     early = False
     table = None
     raised = {}
+    lowered = {}
     out = []
     for line in lines:
         found = re.match(r'^    pin\("([^"]+)"\) \{', line)
@@ -66,9 +99,10 @@ def main():
         if re.match(r"^\s*sdf_cond :", line):
             early = True
         entry = budgets.get(pin)
-        wanted = entry and not early and ((entry[0] == "input" and timing_type == "setup_rising")
-                                          or (entry[0] == "output" and timing_type == "rising_edge"))
-        if wanted and re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
+        late_arc = entry and not early and ((entry[0] == "input" and timing_type == "setup_rising")
+                                            or (entry[0] == "output" and timing_type == "rising_edge"))
+        early_arc = pin in minimums and early and timing_type == "rising_edge"
+        if (late_arc or early_arc) and re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
             table = [line]
             continue
         if table is not None:
@@ -76,19 +110,26 @@ def main():
             if not line.rstrip().endswith(");"):
                 continue
             values = [float(value) for row in table[1:] for value in number.findall(row)]
-            offset = max(0.0, target(*entry) - min(values))
+            if early_arc:
+                offset = min(0.0, early_target(minimums[pin]) - min(values))
+                lowered[pin] = early_target(minimums[pin])
+            else:
+                offset = max(0.0, target(*entry) - min(values))
+                raised[pin] = target(*entry)
             out.append(table[0])
             out.extend(number.sub(lambda value: f"{float(value[0]) + offset:.2f}", row) for row in table[1:])
-            raised[pin] = target(*entry)
             table = None
             continue
         out.append(line)
 
-    missing = sorted(set(budgets) - set(raised))
+    missing = sorted((set(budgets) - set(raised)) | (set(minimums) - set(lowered)))
     if missing:
         sys.exit(f"{args.liberty}: no arc found for {len(missing)} budgeted ports, such as {missing[0]}")
     Path(args.out).write_text("".join(out))
-    print(f"budget view: {len(raised)} ports, reference latency {reference:.1f} ps")
+    if budgets:
+        print(f"budget view: {len(raised)} ports at their maximum, reference latency {reference:.1f} ps")
+    if minimums:
+        print(f"budget view: {len(lowered)} outputs at their minimum, reference latency {hold_reference:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -7,10 +7,11 @@ HEAD_VIEWS = $(RESULTS_DIR)/../kvc_head/out
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	$(HEAD_VIEWS)/kvc_head.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-# the partition by its budget view at the slow corner, so that setup repair keeps the top within
-# the port budgets; sign-off and the flat checks read the partition's own views
+# the partition by its budget views, so that setup repair keeps the top within the port budgets and
+# hold repair takes no hold from the partition's outputs; sign-off and the flat checks read the
+# partition's own views
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_budget_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_budget_fast.lib
 export ADDITIONAL_GDS = $(HEAD_VIEWS)/final.gds
 
 export PDN_TCL = $(FLOW_DIR)/temuco_kvc/pdn.tcl
