@@ -12,7 +12,9 @@ if {[info exists ::env(CTS_PLANNED_LATENCY)]} {
 }
 
 # scan chains by the tree's leaves, before hold repair
-source $::env(FLOW_DIR)/scan_restitch.tcl
+if {![info exists ::env(SCAN_RESTITCH)] || $::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_DIR)/scan_restitch.tcl
+}
 
 # the top's scan hops and port registers need more hold buffers than the default cap of a fifth of the cells
 if {![info exists ::env(HOLD_DELAY_CELLS)]} {

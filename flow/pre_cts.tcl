@@ -49,13 +49,12 @@ foreach pair $sram_pins {
 # flops and those that capture from it before them, so that the one-wire paths keep their hold time
 if {[info exists ::env(CTS_PARTITIONS)]} {
   source $::env(FLOW_DIR)/boundary.tcl
-  set skew $::env(CTS_BOUNDARY_SKEW)
   lassign [boundary_registers $block $::env(CTS_PARTITIONS)] launching capturing
   foreach name $launching {
-    set_clock_latency $skew [get_pins $name/CLK]
+    set_clock_latency $::env(CTS_LAUNCH_SKEW) [get_pins $name/CLK]
   }
   foreach name $capturing {
-    set_clock_latency -$skew [get_pins $name/CLK]
+    set_clock_latency -$::env(CTS_CAPTURE_SKEW) [get_pins $name/CLK]
   }
   utl::info FLW 31 "boundary registers: [llength $launching] launching, [llength $capturing] capturing"
 }

@@ -34,6 +34,10 @@ set_driving_cell -lib_cell $::env(CTS_ROOT_BUF) -pin Y [get_ports $::env(CTS_ROO
 estimate_parasitics -placement
 set latency [mean_flop_latency]
 utl::info FLW 75 [format "tree: flip-flops at %.1f ps, planned %.1f ps" $latency $plan]
+if {$latency - $plan > $tolerance} {
+  utl::error FLW 79 [format "tree: the branches alone reach the flip-flops at %.1f ps, over the planned %.1f ps" \
+    $latency $plan]
+}
 set port_net [[$block findBTerm $::env(CTS_ROOT_PORT)] getNet]
 set stage 0
 while {$plan - $latency > $tolerance} {
@@ -54,7 +58,7 @@ while {$plan - $latency > $tolerance} {
   [$delay findITerm Y] connect $net
   detailed_placement
 
-  # the size that comes nearest the plan, and a smaller one only if the next stage would overshoot
+  # the size that comes nearest the plan
   set best {}
   foreach name $::env(CTS_ROOT_DELAY_SIZES) {
     $delay swapMaster [$db findMaster $name]

@@ -48,7 +48,9 @@ proc chain_flops {net chain} {
 }
 
 # the tree has clustered the flops under its leaf buffers, and hops between two leaves took nearly all
-# the scan hold cells, so each chain now walks every leaf's flops in a run of their own
+# the scan hold cells, so each chain now walks every leaf's flops in a run of their own; at a top the
+# registers clocked after the partitions' flops come first and those clocked before them last, so that
+# a hop between the groups runs from a later clock to an earlier one, the side that hold favours
 set groups {}
 if {[info exists ::env(CTS_PARTITIONS)]} {
   source $::env(FLOW_DIR)/boundary.tcl
@@ -84,7 +86,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set rank [expr {$cx < $middle ? $cy : 2000000000 - $cy}]
     lappend order [list [lindex $key 0] $rank $key]
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+  set order [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $order]]
 
   set previous $head
   foreach entry $order {

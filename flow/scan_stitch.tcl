@@ -36,8 +36,9 @@ proc remove_driver {iterm} {
   }
 }
 
-# where the tree clocks the partitions' boundary registers apart, each chain passes the capturing
-# ones first and the launching ones last, so that no hop runs from a later clock to an earlier one
+# where the tree clocks the partitions' boundary registers apart, each chain passes the launching
+# ones first and the capturing ones last, so that a hop between the groups runs from a later clock
+# to an earlier one, the side that hold favours
 set groups {}
 if {[info exists ::env(CTS_PARTITIONS)]} {
   source $::env(FLOW_DIR)/boundary.tcl
@@ -71,7 +72,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict for {key part} $parts {
     lappend order [list [lindex $key 0] [tcl::mathfunc::min {*}[lmap flop $part {lindex $flop 1}]] $key]
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+  set order [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $order]]
   set strip [concat {*}[lmap entry $order {walk [dict get $parts [lindex $entry 2]]}]]
 
   set previous [[$block findBTerm "scan_in\[[expr {$first_port + $chain}]\]"] getNet]

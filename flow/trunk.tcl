@@ -222,49 +222,125 @@ estimate_parasitics -placement
 lassign [trunk_arrival $pin_names] mean spread
 utl::info FLW 65 [format "trunk: partition clock pins at %.1f ps, spread %.1f ps (tree builder %.1f ps)" $mean $spread $target]
 
-# the registers' tree keeps its place against the partitions: a buffer after the root takes the
-# trunk's extra delay, sized to the nearest
-set extra [expr {$mean - $target}]
-if {$extra > $::env(CTS_TRUNK_TOLERANCE)} {
-  lassign [$root getLocation] rx ry
-  set delay_net [odb::dbNet_create $block clktrunk_registers_net]
-  $delay_net setSigType CLOCK
-  if {$rule ne "NULL"} {
-    $delay_net setNonDefaultRule $rule
+# the registers' tree keeps its place against the partitions: the trunk's leaf size and a buffer after
+# the root, none or one of the delay sizes, are chosen together so that the registers' tree comes as much
+# later as the trunk does; a delay buffer alone adds some 30 ps at the least
+set leaves [lmap inst $trunk {expr {[regexp {_(west|east)$} [$inst getName]] ? $inst : [continue]}}]
+lassign [$root getLocation] rx ry
+set delay_net [odb::dbNet_create $block clktrunk_registers_net]
+$delay_net setSigType CLOCK
+if {$rule ne "NULL"} {
+  $delay_net setNonDefaultRule $rule
+}
+set delay [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_TRUNK_DELAY_SIZES) 0]] clktrunk_registers]
+$delay setLocation $rx [expr {$ry + [[$root getMaster] getHeight]}]
+$delay setPlacementStatus PLACED
+foreach iterm [$delay getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $root_net : $delay_net}]
+}
+detailed_placement
+
+# where the tree builder's branch reached the partitions later than the trunk does, the trunk takes the
+# delay buffer instead, between the root and its centre
+set centre_input [$centre findITerm A]
+set trunk_net [odb::dbNet_create $block clktrunk_delay_net]
+$trunk_net setSigType CLOCK
+if {$rule ne "NULL"} {
+  $trunk_net setNonDefaultRule $rule
+}
+set trunk_delay_inst [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_TRUNK_DELAY_SIZES) 0]] clktrunk_delay]
+lassign [$centre getLocation] cx cy
+$trunk_delay_inst setLocation $cx [expr {$cy - [[$centre getMaster] getHeight]}]
+$trunk_delay_inst setPlacementStatus PLACED
+foreach iterm [$trunk_delay_inst getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $root_net : $trunk_net}]
+}
+detailed_placement
+
+# a delay buffer in or out, with its input off the root while it is out
+proc trunk_delay {choice delay loads near far} {
+  foreach iterm $loads {
+    $iterm connect [expr {$choice eq "none" ? $near : $far}]
   }
-  set delay [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_TRUNK_DELAY_SIZES) 0]] clktrunk_registers]
-  $delay setLocation $rx [expr {$ry + [[$root getMaster] getHeight]}]
-  $delay setPlacementStatus PLACED
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $delay_net
+  set input [$delay findITerm A]
+  if {$choice eq "none"} {
+    $input disconnect
+  } else {
+    $input connect $near
+    $delay swapMaster [[ord::get_db] findMaster $choice]
   }
-  foreach iterm [$delay getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $root_net : $delay_net}]
+}
+
+set stems [lmap inst $trunk {expr {[lsearch -exact $leaves $inst] < 0 ? $inst : [continue]}}]
+set best {}
+foreach {side stem_sizes} [list stems $::env(CTS_TRUNK_BUF_SIZES) registers $::env(CTS_TRUNK_BUF) \
+  trunk $::env(CTS_TRUNK_BUF)] {
+  foreach stem_size $stem_sizes leaf_size_list [lrepeat [llength $stem_sizes] $::env(CTS_TRUNK_LEAF_SIZES)] {
+  foreach inst $stems {
+    $inst swapMaster [$db findMaster $stem_size]
   }
-  detailed_placement
-  set best {}
-  foreach name $::env(CTS_TRUNK_DELAY_SIZES) {
-    $delay swapMaster [$db findMaster $name]
-    estimate_parasitics -placement
-    # the root then drives less, so the trunk too comes earlier
-    set added [expr {[lindex [trunk_arrival $before_loads] 0] - $root_loads_arrival}]
-    set extra [expr {[lindex [trunk_arrival $pin_names] 0] - $target}]
-    utl::info FLW 66 [format "registers' tree after %s: %.1f ps later, trunk %.1f ps later" $name $added $extra]
-    if {$best eq "" || abs($added - $extra) < [lindex $best 1]} {
-      set best [list $name [expr {abs($added - $extra)}] $added $extra]
+  foreach leaf_size $leaf_size_list {
+    foreach inst $leaves {
+      $inst swapMaster [$db findMaster $leaf_size]
+    }
+    foreach choice [concat none $::env(CTS_TRUNK_DELAY_SIZES)] {
+      if {$side eq "trunk" && $choice eq "none"} continue
+      if {$side eq "stems" && $choice ne "none"} continue
+      if {$side ne "trunk"} {
+        trunk_delay none $trunk_delay_inst [list $centre_input] $root_net $trunk_net
+        trunk_delay $choice $delay $root_loads $root_net $delay_net
+      } else {
+        trunk_delay none $delay $root_loads $root_net $delay_net
+        trunk_delay $choice $trunk_delay_inst [list $centre_input] $root_net $trunk_net
+      }
+      estimate_parasitics -placement
+      set added [expr {[lindex [trunk_arrival $before_loads] 0] - $root_loads_arrival}]
+      set extra [expr {[lindex [trunk_arrival $pin_names] 0] - $target}]
+      utl::info FLW 66 [format "trunk %s and %s, %s delayed by %s: registers' tree %.1f ps later, trunk %.1f ps later" \
+        $stem_size $leaf_size $side $choice $added $extra]
+      set mismatch [expr {abs($added - $extra)}]
+      if {$best eq "" || $mismatch < [lindex $best 3] - 0.5 || ($mismatch < [lindex $best 3] + 0.5 && $extra < [lindex $best 5])} {
+        set best [list $side $leaf_size $choice $mismatch $added $extra $stem_size]
+      }
     }
   }
-  $delay swapMaster [$db findMaster [lindex $best 0]]
-  lappend trunk $delay
-  detailed_placement
-  estimate_parasitics -placement
-  utl::info FLW 67 [format "registers' tree %.1f ps later by %s, for a trunk %.1f ps later" \
-    [lindex $best 2] [lindex $best 0] [lindex $best 3]]
-} elseif {$extra < -$::env(CTS_TRUNK_TOLERANCE)} {
-  utl::error FLW 68 [format "the trunk arrives %.1f ps before the tree builder's branch: size it down" [expr {-$extra}]]
+  }
+}
+lassign $best side leaf_size choice mismatch added extra stem_size
+foreach inst $leaves {
+  $inst swapMaster [$db findMaster $leaf_size]
+}
+foreach inst $stems {
+  $inst swapMaster [$db findMaster $stem_size]
+}
+if {$side ne "trunk"} {
+  trunk_delay none $trunk_delay_inst [list $centre_input] $root_net $trunk_net
+  trunk_delay $choice $delay $root_loads $root_net $delay_net
+  odb::dbInst_destroy $trunk_delay_inst
+  odb::dbNet_destroy $trunk_net
+  if {$choice eq "none"} {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  } else {
+    lappend trunk $delay
+  }
+} else {
+  trunk_delay none $delay $root_loads $root_net $delay_net
+  trunk_delay $choice $trunk_delay_inst [list $centre_input] $root_net $trunk_net
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+  lappend trunk $trunk_delay_inst
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 67 [format "%s delayed by %s, trunk %s and %s: registers' tree %.1f ps later, trunk %.1f ps later" \
+  $side $choice $stem_size $leaf_size $added $extra]
+if {$mismatch > $::env(CTS_TRUNK_TOLERANCE)} {
+  utl::warn FLW 68 [format "the registers' tree and the trunk stand %.1f ps apart" $mismatch]
 }
 
 # the trunk stays where it stands through the repairs

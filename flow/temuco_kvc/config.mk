@@ -34,20 +34,29 @@ export PARTITION_REPEATER = BUFx6f_ASAP7_75t_R
 export PARTITION_PORT_REPEATER = BUFx12f_ASAP7_75t_R
 
 # scan chains walk the flops of each clock net in a run of their own (flow/scan_stitch.tcl): hops
-# between gated branches of the tree took a hold cell each
+# between gated branches of the tree took a hold cell each; walking them again leaf by leaf after the
+# tree, as the partition does, took 10% more hold cells here
 export SCAN_CLOCK_GROUPS = 1
+export SCAN_RESTITCH = 0
 
-# clock tree: boundary registers 20 ps off the partitions' flops
+# clock tree: boundary registers 20 ps off the partitions' flops, after them where they launch into a
+# partition and before them where they capture from one; leaf clusters of up to 40 flops within 60 um,
+# since the builder's own clustering gave this level 1,000 to 1,400 buffers
 export CTS_PARTITIONS = kvc_head
-export CTS_BOUNDARY_SKEW = 20
+export CTS_LAUNCH_SKEW = 20
+export CTS_CAPTURE_SKEW = 20
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
 
-# the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the registers' tree gets the
-# trunk's extra delay in a buffer after the root, sized from the list
+# the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the trunk and the registers'
+# tree are brought level by the trunk's buffer and leaf sizes and one delay buffer, chosen together
 export CTS_TRUNK_PORT = clk
 export CTS_TRUNK_BUF = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_LEAF = BUFx12_ASAP7_75t_L
 export CTS_TRUNK_TOLERANCE = 3
 export CTS_TRUNK_DELAY_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_TRUNK_BUF_SIZES = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_TRUNK_LEAF_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # hold repair: the kit's delay cells in place of plain buffers, and 12 ps more at the inputs
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
