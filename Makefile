@@ -123,13 +123,14 @@ $(eval $(call layout_stages,$(TOP),temuco_kvc))
 # clock tree report of a level at one corner: tree_report LEVEL DIR CORNER KIT_CORNER
 TREE_LIBS_kvc_head = $(MACRO_LIBS_kvc_head)
 TREE_LIBS_temuco_kvc = $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(1).lib
-TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_POWER_LIMIT=2.7
+TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_SRAM_LEAD=35 TREE_POWER_LIMIT=2.7
 TREE_SETTINGS_temuco_kvc := TREE_PLANNED_LATENCY=450 TREE_PLANNED_PIN_LATENCY=200 TREE_POWER_LIMIT=3.3 \
 	TREE_PARTITIONS=kvc_head
 define tree_report
 	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \
 	  TREE_ODB=$(2)/4_cts.odb TREE_SDC=constraints/$(1).sdc TREE_CORNER=$(3) TREE_REPORT=$(2)/reports/tree_$(3).rpt \
-	  TREE_ACTIVITY=flow/gate_activity/$(1).tsv TREE_LATENCY_TOLERANCE=15 $(TREE_SETTINGS_$(1)) \
+	  TREE_ACTIVITY=flow/gate_activity/$(1).tsv TREE_LATENCY_TOLERANCE=15 TREE_SLEW_LIMIT=55 \
+	  $(TREE_SETTINGS_$(1)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
 	  $(PNR_SCRIPT) flow/tree_report.tcl > $(2)/reports/tree_$(3).log 2>&1 || { tail -5 $(2)/reports/tree_$(3).log; exit 1; }
 endef

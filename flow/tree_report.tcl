@@ -150,11 +150,30 @@ proc tree_power {report cells} {
   return [expr {$verdict eq "over"}]
 }
 
+# the worst slew at the registers' clock pins, which sign-off limits at typical
+proc clock_slew {report} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  set verdict [expr {$worst <= $::env(TREE_SLEW_LIMIT) ? "within" : "over"}]
+  puts $report [format "worst clock pin slew %.1f ps at %s, limit %.0f ps: %s" $worst $worst_pin \
+    $::env(TREE_SLEW_LIMIT) $verdict]
+  return [expr {$verdict eq "over"}]
+}
+
 if {$corner eq "typical"} {
-  set failed [tree_power $report $cells]
+  set failed [expr {[tree_power $report $cells] | [clock_slew $report]}]
   close $report
   if {$failed} {
-    utl::error FLW 83 "clock power over the limit, see $::env(TREE_REPORT)"
+    utl::error FLW 83 "clock power or slew over the limit, see $::env(TREE_REPORT)"
   }
 } else {
   # latency, late, from the clock port with its driver at a top, and from the first cell on the port's
@@ -190,8 +209,19 @@ if {$corner eq "typical"} {
     puts $report [format "%-10s %6d %8.1f %8.1f %8.1f" $kind {*}[summary $values]]
   }
 
-  # the plan's latency, within the tolerance
+  # the SRAM clock pins' lead on the flops
   set failed 0
+  if {[dict exists $latency sram] && [info exists ::env(TREE_SRAM_LEAD)]} {
+    set lead [expr {[lindex [summary [dict get $latency flop]] 3] - [lindex [summary [dict get $latency sram]] 3]}]
+    set verdict [expr {$lead >= $::env(TREE_SRAM_LEAD) ? "within" : "short"}]
+    puts $report [format "SRAM clock pins %.1f ps ahead of the flops, at least %.0f ps: %s" $lead \
+      $::env(TREE_SRAM_LEAD) $verdict]
+    if {$verdict eq "short"} {
+      set failed 1
+    }
+  }
+
+  # the plan's latency, within the tolerance
   foreach {kind variable} {flop TREE_PLANNED_LATENCY partition TREE_PLANNED_PIN_LATENCY} {
     if {![info exists ::env($variable)]} continue
     set mean [lindex [summary [dict get $latency $kind]] 3]
