@@ -247,6 +247,7 @@ picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" PICTURE_DEF=$(1) PICT
 head-picture: $(HEAD)/3_place.odb $(HEAD)/out/final.def
 	$(call picture,$(HEAD)/3_place.def,$(MACRO_LEFS_kvc_head),$(HEAD)/place.png)
 	$(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/route.png,0.3)
+	PICTURE_CLOCK=1 $(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/clock.png)
 top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 	$(call picture,$(TOP)/3_place.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/place.png,0.6)
 	$(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/route.png,0.6)

@@ -20,6 +20,16 @@ proc draw {} {
   foreach kind {Clock Power Ground} {
     gui::set_display_controls "Nets/$kind" visible true
   }
+
+  # the clock tree alone: its wires on every layer, the macros and no other cells
+  if {[info exists ::env(PICTURE_CLOCK)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    foreach kind {Power Ground} {
+      gui::set_display_controls "Nets/$kind" visible false
+    }
+  }
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show draw false
