@@ -102,11 +102,12 @@ top-place: $(TOP)/3_place.odb
 define layout_stages
 $(1)/4_cts.odb: $(1)/3_place.odb
 	$$(call orfs,$(2),do-cts)
-$(1)/reports/tree_slow.rpt: $(1)/4_cts.odb flow/tree_report.tcl flow/gate_activity/$(2).tsv
+$(1)/reports/tree.ok: $(1)/4_cts.odb flow/tree_report.tcl flow/gate_activity/$(2).tsv
 	$$(call tree_report,$(2),$(1),slow,SS)
 	$$(call tree_report,$(2),$(1),typical,TT)
 	cat $(1)/reports/tree_slow.rpt $(1)/reports/tree_typical.rpt
-$(1)/5_1_grt.odb: $(1)/4_cts.odb $(1)/reports/tree_slow.rpt
+	touch $$@
+$(1)/5_1_grt.odb: $(1)/4_cts.odb $(1)/reports/tree.ok
 	$$(call orfs,$(2),do-5_1_grt)
 $(1)/5_route.odb: $(1)/5_1_grt.odb
 	$$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -124,7 +125,7 @@ $(eval $(call layout_stages,$(TOP),temuco_kvc))
 TREE_LIBS_kvc_head = $(MACRO_LIBS_kvc_head)
 TREE_LIBS_temuco_kvc = $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(1).lib
 TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_SRAM_LEAD=35 TREE_POWER_LIMIT=2.7
-TREE_SETTINGS_temuco_kvc := TREE_PLANNED_LATENCY=450 TREE_PLANNED_PIN_LATENCY=200 TREE_POWER_LIMIT=3.3 \
+TREE_SETTINGS_temuco_kvc := TREE_PLANNED_LATENCY=440 TREE_PLANNED_PIN_LATENCY=190 TREE_POWER_LIMIT=3.3 \
 	TREE_PARTITIONS=kvc_head
 define tree_report
 	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \
@@ -135,11 +136,11 @@ define tree_report
 	  $(PNR_SCRIPT) flow/tree_report.tcl > $(2)/reports/tree_$(3).log 2>&1 || { tail -5 $(2)/reports/tree_$(3).log; exit 1; }
 endef
 
-head-cts: $(HEAD)/reports/tree_slow.rpt
+head-cts: $(HEAD)/reports/tree.ok
 head-grt: $(HEAD)/5_1_grt.odb
 head-route: $(HEAD)/5_route.odb
 head-final: $(HEAD)/out/final.def
-top-cts: $(TOP)/reports/tree_slow.rpt
+top-cts: $(TOP)/reports/tree.ok
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/out/final.def

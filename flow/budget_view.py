@@ -72,7 +72,7 @@ def main():
     def early_target(budget):
         return (hold_reference - budget) / args.early_derate
 
-    # each table of a budgeted arc is moved by one offset, so that its slope, which the delay
+    # each table of a late budgeted arc is raised by one offset, so that its slope, which the delay
     # calculator reads as drive, stays; the groups with an sdf_cond are the early arcs, which hold
     # repair reads
     lines = Path(args.liberty).read_text().splitlines(keepends=True)
@@ -110,14 +110,17 @@ def main():
             if not line.rstrip().endswith(");"):
                 continue
             values = [float(value) for row in table[1:] for value in number.findall(row)]
+            out.append(table[0])
             if early_arc:
-                offset = min(0.0, early_target(minimums[pin]) - min(values))
-                lowered[pin] = early_target(minimums[pin])
+                # flat at the target: with the slope kept, the top's load moved the output 10 to 20 ps later
+                # than the minimum and its hold repair left the difference
+                floor = min(early_target(minimums[pin]), min(values))
+                out.extend(number.sub(lambda value: f"{floor:.2f}", row) for row in table[1:])
+                lowered[pin] = floor
             else:
                 offset = max(0.0, target(*entry) - min(values))
+                out.extend(number.sub(lambda value: f"{float(value[0]) + offset:.2f}", row) for row in table[1:])
                 raised[pin] = target(*entry)
-            out.append(table[0])
-            out.extend(number.sub(lambda value: f"{float(value[0]) + offset:.2f}", row) for row in table[1:])
             table = None
             continue
         out.append(line)
