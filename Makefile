@@ -107,7 +107,7 @@ $(1)/reports/tree.ok: $(1)/4_cts.odb flow/tree_report.tcl flow/gate_activity/$(2
 	$$(call tree_report,$(2),$(1),typical,TT)
 	cat $(1)/reports/tree_slow.rpt $(1)/reports/tree_typical.rpt
 	touch $$@
-$(1)/5_1_grt.odb: $(1)/4_cts.odb $(1)/reports/tree.ok
+$(1)/5_1_grt.odb: $(1)/4_cts.odb | $(1)/reports/tree.ok
 	$$(call orfs,$(2),do-5_1_grt)
 $(1)/5_route.odb: $(1)/5_1_grt.odb
 	$$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -125,7 +125,7 @@ $(eval $(call layout_stages,$(TOP),temuco_kvc))
 TREE_LIBS_kvc_head = $(MACRO_LIBS_kvc_head)
 TREE_LIBS_temuco_kvc = $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(1).lib
 TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_SRAM_LEAD=35 TREE_POWER_LIMIT=2.7
-TREE_SETTINGS_temuco_kvc := TREE_PLANNED_LATENCY=440 TREE_PLANNED_PIN_LATENCY=190 TREE_POWER_LIMIT=3.3 \
+TREE_SETTINGS_temuco_kvc := TREE_PARTITION_LATENCY=250 TREE_PIN_LATENCY_LIMIT=260 TREE_POWER_LIMIT=3.3 \
 	TREE_PARTITIONS=kvc_head
 define tree_report
 	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \

@@ -221,15 +221,27 @@ if {$corner eq "typical"} {
     }
   }
 
-  # the plan's latency, within the tolerance
-  foreach {kind variable} {flop TREE_PLANNED_LATENCY partition TREE_PLANNED_PIN_LATENCY} {
-    if {![info exists ::env($variable)]} continue
-    set mean [lindex [summary [dict get $latency $kind]] 3]
-    set off [expr {$mean - $::env($variable)}]
-    set verdict [expr {abs($off) <= $::env(TREE_LATENCY_TOLERANCE) ? "within" : "outside"}]
-    puts $report [format "%s latency %.1f ps against the planned %.1f ps: %+.1f ps, %s %.0f ps" $kind $mean \
-      $::env($variable) $off $verdict $::env(TREE_LATENCY_TOLERANCE)]
-    if {$verdict eq "outside"} {
+  # the plan's latency, within the tolerance; at a top the flops are planned at the partitions' clock
+  # pins plus the partitions' planned latency, since the tree builder sets the pins' arrival
+  if {[info exists ::env(TREE_PARTITION_LATENCY)]} {
+    set planned [expr {[lindex [summary [dict get $latency partition]] 3] + $::env(TREE_PARTITION_LATENCY)}]
+  } else {
+    set planned $::env(TREE_PLANNED_LATENCY)
+  }
+  set mean [lindex [summary [dict get $latency flop]] 3]
+  set off [expr {$mean - $planned}]
+  set verdict [expr {abs($off) <= $::env(TREE_LATENCY_TOLERANCE) ? "within" : "outside"}]
+  puts $report [format "flop latency %.1f ps against the planned %.1f ps: %+.1f ps, %s %.0f ps" $mean $planned \
+    $off $verdict $::env(TREE_LATENCY_TOLERANCE)]
+  if {$verdict eq "outside"} {
+    set failed 1
+  }
+  if {[info exists ::env(TREE_PIN_LATENCY_LIMIT)]} {
+    set pins [lindex [summary [dict get $latency partition]] 2]
+    set verdict [expr {$pins <= $::env(TREE_PIN_LATENCY_LIMIT) ? "within" : "over"}]
+    puts $report [format "partition clock pins at most %.1f ps, limit %.0f ps: %s" $pins $::env(TREE_PIN_LATENCY_LIMIT) \
+      $verdict]
+    if {$verdict eq "over"} {
       set failed 1
     }
   }
