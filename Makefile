@@ -121,11 +121,16 @@ endef
 $(eval $(call layout_stages,$(HEAD),kvc_head))
 $(eval $(call layout_stages,$(TOP),temuco_kvc))
 
-# clock tree report of a level at one corner: tree_report LEVEL DIR CORNER KIT_CORNER
+# the top's final stage merges the partition's GDS
+$(TOP)/6_final.odb: $(HEAD)/out/final.def
+
+# clock tree report of a level at one corner: tree_report LEVEL DIR CORNER KIT_CORNER; the top's flops are
+# planned at the partition pins plus the routed partition's own latency to its reference flop
 TREE_LIBS_kvc_head = $(MACRO_LIBS_kvc_head)
 TREE_LIBS_temuco_kvc = $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(1).lib
 TREE_SETTINGS_kvc_head := TREE_PLANNED_LATENCY=250 TREE_SRAM_LEAD=35 TREE_POWER_LIMIT=2.7
-TREE_SETTINGS_temuco_kvc := TREE_PARTITION_LATENCY=250 TREE_PIN_LATENCY_LIMIT=260 TREE_POWER_LIMIT=3.3 \
+TREE_SETTINGS_temuco_kvc = TREE_PARTITION_LATENCY=$$(awk '/^reference/ {print $$4}' $(HEAD)/out/limits_slow.txt) \
+	TREE_PIN_LATENCY_LIMIT=260 TREE_POWER_LIMIT=3.3 \
 	TREE_PARTITIONS=kvc_head
 define tree_report
 	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \

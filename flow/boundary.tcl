@@ -45,3 +45,27 @@ proc boundary_registers {block partitions} {
   }
   list [lsort -unique $launching] [lsort -unique $capturing]
 }
+
+# registers a wire, buffer or inverter away from the level's data inputs
+proc input_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "D"} { lappend found [$inst getName] }
+        continue
+      }
+      set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      if {[llength $outputs] == 1} {
+        lappend found {*}[boundary_register [lindex $outputs 0] forward]
+      }
+    }
+  }
+  lsort -unique $found
+}

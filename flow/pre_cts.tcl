@@ -59,5 +59,20 @@ if {[info exists ::env(CTS_PARTITIONS)]} {
   utl::info FLW 31 "boundary registers: [llength $launching] launching, [llength $capturing] capturing"
 }
 
+# registers behind the level's data inputs, whose hold counts from the mean clock arrival with a
+# minimum input delay of 0, are clocked before the others; those that launch into a partition keep
+# their own offset
+if {[info exists ::env(CTS_INPUT_SKEW)]} {
+  source $::env(FLOW_DIR)/boundary.tcl
+  set inputs [input_registers $block]
+  if {[info exists launching]} {
+    set inputs [lmap name $inputs {expr {$name in $launching || $name in $capturing ? [continue] : $name}}]
+  }
+  foreach name $inputs {
+    set_clock_latency -$::env(CTS_INPUT_SKEW) [get_pins $name/CLK]
+  }
+  utl::info FLW 32 "input registers clocked $::env(CTS_INPUT_SKEW) ps early: [llength $inputs]"
+}
+
 # the tree builder's own options
 source $::env(CTS_TOOL_TCL)

@@ -45,6 +45,10 @@ export SCAN_RESTITCH = 0
 export CTS_PARTITIONS = kvc_head
 export CTS_LAUNCH_SKEW = 20
 export CTS_CAPTURE_SKEW = 20
+
+# the registers behind the top's data inputs 10 ps before the others: their clock gates' branches came
+# out up to 43 ps late at the fast corner, and each input then took two or three delay cells
+export CTS_INPUT_SKEW = 10
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 
@@ -58,7 +62,8 @@ export CTS_TRUNK_DELAY_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP
 export CTS_TRUNK_BUF_SIZES = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_TRUNK_LEAF_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
-# hold repair: the kit's delay cells in place of plain buffers, and 12 ps more at the inputs
+# hold repair: the kit's delay cells in place of plain buffers, and 12 ps more at the inputs, where
+# sign-off reads hold about 7 ps worse than the flow (runs/top-hold.rst)
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_INPUT_MARGIN = 12
 
