@@ -66,6 +66,7 @@ export CTS_TRUNK_LEAF_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_
 # sign-off reads hold about 7 ps worse than the flow (runs/top-hold.rst)
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_INPUT_MARGIN = 12
+export GRT_HOLD_MARGIN = 4
 
 # timing ECO on the routed layout (flow/eco_hold.tcl): setup at the extracted slow corner, hold at the
 # extracted fast corner with the inputs' margin
