@@ -222,9 +222,25 @@ estimate_parasitics -placement
 lassign [trunk_arrival $pin_names] mean spread
 utl::info FLW 65 [format "trunk: partition clock pins at %.1f ps, spread %.1f ps (tree builder %.1f ps)" $mean $spread $target]
 
-# the registers' tree keeps its place against the partitions: the trunk's leaf size and a buffer after
-# the root, none or one of the delay sizes, are chosen together so that the registers' tree comes as much
-# later as the trunk does; a delay buffer alone adds some 30 ps at the least
+# the registers' tree keeps its place against the partitions: the trunk's buffer and leaf sizes and a
+# delay buffer, after the root or before the trunk, are chosen together so that the top's flops arrive
+# on average as much after the partition pins as the partition's own latency; a delay buffer alone adds
+# some 30 ps at the least. The port delays count from the mean arrival over every flop, which in the
+# flat design the partitions' flops set, so the top's mean, offsets included, is the one brought level
+set flop_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    lappend flop_pins [trunk_iterm_name $clock]
+  }
+}
+proc trunk_balance {flop_pins pin_names} {
+  expr {[lindex [trunk_arrival $flop_pins] 0] - [lindex [trunk_arrival $pin_names] 0] - $::env(CTS_PARTITION_LATENCY)}
+}
+utl::info FLW 69 [format "flops %.1f ps off the partition pins plus the partition's %.1f ps, before the trunk is sized" \
+  [trunk_balance $flop_pins $pin_names] $::env(CTS_PARTITION_LATENCY)]
 set leaves [lmap inst $trunk {expr {[regexp {_(west|east)$} [$inst getName]] ? $inst : [continue]}}]
 lassign [$root getLocation] rx ry
 set delay_net [odb::dbNet_create $block clktrunk_registers_net]
@@ -300,9 +316,10 @@ foreach {side stem_sizes} [list stems $::env(CTS_TRUNK_BUF_SIZES) registers $::e
       estimate_parasitics -placement
       set added [expr {[lindex [trunk_arrival $before_loads] 0] - $root_loads_arrival}]
       set extra [expr {[lindex [trunk_arrival $pin_names] 0] - $target}]
-      utl::info FLW 66 [format "trunk %s and %s, %s delayed by %s: registers' tree %.1f ps later, trunk %.1f ps later" \
-        $stem_size $leaf_size $side $choice $added $extra]
-      set mismatch [expr {abs($added - $extra)}]
+      set balance [trunk_balance $flop_pins $pin_names]
+      utl::info FLW 66 [format "trunk %s and %s, %s delayed by %s: registers' tree %.1f ps later, trunk %.1f ps later, flops %.1f ps off" \
+        $stem_size $leaf_size $side $choice $added $extra $balance]
+      set mismatch [expr {abs($balance)}]
       if {$best eq "" || $mismatch < [lindex $best 3] - 0.5 || ($mismatch < [lindex $best 3] + 0.5 && $extra < [lindex $best 5])} {
         set best [list $side $leaf_size $choice $mismatch $added $extra $stem_size]
       }
@@ -339,8 +356,10 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 67 [format "%s delayed by %s, trunk %s and %s: registers' tree %.1f ps later, trunk %.1f ps later" \
   $side $choice $stem_size $leaf_size $added $extra]
-if {$mismatch > $::env(CTS_TRUNK_TOLERANCE)} {
-  utl::warn FLW 68 [format "the registers' tree and the trunk stand %.1f ps apart" $mismatch]
+set balance [trunk_balance $flop_pins $pin_names]
+utl::info FLW 70 [format "flops %.1f ps off the partition pins plus the partition's latency" $balance]
+if {abs($balance) > $::env(CTS_TRUNK_TOLERANCE)} {
+  utl::warn FLW 68 [format "the top's flops stand %.1f ps off the partitions' flops" $balance]
 }
 
 # the trunk stays where it stands through the repairs
