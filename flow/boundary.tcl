@@ -69,3 +69,33 @@ proc input_registers {block} {
   }
   lsort -unique $found
 }
+
+# clock gates whose enable an input port reaches through at most a few cells
+proc input_gated_clock_gates {block depth} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm ENA] getNet]]
+    for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+          lappend found [$inst getName]
+          set next {}
+          break
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set driver [$iterm getInst]
+          if {[[$driver getMaster] isSequential]} continue
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  lsort -unique $found
+}

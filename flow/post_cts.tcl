@@ -6,6 +6,42 @@ if {[info exists ::env(CTS_TRUNK_PORT)]} {
   source $::env(FLOW_DIR)/trunk.tcl
 }
 
+# a clock gate that an input enables checks its enable at its own clock pin, some 200 ps before its
+# flops, against an input delay of half the period; where that leaves too little slack after the tree,
+# a buffer before the gate's clock pin clocks the gate and its flops later, which the tree builder does
+# not do for a latency set on a gate. The buffer is sized for a set shift, since every picosecond moves
+# the gate's flops too and costs hold cells on the paths into them, and the repairs that follow mend
+# the enable's own path
+proc gate_clock {name} {
+  get_property [get_pins $name/CLK] arrival_max_rise
+}
+if {[info exists ::env(CTS_GATE_DELAY_CELLS)]} {
+  source $::env(FLOW_DIR)/boundary.tcl
+  estimate_parasitics -placement
+  foreach name [input_gated_clock_gates [ord::get_db_block] 3] {
+    set pin [get_pins $name/ENA]
+    set slack [tcl::mathfunc::min [get_property $pin slack_max_rise] [get_property $pin slack_max_fall]]
+    if {$slack >= $::env(CTS_GATE_SLACK)} continue
+    set before [gate_clock $name]
+    set delay [insert_buffer -buffer_cell [lindex $::env(CTS_GATE_DELAY_CELLS) 0] -load_pins [get_pins $name/CLK] \
+      -buffer_name clkgate_delay -net_name clkgate_delay_net]
+    set db_delay [[ord::get_db_block] findInst [get_full_name $delay]]
+    set best {}
+    foreach cell $::env(CTS_GATE_DELAY_CELLS) {
+      $db_delay swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set shift [expr {[gate_clock $name] - $before}]
+      if {$best eq "" || abs($shift - $::env(CTS_GATE_SHIFT)) < abs([lindex $best 1] - $::env(CTS_GATE_SHIFT))} {
+        set best [list $cell $shift]
+      }
+    }
+    $db_delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    utl::info FLW 34 [format "clock gate %s: enable slack %.1f ps, clocked %.1f ps later by a %s" \
+      $name $slack [lindex $best 1] [lindex $best 0]]
+  }
+  detailed_placement
+}
+
 # the rest of the planned latency, at the root
 if {[info exists ::env(CTS_PLANNED_LATENCY)]} {
   source $::env(FLOW_DIR)/root_delay.tcl

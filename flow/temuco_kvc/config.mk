@@ -49,15 +49,25 @@ export CTS_CAPTURE_SKEW = 20
 # the registers behind the top's data inputs 10 ps before the others: their clock gates' branches came
 # out up to 43 ps late at the fast corner, and each input then took two or three delay cells
 export CTS_INPUT_SKEW = 10
+
+# clock gates enabled from the top's inputs with negative enable slack after the tree are clocked about
+# 22 ps later by one buffer of the list (flow/post_cts.tcl): the merger's beat gate missed by 13.6 ps
+# at the slow corner on the routed top, and a BUFx4 (37 ps) took 900 hold cells into its flops
+export CTS_GATE_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_GATE_SLACK = 0
+export CTS_GATE_SHIFT = 22
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 
-# the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the trunk and the registers'
-# tree are brought level by the trunk's buffer and leaf sizes and one delay buffer, chosen together
+# the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the top's flops are brought
+# level with the partitions' flops, whose latency the routed partition's limits give, by the trunk's
+# buffer and leaf sizes and one delay buffer, chosen together
 export CTS_TRUNK_PORT = clk
 export CTS_TRUNK_BUF = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_LEAF = BUFx12_ASAP7_75t_L
 export CTS_TRUNK_TOLERANCE = 3
+export CTS_PARTITION_LATENCY = $(shell awk '/^reference/ {print $$4}' $(HEAD_VIEWS)/limits_slow.txt)
 export CTS_TRUNK_DELAY_SIZES = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_TRUNK_BUF_SIZES = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_TRUNK_LEAF_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
