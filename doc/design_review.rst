@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later, last after the port budgets were set by interface and the
-top's flow was given the partition's budget view (R5).  Each fault below was
+and again later: after the port budgets were set by interface and the top's
+flow was given the partition's budget view (R5), and last after the clock
+trees were planned again for power and hold (R6).  Each fault below was
 shown with a concrete failing case.  The table gives the case, its
 severity, the fix taken into the plan or the interface specification, and the
 test or run that covers it.  A test named ``test=NAME`` is a run of the
@@ -362,3 +363,78 @@ Findings
      - None: the sign-off asks for the derate on every cell.  The budget view
        divides its clock-to-output floor by 1.05 to undo it there.
      - budget view
+   * - R6-1
+     - The branches of a tree of BUFx8 and BUFx4 at a 65 ps slew aim may
+       come out longer than the 230 ps that the plan expects, and the root
+       delay can only add delay: a tree over 250 ps would pass up to the
+       tolerance unreported.
+     - high
+     - The root delay stops the flow when the branches alone overshoot the
+       plan (FLW-79).  Measured: the branches reach the flops at 229.0 ps
+       and one BUFx3 at the root brings them to 250.5 ps.
+     - tree report, every run
+   * - R6-2
+     - The top's latency is checked against a fixed plan, not against the
+       partition's routed latency, so the boundary registers' 20 ps offsets
+       could vanish within the tolerances.
+     - high
+     - The trunk and the registers' tree are brought level by the choice of
+       trunk sizes and one delay buffer (0.2 to 1 ps apart, against up to 22
+       ps in release 1.1), and the result is checked where it counts, at the
+       partition pins on both sides of the port budgets.
+     - ``make check-port-budgets``, slow and fast
+   * - R6-3
+     - The plan gives the launching registers 20 ps and a trial setting gave
+       them 10 ps, which at the fast corner leaves the inputs close to their
+       20 ps minimum.
+     - high
+     - 20 ps kept.  10 ps did not save hold cells at the input ports (trial
+       T17: 1,530 on ``wt_data`` against 1,425).
+     - top trials T12 and T17
+   * - R6-4
+     - An output minimum of 0 ps means the top pads the channels for its
+       hold, since 20 ps of capture skew is less than the 5% derate on the
+       two clock paths below their common point (about 25 ps).
+     - high
+     - 40 ps of capture skew raised the top's clock power to 4.6 mW (trials
+       T8, T9) and was dropped.  A promise of 30 ps by the partition does
+       not hold at the fast corner, where its outputs change about 14 ps
+       after the reference clock.  The top's budget views now time the
+       outputs at their minimum and the top pads what it needs.
+     - ``make check-port-budgets``, hold cells by cause
+   * - R6-5
+     - The 40 ps SRAM lead is a slow-corner figure (29.4 ps at typical and
+       23.9 ps at fast in run R26), and nothing checks it.
+     - medium
+     - The tree report fails a lead under 35 ps at slow; hold into the
+       SRAMs is met at every corner in the sign-off.
+     - tree report, sign-off
+   * - R6-6
+     - The 60 ps flat skew budget is less than the builder's 40 ps in each
+       tree plus the boundary offsets.
+     - low
+     - Budget set to 80 ps against the 100 ps limit.
+     - ``make check-clocks``
+   * - R6-7
+     - Chains ran from the capturing registers through the normal ones to
+       the launching ones, so the hops between the groups went from an
+       earlier clock to a later one, the side that costs hold.
+     - low
+     - Chains now pass the launching registers first and the capturing ones
+       last, at stitching and at restitching.
+     - hold cells by cause
+   * - R6-8
+     - The 65 ps slew aim is checked only by the sign-off, at typical.
+     - low
+     - The tree report fails a clock pin slew over 55 ps at typical (44.1
+       ps in the partition after the tree).
+     - tree report
+   * - R6-9
+     - The tree report leaves out the flops' clock pins, whose internal
+       power grows with the slew.
+     - low
+     - None: the target is the sign-off's ``clock_power_mw``, which counts
+       the tree's buffers and clock gates; the flops' clock pins are in its
+       ``sequential_power_mw``, which the records give beside it.
+     - sign-off power
+

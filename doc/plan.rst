@@ -279,10 +279,10 @@ placements.
 ==================================================  ==========  ==========
 Budget, slow corner                                 Plan        Limit
 ==================================================  ==========  ==========
-root to partition clock pin                         200 ps
+root to partition clock pin                         190 ps
 partition pin to its flip-flops                     250 ps
-insertion delay to any flip-flop or SRAM clock pin  450 ps      595 ps
-skew across every flip-flop, flat                   60 ps       100 ps
+insertion delay to any flip-flop or SRAM clock pin  440 ps      595 ps
+skew across every flip-flop, flat                   80 ps       100 ps
 ==================================================  ==========  ==========
 
 Every partition boundary signal is registered on the partition's side, and
@@ -294,8 +294,112 @@ top's logic before a register.  Hold at the boundary is planned
 by skew and not by buffers in the channels.  The top's launching registers
 (slice registers, read serializers) are clocked about 20 ps after the
 partition's input registers, and the top's capturing registers (merger) about
-20 ps before the partition's output registers.  Hold buffers stay under 10% of
-cell area.
+20 ps before the partition's output registers.  The top's own input registers
+(behind ``wt_data``, ``rd_rsp_data`` and the other data inputs) are clocked
+10 ps before the others, since their minimum input delay is 0 ps from the
+mean clock arrival and their clock gates' branches tend to come out late.  Hold buffers stay under 5% of
+cell area in each level and in the flat design.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock trees are the largest single consumer of the logic's power, since
+their free-running branches switch twice a cycle.  The targets at typical,
+with the workload's activity, are 2.7 mW for the partition's tree, 3.3 mW for
+the top's and 14.1 mW for the flat design.
+
+In release 1.0 the partition's tree had 248 buffers in 5 levels and drew
+1.90 mW.  In release 1.1 it had 608 buffers (202 BUFx16f, 28 BUFx24) in 8
+levels and drew 3.61 mW, 3.42 mW of it in the buffers.  The cause is the tree
+builder's slew aim.  It aims the leaves at the libraries' pace, 37.5 ps at the
+slow corner, wherever the rows have room.  In 1.0 the rows around the densest
+flop clusters had no room, so the leaves ran at 47 ps and drove 44 flops each
+(226 leaf buffers).  The netlist of 1.1, synthesized against the planned
+latency, placed its flops differently, the builder found room, met 37.5 ps
+with 15 to 29 flops a leaf (460 leaf buffers), and needed three more levels
+above them.  The buffer list started at BUFx24 and BUFx16f, and the builder
+took the large sizes for the leaves, whose internal power is most of the
+tree's.  The planned latency itself played no part: it is taken off before
+the tree is built.
+
+The partition's tree is planned as follows.
+
+==========================  ===============================================
+Item                        Plan
+==========================  ===============================================
+Buffers                     BUFx8 and BUFx4 (LVT); BUFx24 at the root
+Slew aim at the flops       65 ps at slow (about 50 ps at typical, limit 60)
+Leaves                      BUFx8 with 20 to 35 flops, within about 20 um
+Clock gates                 at levels 4 to 6, each driving its own flops
+Levels of buffers           5 to 6 above the flops
+Latency of the branches     about 230 ps at slow
+Planned latency             250 ps, the rest in one delay buffer at the root
+SRAM clock pins             40 ps ahead of the flops, as before
+Skew limit of the builder   40 ps
+Estimated power             1.8 mW at typical
+==========================  ===============================================
+
+The planned latency is built in one place.  After the tree is built,
+``flow/root_delay.tcl`` measures the flops' mean arrival from the clock pin
+and puts one delay buffer between the pin and the root, sized from BUFx2 to
+BUFx8 to come nearest 250 ps.  A delay at the root costs one cell and no skew,
+whereas delay buffers over the leaves would cost power in every branch.  The
+partition's constraints give the registers the same 250 ps before the tree
+is built, so synthesis and placement count the port delays as the layout
+does.
+
+The top keeps its trunk of placed buffers to the four partition clock pins.
+Below the trunk the registers' tree is built by the same rules as the
+partition's, from BUFx8 and BUFx4 at 65 ps, in leaf clusters of up to 40
+flops within 60 um.  Its flops are balanced to the partitions' flops, about
+440 ps from the clock port, with the boundary
+registers clocked 20 ps apart as above and the SRAM clock pins 40 ps ahead.
+The tree builder balances the registers against the partition pins by the
+partition view's insertion delay, and the trunk then replaces its branch to
+the pins.  ``flow/trunk.tcl`` therefore brings the top's flops level with the
+partitions' flops itself: it chooses the trunk's buffer and leaf sizes and one
+delay buffer, after the root for the registers or before the trunk, together,
+so that the top's flops arrive on average as much after the partition pins as
+the routed partition's latency to its reference flop.  The average includes
+the boundary and input registers' offsets, because the port delays count from
+the mean arrival over every flop, which in the flat design the partitions'
+flops set.  One delay buffer adds at least 30 ps, which is why the sizes are
+chosen together.  In release 1.1 the registers' tree came out up to 22 ps off
+the trunk in some layouts.
+
+A clock gate checks its enable at its own clock pin, which a tree of small
+buffers reaches some 200 ps before the gate's flops.  Where an input enables
+the gate (``wr_ready`` into the merger's beat gate), that check has the input's
+435 ps and the gate's 95 ps setup time against it and missed by up to 49 ps
+after the tree.  The tree builder does not build a latency set on a gate's
+pin, so the flow puts one buffer before the clock pin of each such gate with
+negative enable slack after the tree, sized to clock the gate and its flops
+about 22 ps later.  A BUFx4 (37 ps) closed the check with room but cost 900
+hold cells on the paths into the gate's flops.
+
+The SRAM lead of 40 ps holds at the slow corner.  It scales with the tree's
+delay to about 30 ps at typical and 24 ps at fast, which still covers the
+macros' 50 ps hold time together with the flops' clock-to-output; the tree
+report fails a lead under 35 ps at slow.
+
+A report after the tree is built (``flow/tree_report.tcl``) gives the tree by
+level, the latency of flops, SRAM and partition clock pins against the plan
+at the slow corner, and the tree's power and worst clock pin slew at typical
+with the clock gates' activity in the workload test (``flow/gate_activity``).
+The flow stops before global routing when a latency is more than 15 ps from
+the plan, the SRAM lead is short, the slew is over 55 ps or the power is
+over the target.  The power is that of the tree's buffers and clock gates,
+as the sign-off counts it; the flops' clock pins count as sequential power.
+
+The scan chains are stitched by place before the tree exists.  In release 1.1,
+3,815 of the partition's 3,818 scan hold cells sat on hops between flops under
+two different leaves, and 3 on the 3,221 hops within a leaf.  After the tree
+is built, ``flow/scan_restitch.tcl`` therefore walks each chain's flops leaf
+by leaf, leaves in the order of their place along the chain's strip, so that
+a chain crosses between leaves about once per leaf.  At the top a chain
+passes the registers clocked after the partitions first and those clocked
+before them last, so that a hop between the groups goes from a later clock
+to an earlier one, which hold favours.
 
 Timing budgets
 --------------
@@ -352,6 +456,29 @@ against the early clock less the uncertainty again, so about 34 ps of each
 output path is margin that neither side uses.  In shift the top's scan ports
 take 4 ns of the 10 ns cycle themselves, so the partition's scan ports and
 ``scan_en`` allow 5 ns outside, and keep almost 5 ns.
+
+The minimum delays are the hold side of the same budgets.  An input must
+reach the partition's pin no earlier than 20 ps after the reference flop's
+clock (0 for ``scan_in`` and ``scan_en``), and an output may change as early
+as that clock, so that each side closes its hold alone.  At the fast corner
+the partition's outputs change only about 14 ps after the reference clock,
+derate included, which leaves the partition no room to promise more.  In
+release 1.1 the top needed its data held up to 17.9 ps past that clock at fast
+and 29.4 ps at slow on 154 outputs of the lower placements
+(``u_head0/rq_beat[2]``), and took it from the partition's clock-to-output.
+The top's budget views at both corners now set each output's early
+clock-to-output arc so that the output changes exactly at the reference
+clock, and the top's hold repair pads the paths that need more.
+
+For the check, hold analysis launches early and captures late.  An input's
+minimum counts from the early arrival at the partition's ``clk`` pin plus the
+reference flop's early latency alone.  An output's counts from the early
+arrival at the ``clk`` pin plus the reference flop's late latency, and the
+top's requirement is its capturing register's late clock plus hold time and
+8 ps of uncertainty, less the common clock path and the top's path from the
+pin.  The derate that the top applies to the partition's timing view belongs
+to the partition's side.  ``make check-port-budgets`` checks both sides at the
+slow and the fast corner in both modes.
 
 The scan ports are the exception.  Their share is the top's 435 ps, the
 uncertainty and the derates (about 500 ps) and the wire from the south edge,

@@ -1,0 +1,246 @@
+Clock power and hold cells (release 1.2)
+========================================
+
+Release 1.1 met every target, but its clock trees drew 3.61 mW in each
+partition and 4.08 mW at the top (sign-off, run R26), 18.5 mW flat, about half
+of the logic's power, and its hold cells took 6.8% of the partition's cell
+area.  Release 1.2 sets 2.7 mW, 3.3 mW and 14.1 mW as targets and hold cells
+under 5% at each level and flat, and checks the partition's minimum port
+delays.  The plan is in the design plan, section Clocks, subsection Clock
+trees.
+
+Causes
+------
+
+The tree builder aims its leaves at the libraries' pace, 37.5 ps at the slow
+corner, wherever the rows have room.  In release 1.0 the rows around the
+densest clusters had none, the leaves ran at 47 ps with 44 flops each, and the
+partition's tree had 248 buffers in 5 levels (1.90 mW).  In 1.1 the builder
+found room, met 37.5 ps with 15 to 29 flops a leaf, and built 608 buffers in 8
+levels, the leaves mostly BUFx16f and BUFx8.  The leaves' internal power and
+the wire of the extra levels made the difference.
+
+In 1.1, 3,815 of the partition's 3,818 hold cells on scan hops stood on hops
+between flops under two different leaves (5,166 such hops); the 3,221 hops
+between flops of one leaf had 3.  The chains are stitched by place before the
+tree exists.
+
+Trials after the tree
+---------------------
+
+Each trial built the tree on a copy of the placed database and stopped after
+the tree and its timing repair; the power is the tree report's estimate at
+typical with the workload's clock gate activity (placement parasitics), and
+the hold cells are those that the repair after the tree added.  Partition
+trials ran on the placement of run R26.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Buffers
+     - Levels
+     - Latency (ps)
+     - Hold cells
+     - Power (mW)
+   * - R26
+     - release 1.1: BUFx24 to BUFx4, aim 37.5 ps
+     - 608
+     - 8
+     - 228 to 273
+     - 4,271
+     - 3.71
+   * - A
+     - aim 60 ps
+     - 475
+     - 7
+     - 212 to 255
+     - 3,499
+     - 2.86
+   * - B
+     - aim 75 ps
+     - 433
+     - 8
+     - 236 to 280
+     - 4,076
+     - 2.57
+   * - C
+     - aim 60 ps, BUFx12 to BUFx4
+     - 491
+     - 6
+     - 229 to 277
+     - 3,490
+     - 2.35
+   * - D
+     - aim 70 ps, BUFx12 to BUFx4, clusters of 40 within 40 um
+     - 460
+     - 7
+     - 226 to 268
+     - 3,526
+     - 2.00
+   * - G
+     - aim 65 ps, BUFx8 and BUFx4
+     - 331
+     - 6
+     - 208 to 258
+     - 3,172
+     - 1.77
+   * - H
+     - aim 60 ps, BUFx8 and BUFx4, chains restitched
+     - 659
+     - 7
+     - 247 to 299
+     - 1,064
+     - 2.12
+   * - P3
+     - G, one root delay buffer, chains restitched
+     - 332
+     - 6 and the root delay
+     - 248 to 256 (mean 250.5)
+     - 817
+     - 1.75
+
+At 60 ps the builder made the tree longer and larger with BUFx8 and BUFx4
+(H), and at 65 ps shorter and smaller (G); the plan takes G.  The root delay
+(one BUFx3) brings the branches from 229.0 ps to the planned 250 ps.
+Restitching the chains leaf by leaf cut the hold cells after the tree from
+3,172 to 817.
+
+.. list-table:: Top (placements of run R26 for T2 to T8, of the 1.2 partition for T12 to T17)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Buffers
+     - Hold cells
+     - Power (mW)
+   * - R26
+     - release 1.1
+     - 1,120
+     - 4,155
+     - 4.22
+   * - T2
+     - BUFx8 and BUFx4 at 65 ps, boundary skews 20 ps
+     - 794
+     - 3,506
+     - 3.24
+   * - T4
+     - launching registers at 0 ps
+     - 970
+     - 4,991
+     - 3.30
+   * - T6
+     - T2 with the 1.2 partition and its budget views
+     - 1,022
+     - 4,529
+     - 3.29
+   * - T8
+     - capturing registers at 40 ps
+     - 1,713
+     - 5,569
+     - 4.58
+   * - T12
+     - leaf clusters of up to 40 flops within 60 um
+     - 907
+     - 3,902
+     - 2.94
+   * - T13
+     - T12 without clusters, BUFx16f added
+     - 915
+     - 4,511
+     - 3.95
+   * - T15
+     - T12 without the restitch after the tree
+     - 907
+     - 3,560
+     - 2.94
+   * - T17
+     - T12, launching registers at 10 ps
+     - 940
+     - 4,278
+     - 3.13
+
+The top's builder gave 1,000 to 1,400 buffers at 65 ps with its own
+clustering and its partition pins anywhere from 170 to 260 ps; clusters of up
+to 40 flops within 60 um (T12) gave the fewest buffers and the lowest power.
+At the top the chains already walk each clock net's flops in a run of their
+own, and walking them leaf by leaf added hold cells (T15 against T12), so the
+top keeps its stitch.  Moving the boundary skews did not pay: 40 ps before
+the capturing registers raised the power by half, and 0 or 10 ps after the
+launching ones added hold cells.
+
+Full runs
+---------
+
+Runs R27 to R31 took both levels to GDS in the working tree; the figures are
+the project's own checks on the routed layouts (``make check-cells
+hold-causes check-port-budgets``) and the tree report.  The partition's layout
+is the same in all five (332 buffers, 6 levels and one root delay buffer,
+1.75 mW estimated, flops at 247.6 ps after the tree, hold cells 2.3%).
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Power after the tree (mW)
+     - Hold cells
+     - Minimum port delays
+   * - R27
+     - trees as planned, budget views with the outputs' early arcs lowered
+       by one offset
+     - 2.98
+     - 4,597, 4.95%
+     - 48 outputs of ``u_head1`` (``ww_data``) held up to 18.5 ps too long
+       at slow, 26 up to 4.9 ps at fast
+   * - R28
+     - the early arcs flat at the minimum
+     - 3.18
+     - 4,882, 5.35%
+     - met, closest 15.3 ps
+   * - R29
+     - 8 ps of input margin for hold repair, against 12
+     - 3.18
+     - 5,390, 5.77%
+     - met
+   * - R30
+     - margin 12 again, input registers 10 ps early
+     - 3.05
+     - 4,965, 5.26%
+     - met, closest 9.0 ps
+   * - R31
+     - hold repair on the global routes to 4 ps, against 10
+     - 3.05
+     - 4,507, 4.91%
+     - met, closest 6.8 ps
+
+The early arcs of the first budget views kept their slope, so the top's load
+put each output 10 to 20 ps later than its minimum, and the top's hold repair
+left that much; flat tables fixed it.  A smaller input margin did not save
+cells: the repair on the global routes added 1,084 instead of 402, since the
+layout moved.  The registers behind the top's data inputs stand under two
+clock gates of their own, whose branches came out up to 43 ps after the
+reference flop at fast; clocked 10 ps early they need fewer delay cells.  On
+the global routes the repair padded hold to 10 ps on estimated wires, which
+the routed ECO then found mostly unneeded; at 4 ps there it added 348 cells
+and the ECO 11.
+
+Hold cells by cause
+-------------------
+
+From ``make hold-causes`` on the routed layouts (cells, and area in um2).
+
+==============  ===================  ===================  ===================  ===================
+Cause           kvc_head, R26        kvc_head, R31        temuco_kvc, R26      temuco_kvc, R31
+==============  ===================  ===================  ===================  ===================
+input port      281, 23.1            482, 44.4            2,997, 260.6         2,733, 238.1
+scan hop        3,796, 299.2         426, 33.4            814, 50.4            541, 33.8
+other           1,041, 79.2          693, 50.7            1,318, 85.4          1,233, 83.6
+all             5,118, 401.5, 6.8%   1,601, 128.5, 2.3%   5,129, 396.4, 5.4%   4,507, 355.5, 4.9%
+==============  ===================  ===================  ===================  ===================
+
+The flat design's hold cells fall from 25,601 (6.4% of its cell area) to
+10,911 (3.0%).  Most of the top's are on its 1,500 data inputs, whose
+minimum delay is 0 ps from the mean clock arrival and whose hold repair keeps
+12 ps more for the sign-off's reference flop (``top-hold.rst``).
