@@ -378,10 +378,12 @@ Findings
        partition's routed latency, so the boundary registers' 20 ps offsets
        could vanish within the tolerances.
      - high
-     - The trunk and the registers' tree are brought level by the choice of
-       trunk sizes and one delay buffer (0.2 to 1 ps apart, against up to 22
-       ps in release 1.1), and the result is checked where it counts, at the
-       partition pins on both sides of the port budgets.
+     - The trunk's sizes and one delay buffer are chosen so that the top's
+       mean flop arrival meets the partition pins plus the routed
+       partition's own latency (0.2 ps apart in run R36, against up to 22 ps
+       in release 1.1), the tree report checks the top against the routed
+       partition, and the result is checked where it counts, at the partition
+       pins on both sides of the port budgets.
      - ``make check-port-budgets``, slow and fast
    * - R6-3
      - The plan gives the launching registers 20 ps and a trial setting gave
@@ -400,14 +402,18 @@ Findings
        T8, T9) and was dropped.  A promise of 30 ps by the partition does
        not hold at the fast corner, where its outputs change about 14 ps
        after the reference clock.  The top's budget views now time the
-       outputs at their minimum and the top pads what it needs.
-     - ``make check-port-budgets``, hold cells by cause
+       outputs at their minimum, with flat early tables, and the top pads
+       what it needs: the minimum side is met on every pin at both corners
+       (closest 6.7 ps, run R36) and the top's hold cells are 4.97% of its
+       area.
+     - ``make check-port-budgets``, hold cells by cause (run R36)
    * - R6-5
      - The 40 ps SRAM lead is a slow-corner figure (29.4 ps at typical and
        23.9 ps at fast in run R26), and nothing checks it.
      - medium
-     - The tree report fails a lead under 35 ps at slow; hold into the
-       SRAMs is met at every corner in the sign-off.
+     - The tree report fails a lead under 35 ps at slow (39.3 ps in run
+       R36); hold into the SRAMs is met at every corner in the sign-off of
+       both levels (run R36).
      - tree report, sign-off
    * - R6-6
      - The 60 ps flat skew budget is less than the builder's 40 ps in each

@@ -331,13 +331,18 @@ Buffers                     BUFx8 and BUFx4 (LVT); BUFx24 at the root
 Slew aim at the flops       65 ps at slow (about 50 ps at typical, limit 60)
 Leaves                      BUFx8 with 20 to 35 flops, within about 20 um
 Clock gates                 at levels 4 to 6, each driving its own flops
-Levels of buffers           5 to 6 above the flops
+Levels of buffers           5 to 7 above the flops
 Latency of the branches     about 230 ps at slow
 Planned latency             250 ps, the rest in one delay buffer at the root
 SRAM clock pins             40 ps ahead of the flops, as before
 Skew limit of the builder   40 ps
 Estimated power             1.8 mW at typical
 ==========================  ===============================================
+
+In run R36 the tree has 332 buffers (241 BUFx8 leaves with about 23 flops
+each), its branches reach the flops at 229.0 ps and a BUFx3 at the root brings
+them to 247.6 ps after the tree and 244.8 ps routed (slow).  The estimate
+after the tree is 1.75 mW and the sign-off reads 1.69 mW.
 
 The planned latency is built in one place.  After the tree is built,
 ``flow/root_delay.tcl`` measures the flops' mean arrival from the clock pin
@@ -467,8 +472,8 @@ release 1.1 the top needed its data held up to 17.9 ps past that clock at fast
 and 29.4 ps at slow on 154 outputs of the lower placements
 (``u_head0/rq_beat[2]``), and took it from the partition's clock-to-output.
 The top's budget views at both corners now set each output's early
-clock-to-output arc so that the output changes exactly at the reference
-clock, and the top's hold repair pads the paths that need more.
+clock-to-output table flat at the reference clock, so that the top's hold
+repair pads the paths that need more whatever their load.
 
 For the check, hold analysis launches early and captures late.  An input's
 minimum counts from the early arrival at the partition's ``clk`` pin plus the

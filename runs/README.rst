@@ -311,6 +311,116 @@ decided something.
      - 0
      - 7,394.2 um2 (top), 5,934.6 um2 (partition)
      - `port-budgets.rst`_, `temuco_kvc-signoff.txt`_
+   * - R27
+     - working tree after 7f06297
+     - both levels
+     - GDS; trees of BUFx8 and BUFx4, partition chains by leaf, top budget views at the outputs' minimum
+     - +16.96 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R28
+     - working tree after eb3f469
+     - both levels
+     - GDS; early clock-to-output tables flat at the minimum
+     - +4.51 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R29
+     - working tree after 111dfa0
+     - top
+     - GDS; input hold margin 8 ps
+     - +5.10 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R30
+     - 20b674b
+     - top
+     - GDS; input registers 10 ps early
+     - +4.86 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R31
+     - 574cca9
+     - top
+     - GDS; hold repair on the global routes to 4 ps; flat setup -6.1 ps, hold -4.5 ps
+     - +10.74 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R32
+     - working tree after 574cca9
+     - top
+     - GDS; top's normal flops brought level with the partitions'; flat setup -6.1 ps, hold -2.1 ps
+     - +3.59 (flow)
+     - n/r
+     - n/r
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R33
+     - 97d68fc
+     - top
+     - GDS; mean of every top flop brought level; flat setup -2.7 ps
+     - +3.44 (flow)
+     - n/r
+     - +0.1 (flat)
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R34
+     - working tree after 97d68fc
+     - top
+     - GDS; BUFx4 before the beat gate's clock pin; flat met, top hold cells 5.8%
+     - n/r
+     - n/r
+     - +2.7 (flat)
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R35
+     - fb99618
+     - top
+     - GDS; beat gate 24 ps later by a BUFx6f; flat met, top hold cells 5.0%
+     - +15.52 (flow)
+     - 0
+     - +2.5 (flat)
+     - not judged
+     - 0
+     - n/r
+     - `clock-power.rst`_
+   * - R36
+     - 795c1e2
+     - both levels, release 1.2
+     - whole sign-off of both levels from a clean checkout: PASS, recorded; own checks; hand-off
+     - +22.2
+     - 0
+     - +4.5
+     - not judged
+     - 0
+     - 7,303.1 um2 (top), 5,519.1 um2 (partition)
+     - `clock-power.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -347,3 +457,4 @@ decided something.
 .. _temuco_kvc-signoff.txt: temuco_kvc-signoff.txt
 .. _top-channels.rst: top-channels.rst
 .. _port-budgets.rst: port-budgets.rst
+.. _clock-power.rst: clock-power.rst

@@ -9,6 +9,42 @@ under 5% at each level and flat, and checks the partition's minimum port
 delays.  The plan is in the design plan, section Clocks, subsection Clock
 trees.
 
+Result
+------
+
+Release 1.2 (run R36, commit 795c1e2, both levels SIGNOFF PASS), against
+release 1.1 (run R26); clock power is the sign-off's ``clock_power_mw`` at
+typical with the workload's activity, hold cells are the own check's share of
+cell area.
+
+=================================  ==============  ==============  ==========
+Figure                             R26             R36             Target
+=================================  ==============  ==============  ==========
+clock power, ``kvc_head``          3.61 mW         1.69 mW         2.7 mW
+clock power, ``temuco_kvc``        4.08 mW         3.03 mW         3.3 mW
+clock power, flat                  18.5 mW         9.80 mW         14.1 mW
+partition tree buffers, levels     608, 8          332, 7          plan
+top tree buffers                   1,120           954             plan
+hold cells, ``kvc_head``           5,118, 6.8%     1,601, 2.3%     5%
+hold cells, ``temuco_kvc``         5,129, 5.4%     4,477, 4.97%    5%
+hold cells, flat                   25,601, 6.4%    10,881, 3.0%    5%
+flat insertion, slow / fast        476.2 / 297.5   461.4 / 276.2   595 ps
+flat skew, slow / fast             63.7 / 43.9     74.4 / 56.0     100 ps
+flat setup slow, hold fast         +19.5 / +6.0    +11.6 / +2.5    met
+=================================  ==============  ==============  ==========
+
+The partition's tree in R36: the branches reach the flops at 229.0 ps after
+the tree, one BUFx3 at the root brings them to 247.6 ps (plan 250 ps), 244.8
+ps routed; the chains cross between leaves 882 times (5,166 hops between
+leaves in R26).  The top's flops stand 0.2 ps off the partitions' after the
+trunk's sizing, and the beat gate is clocked 24.1 ps later by a BUFx6f.
+
+.. image:: kvc_head-clock.png
+   :alt: kvc_head's routed clock nets, run R36
+
+The partition's clock nets of R36 as routed, with the macros; the root and
+its delay buffer stand at the clock pin in the middle of the south edge.
+
 Causes
 ------
 
