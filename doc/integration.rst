@@ -5,7 +5,7 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.1 (run R26) unless it says
+measured on the final layouts of release 1.2 (run R36) unless it says
 otherwise.
 
 Outline and pins
@@ -40,12 +40,12 @@ parasitics:
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      412.5 to     253.6 to
-                                            476.2 ps     297.5 ps
-skew across every flip-flop                 63.7 ps      43.9 ps
-SRAM clock pins                             394.7 to     240.8 to
-                                            402.3 ps     257.6 ps
-mean arrival at the top's registers         411.4 ps     256.2 ps
+flip-flops, all levels                      387.0 to     220.2 to
+                                            461.4 ps     276.2 ps
+skew across every flip-flop                 74.4 ps      56.0 ps
+SRAM clock pins                             379.6 to     231.2 to
+                                            391.1 ps     240.8 ps
+mean arrival at the top's registers         398.4 ps     238.2 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -59,12 +59,12 @@ Port budgets
 The ``wt_``, ``cmd_`` and ``rsp_`` ports need 390 ps of the cycle outside the
 block, and the ``rd_``, ``wr_``, ``rst_n`` and ``scan_`` ports 435 ps, with a
 minimum of 0 on every port.  In scan shift every port has 4 ns.  The delays
-count from the mean clock arrival at the top's registers, 411.4 ps (slow),
-312.1 ps (typical) and 256.2 ps (fast).  The hand-off SDC states them as plain
+count from the mean clock arrival at the top's registers, 398.4 ps (slow),
+296.3 ps (typical) and 238.2 ps (fast).  The hand-off SDC states them as plain
 figures against the register nearest that mean that the sign-off counts from
-(``u_page_write_merger.wr_data[304]`` at the slow corner): a maximum from its
-late arrival (440.8, 333.9 and 273.4 ps) and a minimum from its early one
-(382.1, 290.4 and 239.1 ps).  A port that the chip's timing sees with the
+(``u_weight_fanout.input_data[335]`` at the slow corner): a maximum from its
+late arrival (424.9, 316.6 and 255.7 ps) and a minimum from its early one
+(371.9, 275.9 and 220.6 ps).  A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
@@ -78,8 +78,8 @@ each partition, and the two levels' drops add.
 =======  ==========  ===========  ==========  ===========
 Rail     Top         Partition    Sum         Limit
 =======  ==========  ===========  ==========  ===========
-VDD      1.69%       0.16%        1.85%       3%
-VSS      1.28%       0.18%        1.46%       3%
+VDD      1.62%       0.21%        1.83%       3%
+VSS      1.23%       0.18%        1.40%       3%
 =======  ==========  ===========  ==========  ===========
 
 Scan and reset
@@ -115,17 +115,17 @@ from its ``clk`` pin to its sinks:
 =============  ====================  ====================  ====================
 Corner         Flip-flops            SRAM clock pins       Mean, flip-flops
 =============  ====================  ====================  ====================
-slow           228.5 to 250.7 ps     198.1 to 202.3 ps     240.5 ps
-typical        173.7 to 193.2 ps     153.1 to 156.8 ps     184.7 ps
-fast           143.2 to 160.8 ps     127.5 to 131.8 ps     153.4 ps
+slow           235.7 to 255.9 ps     198.3 to 204.3 ps     244.8 ps
+typical        172.8 to 191.4 ps     146.3 to 151.0 ps     181.7 ps
+fast           135.8 to 155.8 ps     116.5 to 120.5 ps     145.7 ps
 =============  ====================  ====================  ====================
 
 The same latency holds in all four placements: measured flat from each
 placement's ``clk`` pin, the four differ by at most 0.2 ps at either corner.
-The flat figures are about 8 ps (slow) and 4 ps (fast) above those alone,
+The flat figures are about 6 ps (slow) and 3 ps (fast) above those alone,
 because the flat session counts the top's last wire to the pin and the real
-slew at it.  The placements' ``clk`` pins themselves arrive within 3.5 ps of
-each other (192.4 to 195.9 ps, slow, ``make top-clock-report``), all on one
+slew at it.  The placements' ``clk`` pins themselves arrive within 0.7 ps of
+each other (177.6 to 178.3 ps, slow, ``make top-clock-report``), all on one
 trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
@@ -151,19 +151,27 @@ Ports                               Direction  func, maximum   shift,      Minim
 
 An output's budget holds the top's clock uncertainty.  ``make
 check-port-budgets`` measures the top's share at every placed partition pin
-in both modes.  In ``func`` all 2,692 timed pins are within budget, the
-closest ``u_head2/scan_out[0]`` at 640.3 ps against 690 ps; in shift all
-2,696, the closest ``u_head1/scan_en`` at 4,419.2 ps against 5 ns.  In the
-flat design the worst slack through each group of pins, over the four
-placements, is at least 109.0 ps of setup at the slow corner (``scan_`` at
-``u_head0``) and 14.9 ps of hold at the fast corner (``ww_`` at ``u_head0``),
-in ``partition_budgets.rpt``.  The minimum delays are not checked by a
-script; they were measured at the fast corner on the layouts of runs R23 and
-R26 (design review R5-6).  The top's
-layout flow times the partition by a budget view, its slow timing view with
-the setup and clock-to-output arcs raised to what the budgets leave it, so
-that a rebuilt top keeps its share within the budgets; the hand-off and the
-sign-off use the partition's own views.
+and checks both sides, the maximum and the minimum, in ``func`` and in shift
+at the slow and the fast corner.  In ``func`` all 2,692 timed pins are within
+both budgets.  The closest on the maximum side is ``u_head2/scan_out[0]``,
+26.8 ps under its budget at the slow corner.  The closest on the minimum side
+are ``u_head2/sts_score_data[15]``, 26.7 ps clear of its minimum at the slow
+corner, and ``u_head1/scan_in[10]``, 6.7 ps clear at the fast corner.  In
+shift all 2,696 pins are within both budgets, with the same pins closest on
+the minimum side and ``u_head2/scan_en`` closest on the maximum side,
+550.8 ps under its budget at the slow corner.  In the flat design the worst
+slack through each group of pins, over the four placements, is at least
+93.8 ps of setup at the slow corner (``scan_`` at ``u_head1``) and 22.9 ps of
+hold at the fast corner (``wt_`` at ``u_head1``), in
+``partition_budgets.rpt``.
+
+The top's layout flow times the partition by two budget views, so that a
+rebuilt top keeps its share within the budgets.  The slow one is the
+partition's slow timing view with the setup and clock-to-output arcs raised
+to what the budgets leave it.  In both views each output's early
+clock-to-output table is flat at the output's minimum, so that the top's hold
+repair pads every path that needs more, whatever its load.  The hand-off and
+the sign-off use the partition's own views.
 
 Hand-off views
 --------------
@@ -175,29 +183,29 @@ slacks it uses.
 ==============================  ===========  ===============  ======  ======================================  =====
 File                            Level        Corner           Mode    Contents                                Run
 ==============================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R26
-``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R26
-``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R26
+``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R36
+``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R36
+``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R36
                                              fast
-``temuco_kvc.v``                top          all              all     routed netlist                          R26
-``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R26
+``temuco_kvc.v``                top          all              all     routed netlist                          R36
+``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R36
                                              fast
-``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R26
+``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R36
                                              fast             shift
-``kvc_head.lef``                partition    all              all     abstract                                R26
-``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R26
+``kvc_head.lef``                partition    all              all     abstract                                R36
+``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R36
                                              fast
-``kvc_head.v``                  partition    all              all     routed netlist                          R26
-``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R26
+``kvc_head.v``                  partition    all              all     routed netlist                          R36
+``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R36
                                              fast
-``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R26
+``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R36
                                                               shift
-``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R26
-``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R26
+``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R36
+``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R36
                                              fast             shift
 ==============================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R26.  The SPEF files of both levels are the
+Every file comes from run R36.  The SPEF files of both levels are the
 sign-off's own extraction; the kit has one set of extraction rules, so the
 three of a level are the same.  The stand-alone SDC files are resolved in the
 open timer that the sign-off runs, on that extraction and against the
