@@ -330,6 +330,7 @@ Item                        Plan
 Buffers                     BUFx8 and BUFx4 (LVT); BUFx24 at the root
 Slew aim at the flops       65 ps at slow (about 50 ps at typical, limit 60)
 Leaves                      BUFx8 with 20 to 35 flops, within about 20 um
+Leaf load                   about 15 to 25 fF: flop clock pins and 15 um of wire
 Clock gates                 at levels 4 to 6, each driving its own flops
 Levels of buffers           5 to 7 above the flops
 Latency of the branches     about 230 ps at slow
