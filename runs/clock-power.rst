@@ -209,11 +209,12 @@ launching ones added hold cells.
 Full runs
 ---------
 
-Runs R27 to R31 took both levels to GDS in the working tree; the figures are
+Runs R27 to R35 took both levels to GDS in the working tree; the figures are
 the project's own checks on the routed layouts (``make check-cells
-hold-causes check-port-budgets``) and the tree report.  The partition's layout
-is the same in all five (332 buffers, 6 levels and one root delay buffer,
-1.75 mW estimated, flops at 247.6 ps after the tree, hold cells 2.3%).
+hold-causes check-port-budgets``, and from R31 ``check-flat-timing``) and the
+tree report.  The partition's layout is the same in all of them (332 buffers,
+6 levels and one root delay buffer, 1.75 mW estimated, flops at 247.6 ps after
+the tree, hold cells 2.3%).
 
 .. list-table:: Top
    :header-rows: 1
@@ -223,6 +224,7 @@ is the same in all five (332 buffers, 6 levels and one root delay buffer,
      - Power after the tree (mW)
      - Hold cells
      - Minimum port delays
+     - Flat setup slow / hold fast (ps)
    * - R27
      - trees as planned, budget views with the outputs' early arcs lowered
        by one offset
@@ -230,26 +232,66 @@ is the same in all five (332 buffers, 6 levels and one root delay buffer,
      - 4,597, 4.95%
      - 48 outputs of ``u_head1`` (``ww_data``) held up to 18.5 ps too long
        at slow, 26 up to 4.9 ps at fast
+     - not run
    * - R28
      - the early arcs flat at the minimum
      - 3.18
      - 4,882, 5.35%
      - met, closest 15.3 ps
+     - not run
    * - R29
      - 8 ps of input margin for hold repair, against 12
      - 3.18
      - 5,390, 5.77%
      - met
+     - not run
    * - R30
      - margin 12 again, input registers 10 ps early
      - 3.05
      - 4,965, 5.26%
      - met, closest 9.0 ps
+     - not run
    * - R31
      - hold repair on the global routes to 4 ps, against 10
      - 3.05
      - 4,507, 4.91%
      - met, closest 6.8 ps
+     - -6.1 / -4.5
+   * - R32
+     - the top's normal flops brought level with the partitions' flops
+     - n/r
+     - 4,513, 4.8%
+     - met
+     - -6.1 / -2.1
+   * - R33
+     - the mean of every top flop brought level
+     - 3.08
+     - 4,293, 4.7%
+     - met
+     - -2.7 / +0.1
+   * - R34
+     - a BUFx4 before the merger's beat gate (37 ps later)
+     - n/r
+     - 5,400, 5.8%
+     - met
+     - +8.2 / +2.7
+   * - R35
+     - a BUFx6f there instead (24 ps later)
+     - 3.09
+     - 4,477, 4.97%
+     - met, closest 6.7 ps
+     - +11.6 / +2.5
+
+From R31 the flat checks ran too.  The trunk's sizing had matched the
+tree builder's own balance, which left the top's flops 14 to 20 ps before the
+partitions' flops; flat timing, whose mean clock arrival the partitions' flops
+set, then read the top's ports 8 ps worse than the top alone.  Sizing the
+trunk so that the top's mean flop arrival meets the routed partition's (R33)
+left one miss, the merger's beat gate, whose enable comes from ``wr_ready``
+with 435 ps of input delay and is checked at the gate's clock pin some 220 ps
+before its flops.  A buffer before that pin closed it; 37 ps of shift cost
+900 hold cells on the paths into the gate's flops (R34), 24 ps did not (R35).
+n/r marks a figure that was not recorded.
 
 The early arcs of the first budget views kept their slope, so the top's load
 put each output 10 to 20 ps later than its minimum, and the top's hold repair
