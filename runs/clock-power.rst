@@ -291,7 +291,11 @@ left one miss, the merger's beat gate, whose enable comes from ``wr_ready``
 with 435 ps of input delay and is checked at the gate's clock pin some 220 ps
 before its flops.  A buffer before that pin closed it; 37 ps of shift cost
 900 hold cells on the paths into the gate's flops (R34), 24 ps did not (R35).
-n/r marks a figure that was not recorded.
+n/r marks a figure that was not recorded.  The layouts of R35 were confirmed
+by ``signoff run --only power,timing`` at each level, each on its own
+``--out`` (every power and timing group passed; ``clock_power_mw`` 1.69 mW in
+the partition and 3.03 mW at the top), before the release run R36 rebuilt
+them from a clean checkout and signed them off whole.
 
 The early arcs of the first budget views kept their slope, so the top's load
 put each output 10 to 20 ps later than its minimum, and the top's hold repair
