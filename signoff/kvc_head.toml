@@ -1,49 +1,18 @@
-include = "signoff/kvc_head.limits.toml"
+# kvc_head at the 1.15 GHz speed grade; the layout and GDS are those of every grade
+include = ["signoff/kvc_head.limits.toml", "signoff/kvc_head.common.toml"]
 design = "designs/kvc_head.json"
 
-# port budgets of the partition, derived in the design plan from the top's share in its farthest placement
-[[timing.port]]
-name = ["wt_*", "rst_n"]
-modes = ["func"]
-input_ns = [0.020, 0.380]
-driver = "BUFx4_ASAP7_75t_R"
+[[mode]]
+name = "func"
+sdc = ["constraints/kvc_head_func.sdc"]
+vars = { SPEED_GRADE = "1g15" }
 
-[[timing.port]]
-name = ["cfg_*"]
-modes = ["func"]
-input_ns = [0.020, 0.480]
-driver = "BUFx4_ASAP7_75t_R"
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvc_head_shift.sdc"]
+vars = { SPEED_GRADE = "1g15" }
 
-[[timing.port]]
-name = ["rq_credit", "ww_credit"]
-modes = ["func"]
-input_ns = [0.020, 0.430]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["rw_*"]
-modes = ["func"]
-input_ns = [0.020, 0.580]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["sts_*"]
-modes = ["func"]
-output_ns = [0.0, 0.510]
-load_ff = 5.0
-
-[[timing.port]]
-name = ["rq_valid", "rq_page", "rq_beat", "rq_slot"]
-modes = ["func"]
-output_ns = [0.0, 0.590]
-load_ff = 5.0
-
-[[timing.port]]
-name = ["ww_valid", "ww_page", "ww_beat", "ww_word", "ww_beats", "ww_data"]
-modes = ["func"]
-output_ns = [0.0, 0.640]
-load_ff = 5.0
-
+# the scan ports' budgets follow the top's south port delay, half the period (constraints/kvc_head.sdc)
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
@@ -55,80 +24,3 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.690]
 load_ff = 5.0
-
-[[timing.port]]
-name = ["scan_en", "clk"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["wt_*", "cfg_*", "rw_*", "rq_credit", "ww_credit", "rst_n"]
-modes = ["shift"]
-input_ns = [0.020, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-# the scan ports and scan_en come from the top's ports, which take 4 ns of the shift cycle
-[[timing.port]]
-name = ["scan_in", "scan_out", "scan_en"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[files]
-synth = "build/kvc_head/out/synth.v"
-def = "build/kvc_head/out/final.def"
-gds = "build/kvc_head/out/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kvc_head_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kvc_head_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-# the top's memories, needed only by the testbench that holds the partition
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["tb/macros/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
-
-[power]
-mode = "func"
-
-[power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeram_256x128 = 5.0
-
-[[coverage.exclude]]
-module = "score_unit"
-text = ["default:"]
-reason = "the pass state holds one of its five named codes, and no input reaches the other three"

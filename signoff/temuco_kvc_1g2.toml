@@ -1,0 +1,20 @@
+# temuco_kvc at the 1.2 GHz speed grade; the layout and GDS are those of every grade
+include = ["signoff/temuco_kvc_1g2.limits.toml", "signoff/temuco_kvc.common.toml"]
+design = "designs/temuco_kvc_1g2.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/temuco_kvc_func.sdc"]
+vars = { SPEED_GRADE = "1g2" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/temuco_kvc_shift.sdc"]
+vars = { SPEED_GRADE = "1g2" }
+
+[[macro]]
+name = "kvc_head"
+lef = "build/kvc_head/out/kvc_head.lef"
+gds = "build/kvc_head/out/final.gds"
+lib = { slow = "build/kvc_head/out/kvc_head_slow.lib", typical = "build/kvc_head/out/kvc_head_typical.lib", fast = "build/kvc_head/out/kvc_head_fast.lib" }
+report = "build/signoff/kvc_head_1g2/report.json"
