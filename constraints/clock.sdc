@@ -1,4 +1,12 @@
-set clock_period [expr {$timing_mode eq "shift" ? 10000.0 : 869.5}]
+# two speed grades share one layout: 1.15 GHz and 1.2 GHz (SPEED_GRADE 1g15 or 1g2); the layout flow
+# closes the faster one, and sign-off times each configuration at its own grade
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 1g2
+}
+set function_period [dict get {1g15 869.5 1g2 833.3} $speed_grade]
+set clock_period [expr {$timing_mode eq "shift" ? 10000.0 : $function_period}]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -27,8 +27,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # registered boundary and scan chains, budgets by interface in function and in shift; the scan chains
-# and scan_en come straight from the top's ports, which take 4 ns of the shift cycle themselves
-foreach {boundary_direction boundary_ports boundary_max shift_max boundary_min} {
+# and scan_en come straight from the top's ports, which take 4 ns of the shift cycle themselves. In
+# function mode the scan ports' budgets are the top's south port delay (half the period, so one figure
+# a speed grade) and the top's own 215 ps in and 255 ps out; the other budgets are the top's registers
+# and wires alone, the same at both grades
+set south_port [dict get {1g15 435 1g2 416.7} $speed_grade]
+set scan_in_max [expr {$south_port + 215}]
+set scan_out_max [expr {$south_port + 255}]
+foreach {boundary_direction boundary_ports boundary_max shift_max boundary_min} [subst {
   input {wt_*} 380 4000 20
   input {cfg_*} 480 4000 20
   input {rst_n} 380 4000 20
@@ -37,10 +43,10 @@ foreach {boundary_direction boundary_ports boundary_max shift_max boundary_min} 
   output {sts_*} 510 4000 0
   output {rq_valid rq_page rq_beat rq_slot} 590 4000 0
   output {ww_valid ww_page ww_beat ww_word ww_beats ww_data} 640 4000 0
-  input {scan_in} 650 5000 0
-  output {scan_out} 690 5000 0
+  input {scan_in} $scan_in_max 5000 0
+  output {scan_out} $scan_out_max 5000 0
   input {scan_en} 300 5000 0
-} {
+}] {
   if {$timing_mode eq "shift"} {
     set boundary_max $shift_max
   }

@@ -17,8 +17,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# attention engine, west edge
-set west_max [expr {$timing_mode eq "shift" ? 4000 : 390}]
+# attention engine, west edge: 45% of the function period
+set west_max [expr {$timing_mode eq "shift" ? 4000 : [dict get {1g15 390 1g2 375} $speed_grade]}]
 set west_inputs [get_ports {wt_* cmd_* rsp_*} -filter "direction == input"]
 set west_outputs [get_ports {wt_* cmd_* rsp_*} -filter "direction == output"]
 set_input_delay {*}$outside -max $west_max $west_inputs
@@ -26,8 +26,8 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max $west_max $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
-# network, reset and scan, south edge
-set south_max [expr {$timing_mode eq "shift" ? 4000 : 435}]
+# network, reset and scan, south edge: 50% of the function period
+set south_max [expr {$timing_mode eq "shift" ? 4000 : [dict get {1g15 435 1g2 416.7} $speed_grade]}]
 set south_inputs [get_ports {rd_* wr_* scan_* rst_n} -filter "direction == input"]
 set south_outputs [get_ports {rd_* wr_* scan_*} -filter "direction == output"]
 set_input_delay {*}$outside -max $south_max $south_inputs
