@@ -11,7 +11,8 @@ into dense 4 KB pages.  The ports, commands and results are specified in the
 interface specification.  This document gives the implementation: units,
 memories, floorplan, clocking, budgets and test.
 
-The block is built in ASAP7 at 1.15 GHz (869.5 ps) from one clock, in two
+The block is built in ASAP7 from one clock, at two speed grades of one layout
+(1.15 GHz, 869.5 ps, and 1.2 GHz, 833.3 ps; section Speed grade), in two
 levels.  The partition ``kvc_head`` scores and compacts one head.  It is
 hardened once and placed four times (``u_head0`` to ``u_head3``) under the top
 ``temuco_kvc``, which holds the command decoder, the fan-outs, the page-write
@@ -262,9 +263,9 @@ Clocks
 ------
 
 One clock, ``clk``, enters at the middle of the south edge.  It runs at
-869.5 ps in mode ``func`` and at 10 ns in mode ``shift``.  Setup uncertainty is
-26 ps and hold uncertainty 8 ps, with 5% on-chip variation (10% on the
-typical-only macros).
+869.5 ps (1.15 GHz) or 833.3 ps (1.2 GHz) in mode ``func`` and at 10 ns in
+mode ``shift``.  Setup uncertainty is 26 ps and hold uncertainty 8 ps, with 5%
+on-chip variation (10% on the typical-only macros).
 
 The top tree is a balanced trunk from the root to the four partition clock
 pins, built from placed buffers so that the lower and upper partitions see the
@@ -414,7 +415,9 @@ Timing budgets
 Interface                                  External (min, max)   Internal share
 =========================================  ====================  ==============
 ``wt_``, ``cmd_``, ``rsp_``                0, 390 ps (45%)       479 ps
+  at 1.2 GHz                               0, 375 ps             458 ps
 ``rd_``, ``wr_``, ``rst_n``, ``scan_``     0, 435 ps (50%)       434 ps
+  at 1.2 GHz                               0, 416.7 ps           417 ps
 every port in ``shift``                    0, 4 ns               6 ns
 =========================================  ====================  ==============
 
@@ -452,7 +455,9 @@ Ports                               Top's share      func, max /    shift
 ``rq_`` outputs                     548              590 / 0        4 ns / 0
 ``ww_`` outputs                     605              640 / 0        4 ns / 0
 ``scan_in``                         665              650 / 0        5 ns / 0
+  at 1.2 GHz                                         631.7 / 0
 ``scan_out``                        707              690 / 0        5 ns / 0
+  at 1.2 GHz                                         671.7 / 0
 ``scan_en``                         held at 0        300 / 0        5 ns / 0
 ==================================  ===============  =============  =============
 
@@ -505,6 +510,123 @@ planned 250 ps of latency, so that port delays, which count from the
 registers' mean arrival, count from the same time in synthesis.  Without it
 synthesis set an estimated tree against the outputs' budgets alone, missed
 ``ww_word`` by 66 ps, and built a slower netlist.
+
+Speed grade
+-----------
+
+The block is sold at two speed grades from one layout: 1.15 GHz (869.5 ps)
+and 1.2 GHz (833.3 ps, one eighth of a 9.6 Gb/s HBM3E pin rate).  A part that
+meets 1.2 GHz also meets 1.15 GHz, so the chip team receives one GDS and one
+partition abstract.  Both grades keep the same corners, the 26 ps setup and
+8 ps hold uncertainty, and the port delays at the same shares of the period:
+``wt_``, ``cmd_`` and ``rsp_`` 375 ps (45%), ``rd_``, ``wr_``, ``scan_`` and
+``rst_n`` 416.7 ps (50%), minimum 0.  Scan shift stays at 100 MHz.
+
+The constraints name the grade by ``SPEED_GRADE`` (``1g15`` or ``1g2``), which
+sets the period, the top's port delays and the partition's scan budgets.  The
+layout flow closes the 1.2 GHz grade; synthesis maps for 1.15 GHz; sign-off
+runs each level at both grades (configurations ``kvc_head``, ``temuco_kvc``,
+``kvc_head_1g2`` and ``temuco_kvc_1g2``), and the top at each grade takes its
+level check from the partition's run at the same grade.
+
+Misses of release 1.2 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layouts of release 1.2 (run R36), timed at 833.3 ps with the
+grade's port delays (``scripts/grade_paths.tcl``, classes by
+``scripts/grade_classes.py``; slow corner, ``func``; figures in
+``runs/speed-grade.rst``):
+
+=========================================  ===========  =========  ============
+Class                                      Level        Worst      Endpoints
+                                                        (ps)       failing
+=========================================  ===========  =========  ============
+scan inputs to ``SI`` in ``func``          partition    -25.2      14
+  (with the grade's scan budgets)                       -6.9       8
+SRAM read (score bank to compactor)        partition    -18.3      7
+scan outputs in ``func``                   partition    -17.4      10
+  (with the grade's scan budgets)                       +0.9       0
+registers, score unit                      partition    -4.5       1
+clock-gate enable (``rw_valid``)           partition    -1.6       1
+same-row accumulate loop                   partition    above +30  0
+other partition port paths (``ww_``)       partition    +8.3       0
+registers, page-write merger               top          -10.8      10
+registers, command decoder                 top          -10.3      12
+registers, read arbiter                    top          -7.6       14
+input ``wr_ready`` to the merger credits   top          -2.6       1
+input ``rd_rsp_valid``                     top          -1.1       1
+registers, page allocator                  top          -0.9       1
+``wr_ready`` to the beat gate enable       top          +7.1       0
+flat: SRAM read, as in the partition       flat         -18.3      28
+flat: top registers and inputs             flat         -10.8      43
+=========================================  ===========  =========  ============
+
+The fast corner, the shift mode and every hold check pass at 1.2 GHz as at
+1.15 GHz: hold does not depend on the period.  The misses are small (at most
+3% of the period) and few (33 endpoints in the partition, 39 at the top), so
+no class needs a change of the RTL or of the floorplan.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+- Scan inputs and outputs in ``func``.  Their budgets hold the top's south
+  port delay, which is half the period: 416.7 ps at 1.2 GHz against 435 ps.
+  The scan budgets therefore follow the grade: 631.7 ps in and 671.7 ps out at
+  1.2 GHz (650 and 690 at 1.15 GHz), the top's own 215 and 255 ps unchanged.
+  The other budgets are the top's registers, derates and wires alone, which do
+  not scale with the period, so they stay one set for both grades.  The
+  partition's side of each boundary path loses the 36.2 ps; the worst of
+  those with a fixed budget (``ww_``) has 8.3 ps left, and the scan inputs
+  miss by 6.9 ps, which the repair closes by sizing and Vt.
+- SRAM read paths.  The score bank's read data (typical view, 10% derate)
+  reaches the compactor's class registers through the comparison logic.  The
+  repair swaps and sizes cells on the path; the bank stays where it is.
+- Registers at the top and in the score unit, and the inputs ``wr_ready`` and
+  ``rd_rsp_valid``.  Logic depth of 10 to 12 cells that synthesis mapped for
+  869.5 ps.  The repair's Vt swaps and sizing close them.
+- Clock-gate enable ``rw_valid``.  The existing fix (a buffer before the
+  gate's clock pin, flow/post_cts.tcl) shifts it by more when the slack is
+  smaller; 1.6 ps is within its reach.
+
+Order of the fixes, as the plan prefers them:
+
+1. Vt.  The layout flow takes SLVT cells beside LVT and RVT (``ASAP7_USE_VT``
+   with LVT first, so flip-flops, clock buffers and hold buffers stay LVT).
+   The repair swaps only cells on failing paths.  With about 100 failing
+   endpoints the plan expects under 3% of cells in SLVT at each level; the
+   cap is 32% (``make check-cells`` fails above it).  Each SLVT cell leaks
+   about ten times an LVT one at the typical corner; the record gives the
+   leakage of each run.
+2. Sizing, by the same repair.
+3. Placement and floorplan: not needed for these classes; kept for any class
+   that the first two leave.
+4. Budgets between the levels: the scan ports as above.
+5. Useful skew: none beyond the existing one-latency rule (the partition's
+   flops at 250 ps, the top's flops level with them, input registers 10 ps
+   early); the port-skew limit of sign-off stays as it is.
+
+Synthesis stays at 1.15 GHz.  The top's synthesized cells stand at 27,719
+against the ceiling of 28,000, and mapping for a shorter period adds cells;
+the misses are within what the layout's repair recovers.  The netlists, the
+equivalence and the locked bench therefore stay as in release 1.2.
+
+What it costs, and what to watch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold.  SLVT cells on a path shorten its minimum delay as well, and the
+  top's hold cells stood at 4.97% of cell area in release 1.2, just under 5%.
+  The swaps are on setup-critical paths, which are seldom hold-critical; the
+  record gives the hold cells of each run by cause (``make hold-causes``).
+- Leakage.  Counted in sign-off's ``power_mw``; the record gives it by run.
+- Clock power at 1.2 GHz scales with the rate: 1.69 mW in the partition
+  becomes about 1.76 mW, 3.03 mW at the top about 3.16 mW (limit 3.3), 9.80 mW
+  flat about 10.2 mW.  The tree report reads the workload's clock gate
+  activity at 833.3 ps (``flow/gate_activity``).
+- IR drop scales with the power: 1.83% (VDD) becomes about 1.9%.
+- The 1.15 GHz sign-off reads the same layout with 36.2 ps more period, port
+  delays 15 ps (west) and 18.3 ps (south) longer, and scan budgets 18.3 ps
+  longer: every setup path has 17.9 to 36.2 ps more slack than at 1.2 GHz, and
+  hold is the same.
 
 Reset
 -----
