@@ -46,7 +46,7 @@ define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(call odb_to_verilog,$(3),$(2)/in/placed.v)
 	python3 tools/drop_port.py $(2)/in/placed.v scan_out $(2)/in/net.v
-	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(LAYOUT_CELL_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
 	  --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
 	cp -r $(BUILD)/$(1)/synth/stages $(2)/in/stages
 	{ echo "input_paths:"; \
@@ -54,7 +54,7 @@ define equivalence
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS_$(1))))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LAYOUT_CELL_LIBS) $(MACRO_LIBS_$(1))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
