@@ -18,6 +18,8 @@ MACRO_LEFS_temuco_kvc := $(LEF_DIR)/fakeram7_2048x39.lef $(LEF_DIR)/fakeram7_256
 BLACKBOXES_temuco_kvc := kvc_head
 
 CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2[12]*.lib*))
+# the layout's repair also takes SLVT cells, so the placed and routed netlists read all three
+LAYOUT_CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
@@ -40,16 +42,20 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-# synthesis
+# synthesis maps for the 1.15 GHz grade, which keeps the top's cells under their ceiling; the layout
+# closes the 1.2 GHz grade by sizing and threshold voltage (design plan, Speed grade)
+SYNTH_GRADE := 1g15
+unexport SPEED_GRADE
+$(HEAD)/synth/kvc_head.v $(TOP)/synth/temuco_kvc.v: export SPEED_GRADE := $(SYNTH_GRADE)
 $(HEAD)/synth.stamp: FORCE
-	$(call stamp,$(HEAD_RTL) tools/synth.tcl constraints/clock.sdc constraints/kvc_head.sdc,$(PARAMETERS_kvc_head))
+	$(call stamp,$(HEAD_RTL) tools/synth.tcl constraints/clock.sdc constraints/kvc_head.sdc,$(PARAMETERS_kvc_head) $(SYNTH_GRADE))
 $(HEAD)/synth/kvc_head.v: $(HEAD)/synth.stamp
 	$(call synthesize,kvc_head,$(HEAD)/synth,constraints/kvc_head.sdc,$(HEAD_RTL))
 	mkdir -p $(HEAD)/out && cp $@ $(HEAD)/out/synth.v
 head-synth: $(HEAD)/synth/kvc_head.v
 
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/clock.sdc constraints/temuco_kvc.sdc,)
+	$(call stamp,$(TOP_RTL) tools/synth.tcl constraints/clock.sdc constraints/temuco_kvc.sdc,$(SYNTH_GRADE))
 $(TOP)/synth/temuco_kvc.v: $(TOP)/synth.stamp
 	$(call synthesize,temuco_kvc,$(TOP)/synth,constraints/temuco_kvc.sdc,$(TOP_RTL))
 	mkdir -p $(TOP)/out && cp $@ $(TOP)/out/synth.v
@@ -133,7 +139,7 @@ TREE_SETTINGS_temuco_kvc = TREE_PARTITION_LATENCY=$$(awk '/^reference/ {print $$
 	TREE_PIN_LATENCY_LIMIT=260 TREE_POWER_LIMIT=3.3 \
 	TREE_PARTITIONS=kvc_head
 define tree_report
-	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \
+	TREE_LIBS="$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(4)_nldm_2[12]*.lib*)) $(call TREE_LIBS_$(1),$(3))" \
 	  TREE_ODB=$(2)/4_cts.odb TREE_SDC=constraints/$(1).sdc TREE_CORNER=$(3) TREE_REPORT=$(2)/reports/tree_$(3).rpt \
 	  TREE_ACTIVITY=flow/gate_activity/$(1).tsv TREE_LATENCY_TOLERANCE=15 TREE_SLEW_LIMIT=55 \
 	  $(TREE_SETTINGS_$(1)) \
@@ -155,7 +161,7 @@ clean:
 	rm -rf $(HEAD) $(TOP)
 
 # views of the routed partition for the top, one corner a session
-VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) $(MACRO_LIBS_kvc_head)
+VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2[12]*.lib*)) $(MACRO_LIBS_kvc_head)
 $(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl flow/budget_view.py scripts/partition_budgets.tcl
 	mkdir -p $(@D)
 	$(call block_view,kvc_head,$(HEAD)/6_final.odb,slow,$(call VIEW_LIBS,SS),$(HEAD)/out/kvc_head_slow.lib,$@)
@@ -178,16 +184,16 @@ head-views: $(HEAD)/out/kvc_head.lef
 
 # the top's layout flow times the partition by its budget views: at the slow corner setup and late
 # clock-to-output arcs leave the top no more than the port budgets, and at both corners the early
-# clock-to-output arcs have the outputs change at their minimum delay; the period and setup
-# uncertainty of constraints/clock.sdc
-FUNCTION_PERIOD := 869.5
+# clock-to-output arcs have the outputs change at their minimum delay; the period (of the 1.2 GHz grade,
+# which the layout closes) and setup uncertainty of constraints/clock.sdc
+FUNCTION_PERIOD := 833.3
 SETUP_UNCERTAINTY := 26
 
 # hand-off views of the routed top, one corner a session, beside the partition's own; the SPEF of
 # both levels is the sign-off's own extraction, so make signoff comes first
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_DIR := $(BUILD)/signoff
-TOP_VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_$(1)_nldm_2[12]*.lib*)) \
+TOP_VIEW_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2[12]*.lib*)) \
 	$(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$(2).lib
 $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/abstract.tcl
 	mkdir -p $(@D)
@@ -221,7 +227,7 @@ top-early: $(TOP)/synth/temuco_kvc.v
 
 # floorplan and scan rules on the placed layouts
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --cell-lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 head-check-floorplan: $(HEAD)/3_place.odb
 	$(CHECK_FLOORPLAN) --plan $(HEAD)/floorplan.json --floorplan $(HEAD)/2_floorplan.def \
 	  --placed $(HEAD)/3_place.def --config flow/kvc_head/config.mk --macro-lef $(MACRO_LEFS_kvc_head)

@@ -1,7 +1,8 @@
 export PLATFORM = asap7
 
-# libraries: lvt and rvt, slow and fast corners
-export ASAP7_USE_VT = LVT RVT
+# libraries: lvt first (flops, clock and hold buffers), rvt, and slvt for the setup repair's threshold
+# swaps at the 1.2 GHz grade; slow and fast corners
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
