@@ -27,6 +27,8 @@ CELL_LEFS := $(sort $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*L_1x_*.lef $(LEF_DIR)/
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 kit_corner = $(if $(filter fast,$(1)),FF,SS)
+# a run named MODE_CORNER times the 1.15 GHz grade, MODE_CORNER_1g2 the 1.2 GHz one
+grade_of = $(if $(filter 1g2,$(word 3,$(subst _, ,$(1)))),1g2,1g15)
 
 # netlists and parasitics of each level
 $(CHECKS)/kvc_head.v: $(HEAD_CHECK_ODB)
@@ -48,8 +50,9 @@ $(CHECKS)/temuco_kvc.spef: $(TOP_CHECK_ODB) scripts/level_spef.tcl
 # the kit has one set of extraction rules, so the slow and the fast corner read the same parasitics
 FLAT_INPUTS := $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(CHECKS)/kvc_head.spef $(CHECKS)/temuco_kvc.spef \
 	scripts/flat_design.tcl
-FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-flat_session = FLAT_LIBS="$(call CORNER_LIBS,$(call kit_corner,$(call corner_of,$(2))))" \
+FLAT_RUNS := func_slow func_fast func_slow_1g2 func_fast_1g2 shift_slow shift_fast
+CLOCK_RUNS := func_slow func_fast shift_slow shift_fast
+flat_session = SPEED_GRADE=$(call grade_of,$(2)) FLAT_LIBS="$(call CORNER_LIBS,$(call kit_corner,$(call corner_of,$(2))))" \
 	HEAD_NETLIST=$(CHECKS)/kvc_head.v TOP_NETLIST=$(CHECKS)/temuco_kvc.v \
 	HEAD_SPEF=$(CHECKS)/kvc_head.spef TOP_SPEF=$(CHECKS)/temuco_kvc.spef FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_MODE=$(call mode_of,$(2)) FLAT_CORNER=$(call corner_of,$(2)) FLAT_SDC=$(3) FLAT_REPORT=$(4) \
@@ -64,7 +67,7 @@ $(CHECKS)/clocks_%.txt: $(FLAT_INPUTS) scripts/clock_targets.tcl FORCE
 	$(call flat_session,scripts/clock_targets.tcl,$*,constraints/temuco_kvc_$(call mode_of,$*).sdc,$@)
 # the constraints set no slew limit on clock paths, so the slew is reported and judged only when one is given
 CLOCK_SLEW_LIMIT ?=
-check-clocks: $(foreach run,$(FLAT_RUNS),$(CHECKS)/clocks_$(run).txt)
+check-clocks: $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clocks_$(run).txt)
 	python3 scripts/check_flat.py --clocks $^ $(if $(CLOCK_SLEW_LIMIT),--clock-slew-limit $(CLOCK_SLEW_LIMIT))
 
 # hold buffers and slvt cells
@@ -79,10 +82,11 @@ check-cells: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 # pins from the top; the kit has one set of extraction rules, so the fast corner reads the same parasitics
 BUDGET_MODES := func shift
 BUDGET_CORNERS := slow fast
-BUDGET_RUNS := $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(mode)_$(corner)))
+BUDGET_RUNS := $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(mode)_$(corner))) \
+	func_slow_1g2 func_fast_1g2
 $(CHECKS)/port_budgets_alone_%.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl \
   constraints/kvc_head.sdc constraints/kvc_head_func.sdc constraints/kvc_head_shift.sdc
-	BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_kvc_head)" \
+	SPEED_GRADE=$(call grade_of,$*) BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_kvc_head)" \
 	  BUDGET_ODB=$(HEAD_CHECK_ODB) BUDGET_SPEF=$(CHECKS)/kvc_head.spef \
 	  BUDGET_SDC=constraints/kvc_head_$(call mode_of,$*).sdc BUDGET_MODE=$(call mode_of,$*) \
 	  BUDGET_CORNER=$(call corner_of,$*) BUDGET_REPORT=$(@:.txt=.rpt) BUDGET_LIMITS=$@ \
@@ -90,7 +94,7 @@ $(CHECKS)/port_budgets_alone_%.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef sc
 $(CHECKS)/port_budgets_top_%.txt: $(TOP_CHECK_ODB) $(HEAD)/out/kvc_head.lef $(HEAD)/out/kvc_head_slow.lib \
   $(HEAD)/out/kvc_head_fast.lib scripts/port_budgets.tcl constraints/temuco_kvc.sdc constraints/temuco_kvc_func.sdc \
   constraints/temuco_kvc_shift.sdc
-	BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_temuco_kvc) \
+	SPEED_GRADE=$(call grade_of,$*) BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner,$(call corner_of,$*))) $(MACRO_LIBS_temuco_kvc) \
 	  $(HEAD)/out/kvc_head_$(call corner_of,$*).lib" BUDGET_ODB=$(TOP_CHECK_ODB) BUDGET_SPEF=$(TOP)/6_final.spef \
 	  BUDGET_SDC=constraints/temuco_kvc_$(call mode_of,$*).sdc BUDGET_MODE=$(call mode_of,$*) \
 	  BUDGET_CORNER=$(call corner_of,$*) BUDGET_PARTITIONS=kvc_head BUDGET_REPORT=$@ \
@@ -254,6 +258,7 @@ signoff:
 	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
 	$(MAKE) -k signoff-levels checks checks-bad
 
+SIGNOFF_CONFIGS := kvc_head temuco_kvc kvc_head_1g2 temuco_kvc_1g2
 signoff-levels:
-	status=0; signoff run signoff/kvc_head.toml $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/temuco_kvc.toml $(SIGNOFF_ARGS) || status=1; exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; done; exit $$status
