@@ -31,6 +31,7 @@ def arguments():
     parser.add_argument("--top-netlist", default="build/temuco_kvc/1_2_yosys.v")
     parser.add_argument("--out", default="flow/gate_activity")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--grade", default="", help="speed grade whose designs set the period, such as _1g2")
     return parser.parse_args()
 
 
@@ -186,8 +187,8 @@ def main():
     options = arguments()
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
-    top = design("temuco_kvc")
-    head = design("kvc_head")
+    top = design("temuco_kvc" + options.grade)
+    head = design("kvc_head" + options.grade)
     period = top["clocks"][0]["period_ns"]
     instance = head["bench"]["instance"]
     parent = instance.rsplit(".", 1)[0]
