@@ -20,7 +20,9 @@ BLACKBOXES_temuco_kvc := kvc_head
 CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2[12]*.lib*))
 # the layout's repair also takes SLVT cells, so the placed and routed netlists read all three
 LAYOUT_CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+# flops, scan flops and clock gates stay lvt: the rvt and slvt ones are barred
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
@@ -45,8 +47,9 @@ FORCE:
 # synthesis maps for the 1.15 GHz grade, which keeps the top's cells under their ceiling; the layout
 # closes the 1.2 GHz grade by sizing and threshold voltage (design plan, Speed grade)
 SYNTH_GRADE := 1g15
-unexport SPEED_GRADE
-$(HEAD)/synth/kvc_head.v $(TOP)/synth/temuco_kvc.v: export SPEED_GRADE := $(SYNTH_GRADE)
+LAYOUT_GRADE := 1g2
+export SPEED_GRADE := $(LAYOUT_GRADE)
+$(HEAD)/synth/kvc_head.v $(TOP)/synth/temuco_kvc.v: SPEED_GRADE := $(SYNTH_GRADE)
 $(HEAD)/synth.stamp: FORCE
 	$(call stamp,$(HEAD_RTL) tools/synth.tcl constraints/clock.sdc constraints/kvc_head.sdc,$(PARAMETERS_kvc_head) $(SYNTH_GRADE))
 $(HEAD)/synth/kvc_head.v: $(HEAD)/synth.stamp
@@ -220,10 +223,14 @@ head-eqcheck: $(HEAD)/3_place.odb
 eqcheck: head-eqcheck
 
 # constraints and taps before routing; the top on its synthesized netlist
+# sign-off sessions take their grade from the configuration's modes alone
+SIGNOFF := env -u SPEED_GRADE signoff
 head-early: $(HEAD)/3_place.odb
-	signoff run signoff/kvc_head.toml --early $(HEAD)/3_place.def
+	$(SIGNOFF) run signoff/kvc_head.toml --early $(HEAD)/3_place.def
+	$(SIGNOFF) run signoff/kvc_head_1g2.toml --early $(HEAD)/3_place.def
 top-early: $(TOP)/synth/temuco_kvc.v
-	signoff run signoff/temuco_kvc.toml --early $(TOP)/out/synth.v
+	$(SIGNOFF) run signoff/temuco_kvc.toml --early $(TOP)/out/synth.v
+	$(SIGNOFF) run signoff/temuco_kvc_1g2.toml --early $(TOP)/out/synth.v
 
 # floorplan and scan rules on the placed layouts
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --cell-lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -268,7 +275,7 @@ top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 
 # testbench and design checks of the sign-off
 bench:
-	signoff run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
 ci: bench head-place head-eqcheck head-early top-synth top-early head-check-floorplan check-floorplan-bad

@@ -564,7 +564,10 @@ flat: top registers and inputs             flat         -10.8      43
 The fast corner, the shift mode and every hold check pass at 1.2 GHz as at
 1.15 GHz: hold does not depend on the period.  The misses are small (at most
 3% of the period) and few (33 endpoints in the partition, 39 at the top), so
-no class needs a change of the RTL or of the floorplan.
+no class needs a change of the RTL or of the floorplan.  The figures come from
+the project's own extraction, which reads within about 7 ps of sign-off's on
+these paths; the SRAM paths rest on the macros' typical view with its 10%
+derate and are estimates.
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
@@ -584,14 +587,18 @@ Causes and fixes
 - Registers at the top and in the score unit, and the inputs ``wr_ready`` and
   ``rd_rsp_valid``.  Logic depth of 10 to 12 cells that synthesis mapped for
   869.5 ps.  The repair's Vt swaps and sizing close them.
-- Clock-gate enable ``rw_valid``.  The existing fix (a buffer before the
-  gate's clock pin, flow/post_cts.tcl) shifts it by more when the slack is
-  smaller; 1.6 ps is within its reach.
+- Clock-gate enable ``rw_valid``.  The gate clocks the ``rw_`` port
+  registers, so a later clock at the gate (the top's fix for its beat gate)
+  would cost hold padding on about 520 boundary inputs.  The repair sizes the
+  enable path instead; 1.6 ps is within its reach.
 
 Order of the fixes, as the plan prefers them:
 
 1. Vt.  The layout flow takes SLVT cells beside LVT and RVT (``ASAP7_USE_VT``
-   with LVT first, so flip-flops, clock buffers and hold buffers stay LVT).
+   with LVT first).  Flip-flops, scan flip-flops and clock gates in RVT and
+   SLVT are barred, the clock buffers are named in LVT, and the top's hold
+   delay cells are LVT and RVT, so that the clock-to-output of every register
+   and the hold cells stay as in release 1.2.
    The repair swaps only cells on failing paths.  With about 100 failing
    endpoints the plan expects under 3% of cells in SLVT at each level; the
    cap is 32% (``make check-cells`` fails above it).  Each SLVT cell leaks
@@ -604,6 +611,9 @@ Order of the fixes, as the plan prefers them:
 5. Useful skew: none beyond the existing one-latency rule (the partition's
    flops at 250 ps, the top's flops level with them, input registers 10 ps
    early); the port-skew limit of sign-off stays as it is.
+
+Sorting parts into the two grades is the chip's at-speed test.  The block's
+scan shifts at 100 MHz and has no at-speed capture mode of its own.
 
 Synthesis stays at 1.15 GHz.  The top's synthesized cells stand at 27,719
 against the ceiling of 28,000, and mapping for a shorter period adds cells;
@@ -623,6 +633,11 @@ What it costs, and what to watch
   flat about 10.2 mW.  The tree report reads the workload's clock gate
   activity at 833.3 ps (``flow/gate_activity``).
 - IR drop scales with the power: 1.83% (VDD) becomes about 1.9%.
+- The sign-off keeps each port register within 5% of the period of the mean
+  arrival: 41.7 ps at 1.2 GHz against 43.5 ps.  The top's farthest port
+  register (a weight fan-out slice register) stood at 35.6 ps in release 1.2.
+- The macros' power given to sign-off scales with the rate (3.13, 5.22, 7.30
+  and 2.09 mW at 1.2 GHz).
 - The 1.15 GHz sign-off reads the same layout with 36.2 ps more period, port
   delays 15 ps (west) and 18.3 ps (south) longer, and scan budgets 18.3 ps
   longer: every setup path has 17.9 to 36.2 ps more slack than at 1.2 GHz, and

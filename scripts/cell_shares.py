@@ -8,7 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).parent))
 from netlist import NetlistError, cell_areas, read_netlists  # noqa: E402
 
-HOLD_LIMIT = 0.10
+# the release target for hold cells; the requirements allow 10%
+HOLD_LIMIT = 0.05
 SLVT_LIMIT = 0.32
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 

@@ -261,4 +261,4 @@ signoff:
 SIGNOFF_CONFIGS := kvc_head temuco_kvc kvc_head_1g2 temuco_kvc_1g2
 signoff-levels:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; done; exit $$status
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; done; exit $$status

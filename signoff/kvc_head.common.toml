@@ -105,10 +105,6 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [power]
 mode = "func"
 
-[power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeram_256x128 = 5.0
-
 [[coverage.exclude]]
 module = "score_unit"
 text = ["default:"]

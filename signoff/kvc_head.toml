@@ -24,3 +24,8 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.690]
 load_ff = 5.0
+
+# the macros' power at 1.15 GHz
+[power.macro_mw]
+fakeregfile_128x64 = 3.00
+fakeram_256x128 = 5.00

@@ -24,3 +24,8 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.6717]
 load_ff = 5.0
+
+# the macros' power at 1.2 GHz, scaled from 1.15 GHz by the clock rate
+[power.macro_mw]
+fakeregfile_128x64 = 3.13
+fakeram_256x128 = 5.22

@@ -18,3 +18,8 @@ lef = "build/kvc_head/out/kvc_head.lef"
 gds = "build/kvc_head/out/final.gds"
 lib = { slow = "build/kvc_head/out/kvc_head_slow.lib", typical = "build/kvc_head/out/kvc_head_typical.lib", fast = "build/kvc_head/out/kvc_head_fast.lib" }
 report = "build/signoff/kvc_head/report.json"
+
+# the macros' power at 1.15 GHz; the partitions' own macros count through each partition's sign-off power
+[power.macro_mw]
+fakeram7_2048x39 = 7.00
+fakeram7_256x32 = 2.00
