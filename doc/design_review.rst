@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again later: after the port budgets were set by interface and the top's
-flow was given the partition's budget view (R5), and last after the clock
-trees were planned again for power and hold (R6).  Each fault below was
+flow was given the partition's budget view (R5), after the clock trees were
+planned again for power and hold (R6), and last when the 1.2 GHz speed grade
+was planned, before its first layout (R7).  Each fault below was
 shown with a concrete failing case.  The table gives the case, its
 severity, the fix taken into the plan or the interface specification, and the
 test or run that covers it.  A test named ``test=NAME`` is a run of the
@@ -443,4 +444,87 @@ Findings
        the tree's buffers and clock gates; the flops' clock pins are in its
        ``sequential_power_mw``, which the records give beside it.
      - sign-off power
-
+   * - R7-1
+     - ``make signoff`` ran only the two 1.15 GHz configurations, so the
+       1.2 GHz grade could pass unjudged, and the 1.2 GHz top's level check
+       would find no partition run of its grade.
+     - high
+     - ``make signoff-levels`` runs ``kvc_head``, ``temuco_kvc``,
+       ``kvc_head_1g2`` and ``temuco_kvc_1g2`` in that order, and CI's early
+       checks run at both grades.
+     - ``make signoff``, CI
+   * - R7-2
+     - Sessions that read the constraints without naming a grade took the
+       1.2 GHz one by default, and the hand-off's port slacks were compared
+       with the 1.15 GHz sign-off record.  The chip team would get no 1.15 GHz
+       constraints.
+     - high
+     - ``constraints/clock.sdc`` stops when ``SPEED_GRADE`` is unset; make
+       names the grade of every session.  The flat checks, the port budget
+       check and the hand-off run once per grade, each against the sign-off
+       run of the same grade.
+     - ``make checks``, ``make handoff``
+   * - R7-3
+     - The plan closed the ``rw_valid`` enable by a later clock at its gate,
+       which the partition's flow does not do and which would cost hold
+       padding on about 520 ``rw_`` inputs.
+     - high
+     - The enable path is sized by the repair; no clock shift in the
+       partition.
+     - partition sign-off at 1.2 GHz
+   * - R7-4
+     - SLVT cells on the top's failing paths (the merger, ``wr_ready``,
+       ``rd_rsp_valid``) also shorten paths that are close on hold, and the
+       top's hold cells stood at 4.97% of area; the 5% target was not a
+       check.
+     - high
+     - ``make check-cells`` fails hold cells over 5% at either level; the
+       record gives hold cells by cause for each run against release 1.2.
+     - ``make check-cells``, ``make hold-causes``
+   * - R7-5
+     - Nothing kept flip-flops, clock gates or the top's hold delay cells off
+       SLVT, so the repair could shorten a register's clock-to-output below
+       the outputs' 0 ps minimum unseen by the top's views.
+     - high
+     - SLVT and RVT flip-flops, scan flip-flops and clock gates are barred in
+       layout, and the hold delay cells are LVT and RVT.
+     - ``make check-port-budgets``, minimum side
+   * - R7-6
+     - The SRAM read class rests on the macros' typical view with a 10%
+       derate, which a real slow-corner view may exceed.
+     - medium
+     - Stated as an estimate in the plan and the README; the derate is the
+       specification's and is not raised.
+     - none
+   * - R7-7
+     - The sign-off's port-register window is 5% of the period, 41.7 ps at
+       1.2 GHz, and the top's farthest port register stood at 35.6 ps.
+     - low
+     - Stated in the plan; judged by the sign-off's clocks check at 1.2 GHz.
+     - sign-off at 1.2 GHz
+   * - R7-8
+     - The miss table could not be reproduced and read ``wr_ready`` about
+       7 ps worse than the sign-off's extraction.
+     - low
+     - The table's scripts are committed (``scripts/grade_paths.tcl``,
+       ``scripts/grade_classes.py``) and the release 1.2 layouts were also
+       timed by the sign-off at 1.2 GHz (``runs/speed-grade.rst``).
+     - sign-off timing on run R36
+   * - R7-9
+     - Clock power and IR drop at 1.2 GHz had no routed figure, and the
+       macros' power given to sign-off was that of 1.15 GHz.
+     - low
+     - The macros' power is per grade, scaled by the rate; the 1.2 GHz
+       sign-off gives ``clock_power_mw`` and the IR drop, and the README
+       quotes them.
+     - sign-off at 1.2 GHz
+   * - R7-10
+     - Nothing showed that a netlist mapped for 1.15 GHz can be repaired to
+       833.3 ps, the period stood in two places, and grade screening was not
+       stated.
+     - low
+     - The release 1.2 layouts missed by 25 ps at most at 833.3 ps (plan,
+       Speed grade), which the repair covers.  Screening is the chip's
+       at-speed test, as the plan states.  The top's budget view keeps its
+       own figure of the period beside the constraints'.
+     - run table, ``runs/speed-grade.rst``
