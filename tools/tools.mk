@@ -18,8 +18,10 @@ define synthesize
 endef
 
 # the layout flow on the router, one level: orfs LEVEL TARGETS
+# its stages run one after another, since its targets name no order between them and a parallel make
+# would start a stage on the previous run's database
 define orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_DIR=$(CURDIR)/flow \
 	  WORK_HOME=$(abspath $(BUILD))/$(1) RESULTS_DIR=$(abspath $(BUILD))/$(1) \
 	  LOG_DIR=$(abspath $(BUILD))/$(1)/logs REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
