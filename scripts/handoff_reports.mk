@@ -1,7 +1,7 @@
 .PHONY: handoff-reports
 
-# flat timing and clock tree reports for the hand-off, one mode and corner a session
-HANDOFF_RUNS := func_slow func_fast shift_slow shift_fast
+# flat timing and clock tree reports for the hand-off, one mode, corner and speed grade a session
+HANDOFF_RUNS := func_slow func_fast func_slow_1g2 func_fast_1g2 shift_slow shift_fast
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 
 $(HANDOFF)/timing_%.rpt: $(FLAT_INPUTS) scripts/handoff_timing.tcl
@@ -15,10 +15,10 @@ $(HANDOFF)/clocks_%.rpt: $(FLAT_INPUTS) scripts/handoff_clocks.tcl
 	mv $(HANDOFF_LOGS)/clocks_$*.txt $@
 
 # the partition's clock latency and port budgets, alone at each corner and in its four placements
-BUDGET_ALONE_RUNS := func_slow func_typical func_fast shift_slow
+BUDGET_ALONE_RUNS := func_slow func_typical func_fast func_slow_1g2 shift_slow
 $(HANDOFF_LOGS)/budgets_alone_%.txt: $(HEAD_CHECK_ODB) $(CHECKS)/kvc_head.spef scripts/partition_budgets.tcl
 	mkdir -p $(@D)
-	BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner_name,$(call corner_of,$*))) $(MACRO_LIBS_kvc_head)" \
+	SPEED_GRADE=$(call grade_of,$*) BUDGET_LIBS="$(call CORNER_CELLS,$(call kit_corner_name,$(call corner_of,$*))) $(MACRO_LIBS_kvc_head)" \
 	  BUDGET_ODB=$(HEAD_CHECK_ODB) BUDGET_SPEF=$(CHECKS)/kvc_head.spef \
 	  BUDGET_SDC=constraints/kvc_head_$(call mode_of,$*).sdc BUDGET_MODE=$(call mode_of,$*) \
 	  BUDGET_CORNER=$(call corner_of,$*) BUDGET_REPORT=$@ $(PNR_SCRIPT) scripts/partition_budgets.tcl \
