@@ -314,15 +314,16 @@ Hold cells by cause
 From ``make hold-causes`` on the routed layouts (cells, and area in um2).
 
 ==============  ===================  ===================  ===================  ===================
-Cause           kvc_head, R26        kvc_head, R31        temuco_kvc, R26      temuco_kvc, R31
+Cause           kvc_head, R26        kvc_head, R36        temuco_kvc, R26      temuco_kvc, R36
 ==============  ===================  ===================  ===================  ===================
-input port      281, 23.1            482, 44.4            2,997, 260.6         2,733, 238.1
-scan hop        3,796, 299.2         426, 33.4            814, 50.4            541, 33.8
-other           1,041, 79.2          693, 50.7            1,318, 85.4          1,233, 83.6
-all             5,118, 401.5, 6.8%   1,601, 128.5, 2.3%   5,129, 396.4, 5.4%   4,507, 355.5, 4.9%
+input port      281, 23.1            482, 44.4            2,997, 260.6         2,722, 237.7
+scan hop        3,796, 299.2         426, 33.4            814, 50.4            514, 32.0
+other           1,041, 79.2          693, 50.7            1,318, 85.4          1,241, 93.2
+all             5,118, 401.5, 6.8%   1,601, 128.5, 2.3%   5,129, 396.4, 5.4%   4,477, 362.9, 5.0%
 ==============  ===================  ===================  ===================  ===================
 
-The flat design's hold cells fall from 25,601 (6.4% of its cell area) to
-10,911 (3.0%).  Most of the top's are on its 1,500 data inputs, whose
+R26 is the release run of 1.1 and R36 that of 1.2 (the partition's figures
+equal those of R31; the top's share is 4.97%).  The flat design's hold cells
+fall from 25,601 (6.4% of its cell area) to 10,881 (3.0%).  Most of the top's are on its 1,500 data inputs, whose
 minimum delay is 0 ps from the mean clock arrival and whose hold repair keeps
 12 ps more for the sign-off's reference flop (``top-hold.rst``).

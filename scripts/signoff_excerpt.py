@@ -35,11 +35,17 @@ def main():
         print("\n".join(textwrap.wrap(f"not passed: {', '.join(others)}", 100, subsequent_indent="  ")))
     print()
     print("excerpts:")
+    # the run's folder is named as the project sees it, whatever build folder held it
+    run_folders = {str(Path(args.report).resolve().parent), str(Path(args.report).absolute().parent)}
+    shown_folder = f"build/signoff/{Path(args.report).resolve().parent.name}"
     for name in args.checks:
         if name not in checks:
             sys.exit(f"FAIL {args.report}: no check {name}")
         for item in checks[name].get("items", []):
-            print(f"  {name:10} {item['name']}: {item.get('text', '')}")
+            text = item.get("text", "")
+            for folder in sorted(run_folders, key=len, reverse=True):
+                text = text.replace(folder, shown_folder)
+            print(f"  {name:10} {item['name']}: {text}")
 
 
 if __name__ == "__main__":
