@@ -29,11 +29,11 @@ set outside [at_mean_arrival clk]
 # registered boundary and scan chains, budgets by interface in function and in shift; the scan chains
 # and scan_en come straight from the top's ports, which take 4 ns of the shift cycle themselves. In
 # function mode the scan ports' budgets are the top's south port delay (half the period, so one figure
-# a speed grade) and the top's own 215 ps in and 255 ps out; the other budgets are the top's registers
+# a speed grade) and the top's own 145 ps in and 245 ps out; the other budgets are the top's registers
 # and wires alone, the same at both grades
 set south_port [dict get {1g15 435 1g2 416.7} $speed_grade]
-set scan_in_max [expr {$south_port + 215}]
-set scan_out_max [expr {$south_port + 255}]
+set scan_in_max [expr {$south_port + 145}]
+set scan_out_max [expr {$south_port + 245}]
 foreach {boundary_direction boundary_ports boundary_max shift_max boundary_min} [subst {
   input {wt_*} 380 4000 20
   input {cfg_*} 480 4000 20

@@ -1,8 +1,11 @@
 export PLATFORM = asap7
 
-# libraries: lvt first (flops, clock and hold buffers), rvt, and slvt for the setup repair's threshold
-# swaps at the 1.2 GHz grade; slow and fast corners
+# libraries: lvt first (flops, clock and hold buffers), rvt and slvt; slow and fast corners
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# slvt cells are barred from the floorplan's and placement's repairs, which price wires roughly and took
+# 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade
+override DONT_USE_CELLS += $(if $(filter do-2_% do-3_%,$(MAKECMDGOALS)),*_ASAP7_75t_SL)
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -40,6 +43,9 @@ export CTS_SRAM_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# setup repair keeps 10 ps in hand at the 1.2 GHz grade, where the flow's timing and sign-off's part by a
+# few ps
+export SETUP_SLACK_MARGIN = 10
 
 # routing: clock nets on M5 and above
 export MIN_CLK_ROUTING_LAYER = M5

@@ -16,13 +16,13 @@ vars = { SPEED_GRADE = "1g15" }
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.580]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.690]
+output_ns = [0.0, 0.680]
 load_ff = 5.0
 
 # the macros' power at 1.15 GHz

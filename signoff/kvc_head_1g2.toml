@@ -16,13 +16,13 @@ vars = { SPEED_GRADE = "1g2" }
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.6317]
+input_ns = [0.0, 0.5617]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.6717]
+output_ns = [0.0, 0.6617]
 load_ff = 5.0
 
 # the macros' power at 1.2 GHz, scaled from 1.15 GHz by the clock rate
