@@ -60,6 +60,11 @@ export CTS_GATE_SHIFT = 22
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 
+# the boundary and input registers' offsets are built from the sizes of the tree's cells: with BUFx8 and
+# BUFx4 alone the builder split the leaves instead, to about ten flops each on some placements (1,612
+# buffers and 4.3 mW against about 950), and said that the list named too few sizes (CTS-0941)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+
 # the partitions' clock pins on a trunk of placed buffers (flow/trunk.tcl); the top's flops are brought
 # level with the partitions' flops, whose latency the routed partition's limits give, by the trunk's
 # buffer and leaf sizes and one delay buffer, chosen together
