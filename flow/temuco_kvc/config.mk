@@ -46,9 +46,9 @@ export CTS_PARTITIONS = kvc_head
 export CTS_LAUNCH_SKEW = 20
 export CTS_CAPTURE_SKEW = 20
 
-# the registers behind the top's data inputs 10 ps before the others: their clock gates' branches came
-# out up to 43 ps late at the fast corner, and each input then took two or three delay cells
-export CTS_INPUT_SKEW = 10
+# the registers behind the top's data inputs are clocked with the others: at 1.2 GHz their 10 ps of early
+# clock cost the input paths (wr_ready, rd_rsp_valid) that much setup, and the extra group of leaves cost
+# 8% of the tree's power (3.39 against 3.12 mW estimated), for about 570 more hold cells after the tree
 
 # clock gates enabled from the top's inputs with negative enable slack after the tree are clocked about
 # 22 ps later by one buffer of the list (flow/post_cts.tcl): the merger's beat gate missed by 13.6 ps
