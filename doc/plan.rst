@@ -296,10 +296,11 @@ by skew and not by buffers in the channels.  The top's launching registers
 (slice registers, read serializers) are clocked about 20 ps after the
 partition's input registers, and the top's capturing registers (merger) about
 20 ps before the partition's output registers.  The top's own input registers
-(behind ``wt_data``, ``rd_rsp_data`` and the other data inputs) are clocked
-10 ps before the others, since their minimum input delay is 0 ps from the
-mean clock arrival and their clock gates' branches tend to come out late.  Hold buffers stay under 5% of
-cell area in each level and in the flat design.
+(behind ``wt_data``, ``rd_rsp_data`` and the other data inputs) were clocked
+10 ps before the others in release 1.2; at 1.2 GHz that early clock costs the
+top's input paths setup they do not have, so they are clocked with the others
+(section Speed grade).  Hold buffers stay under 5% of cell area in each level
+and in the flat design.
 
 Clock trees
 ~~~~~~~~~~~
@@ -356,9 +357,11 @@ is built, so synthesis and placement count the port delays as the layout
 does.
 
 The top keeps its trunk of placed buffers to the four partition clock pins.
-Below the trunk the registers' tree is built by the same rules as the
-partition's, from BUFx8 and BUFx4 at 65 ps, in leaf clusters of up to 40
-flops within 60 um.  Its flops are balanced to the partitions' flops, about
+Below the trunk the registers' tree is built at the same 65 ps aim as the
+partition's, in leaf clusters of up to 40 flops within 60 um, from five sizes
+of buffer (BUFx12, BUFx8, BUFx6f, BUFx4 and BUFx3), since the builder makes
+the boundary registers' offsets from the sizes of its cells and with two
+sizes split its leaves instead.  Its flops are balanced to the partitions' flops, about
 440 ps from the clock port, with the boundary
 registers clocked 20 ps apart as above and the SRAM clock pins 40 ps ahead.
 The tree builder balances the registers against the partition pins by the
@@ -368,7 +371,7 @@ partitions' flops itself: it chooses the trunk's buffer and leaf sizes and one
 delay buffer, after the root for the registers or before the trunk, together,
 so that the top's flops arrive on average as much after the partition pins as
 the routed partition's latency to its reference flop.  The average includes
-the boundary and input registers' offsets, because the port delays count from
+the boundary registers' offsets, because the port delays count from
 the mean arrival over every flop, which in the flat design the partitions'
 flops set.  One delay buffer adds at least 30 ps, which is why the sizes are
 chosen together.  In release 1.1 the registers' tree came out up to 22 ps off
@@ -454,10 +457,10 @@ Ports                               Top's share      func, max /    shift
 ``sts_*``                           470              510 / 0        4 ns / 0
 ``rq_`` outputs                     548              590 / 0        4 ns / 0
 ``ww_`` outputs                     605              640 / 0        4 ns / 0
-``scan_in``                         665              650 / 0        5 ns / 0
-  at 1.2 GHz                                         631.7 / 0
-``scan_out``                        707              690 / 0        5 ns / 0
-  at 1.2 GHz                                         671.7 / 0
+``scan_in``                         665 (R17), 526  580 / 0        5 ns / 0
+  at 1.2 GHz                                         561.7 / 0
+``scan_out``                        707 (R17), 663  680 / 0        5 ns / 0
+  at 1.2 GHz                                         661.7 / 0
 ``scan_en``                         held at 0        300 / 0        5 ns / 0
 ==================================  ===============  =============  =============
 
@@ -495,7 +498,10 @@ The scan ports are the exception.  Their share is the top's 435 ps, the
 uncertainty and the derates (about 500 ps) and the wire from the south edge,
 up to 280 um.  The partition can give them at most about 650 ps in and
 700 ps out, so the top's wire was shortened in time instead: the repeaters
-above bring the upper partitions' scan pins to about 550 ps in and 640 ps out.
+above bring the upper partitions' scan pins to about 550 ps in and 640 ps out
+(526 and 663 ps in run R36, the second figure of the table's scan rows).  The
+budgets were then cut to 580 and 680 ps for the partition's sake (section
+Speed grade).
 
 The top's layout flow times the partition by a budget view: the partition's
 slow timing view with each input's setup arc and each output's
@@ -574,19 +580,28 @@ Causes and fixes
 
 - Scan inputs and outputs in ``func``.  Their budgets hold the top's south
   port delay, which is half the period: 416.7 ps at 1.2 GHz against 435 ps.
-  The scan budgets therefore follow the grade: 631.7 ps in and 671.7 ps out at
-  1.2 GHz (650 and 690 at 1.15 GHz), the top's own 215 and 255 ps unchanged.
-  The other budgets are the top's registers, derates and wires alone, which do
-  not scale with the period, so they stay one set for both grades.  The
-  partition's side of each boundary path loses the 36.2 ps; the worst of
-  those with a fixed budget (``ww_``) has 8.3 ps left, and the scan inputs
-  miss by 6.9 ps, which the repair closes by sizing and Vt.
+  The scan budgets therefore follow the grade.  They also held more of the
+  top's side than it takes: on the release 1.2 layouts the top's share beyond
+  its port delay was at most 91 ps in and 228 ps out, against 215 and 255 ps.
+  The partition's scan paths could not be repaired below -1.3 ps (their first
+  and last flops lie up to 70 um from the pins, behind the hold buffers of the
+  0 ps minimum), so the budgets become the south port delay plus 145 ps in
+  and 245 ps out: 561.7 and 661.7 ps at 1.2 GHz, 580 and 680 ps at 1.15 GHz.
+  The top keeps at least 54 and 17 ps of margin on them.  The other budgets
+  are the top's registers, derates and wires alone, which do not scale with
+  the period, so they stay one set for both grades.  The partition's side of
+  each boundary path loses the 36.2 ps; the worst of those with a fixed
+  budget (``ww_``) has 8.3 ps left on the release 1.2 layout.
 - SRAM read paths.  The score bank's read data (typical view, 10% derate)
   reaches the compactor's class registers through the comparison logic.  The
   repair swaps and sizes cells on the path; the bank stays where it is.
-- Registers at the top and in the score unit, and the inputs ``wr_ready`` and
-  ``rd_rsp_valid``.  Logic depth of 10 to 12 cells that synthesis mapped for
-  869.5 ps.  The repair's Vt swaps and sizing close them.
+- Registers at the top and in the score unit.  Logic depth of 10 to 12 cells
+  that synthesis mapped for 869.5 ps.  The repair's Vt swaps and sizing close
+  them.
+- The inputs ``wr_ready`` and ``rd_rsp_valid``.  Their registers were clocked
+  10 ps early (the top's input registers, section Clocks), which at 1.2 GHz
+  takes setup that these paths do not have.  The input registers are clocked
+  with the others; their hold is repaired by delay cells.
 - Clock-gate enable ``rw_valid``.  The gate clocks the ``rw_`` port
   registers, so a later clock at the gate (the top's fix for its beat gate)
   would cost hold padding on about 520 boundary inputs.  The repair sizes the
@@ -595,7 +610,10 @@ Causes and fixes
 Order of the fixes, as the plan prefers them:
 
 1. Vt.  The layout flow takes SLVT cells beside LVT and RVT (``ASAP7_USE_VT``
-   with LVT first).  Flip-flops, scan flip-flops and clock gates in RVT and
+   with LVT first), from the tree's timing repair on.  The floorplan's and
+   placement's repairs, which price wires roughly, are barred from them: with
+   SLVT free there they took 1,550 cells in the partition.  Setup repair keeps
+   10 ps in hand, since the flow's timing and sign-off's part by a few ps.  Flip-flops, scan flip-flops and clock gates in RVT and
    SLVT are barred, the clock buffers are named in LVT, and the top's hold
    delay cells are LVT and RVT, so that the clock-to-output of every register
    and the hold cells stay as in release 1.2.
@@ -608,9 +626,10 @@ Order of the fixes, as the plan prefers them:
 3. Placement and floorplan: not needed for these classes; kept for any class
    that the first two leave.
 4. Budgets between the levels: the scan ports as above.
-5. Useful skew: none beyond the existing one-latency rule (the partition's
-   flops at 250 ps, the top's flops level with them, input registers 10 ps
-   early); the port-skew limit of sign-off stays as it is.
+5. Useful skew: none beyond the one-latency rule (the partition's flops at
+   250 ps, the top's flops level with them, the boundary registers 20 ps
+   apart); the input registers' 10 ps offset of release 1.2 is removed, and
+   the port-skew limit of sign-off stays as it is.
 
 Sorting parts into the two grades is the chip's at-speed test.  The block's
 scan shifts at 100 MHz and has no at-speed capture mode of its own.
