@@ -1,0 +1,135 @@
+Speed grade of 1.2 GHz (release 1.3)
+====================================
+
+Release 1.2 (run R36) met every target at 1.15 GHz.  Release 1.3 closes the
+same design at 1.2 GHz (833.3 ps), on one layout of each level that is signed
+off at both grades.  The plan is in the design plan, section Speed grade; its
+review before the first layout is design review R7.
+
+Misses of release 1.2 at 1.2 GHz
+--------------------------------
+
+The routed layouts of run R36, timed at 833.3 ps with the grade's port
+delays, slow corner, mode ``func``.  The classes come from
+``scripts/grade_paths.tcl`` and ``scripts/grade_classes.py`` on the project's
+own extraction; the sign-off's own timing of the same layouts (``signoff run
+signoff/NAME_1g2.toml --only timing``) is given beside them.
+
+===========================================  =========  ==========  ==========
+Class                                        Level      Worst (ps)  Endpoints
+===========================================  =========  ==========  ==========
+scan inputs to ``SI`` in ``func``            partition  -25.2       14
+SRAM read, score bank to compactor           partition  -18.3       7
+scan outputs in ``func``                     partition  -17.4       10
+registers, score unit                        partition  -4.5        1
+clock-gate enable ``rw_valid``               partition  -1.6        1
+same-row accumulate loop                     partition  over +30    0
+``ww_`` outputs                              partition  +8.3        0
+registers, page-write merger                 top        -10.8       10
+registers, command decoder                   top        -10.3       12
+registers, read arbiter                      top        -7.6        14
+input ``wr_ready`` to the merger's credits   top        -2.6        1
+input ``rd_rsp_valid``                       top        -1.1        1
+registers, page allocator                    top        -0.9        1
+``wr_ready`` to the beat gate's enable       top        +7.1        0
+flat, SRAM read as in the partition          flat       -18.3       28
+flat, top registers and inputs               flat       -10.8       43
+===========================================  =========  ==========  ==========
+
+With the grade's scan budgets of the first plan (631.7 ps in, 671.7 ps out)
+the scan classes stood at -6.9 ps (8 endpoints) and +0.9 ps.  The sign-off
+read the partition at -16.1 ps (16 endpoints, all SRAM reads and scan inputs)
+and the top at -8.8 ps (8 endpoints, the merger and the command decoder), and
+the top's clock check at the partition's ``clk`` pin at -18.3 ps, since the
+partition's timing view carries its internal period.  Hold, the fast corner
+and the shift mode pass at 1.2 GHz as at 1.15 GHz.
+
+Trials
+------
+
+Runs C1 to C7 are full layouts of both levels or of one (h: partition, t: top),
+judged by the tree report, the flow's own timing and the own checks.  The
+tree trials rebuild the tree alone on a run's placement (CTS only) or place
+and build it (P, T, D); power is the tree report's estimate at typical with
+the workload's clock gate activity at 833.3 ps.
+
+=====  ==================================================  ==========================================
+Run    Change                                              Result
+=====  ==================================================  ==========================================
+C1     SLVT free in every stage, layout at 1.2 GHz          Stopped by a fault of the build: the stock
+                                                           flow ran its route and fill stages side by
+                                                           side under a parallel make, and the fill
+                                                           read release 1.2's routed database.  The
+                                                           flow's make now runs with one job.
+C1     the same, run again                                 partition: 1,550 SLVT cells (5.1%) at
+                                                           placement, tree 483 buffers (331 in
+                                                           R36); top: tree 1,410 buffers, 3.80 mW,
+                                                           over the 3.3 mW limit; stopped by the
+                                                           tree report
+C2     SLVT kept out of the floorplan and placement        partition -1.3 ps at the scan inputs,
+                                                           tree 486 buffers, 1.83 mW; top tree
+                                                           1,612 buffers, 4.33 mW; stopped
+C3     the same, SLVT filter corrected                     no SLVT cell anywhere: later stages read
+                                                           no new LEF, so the database lacked them
+C4h    setup repair keeps 10 ps in hand                    partition -0.9 ps (scan outputs), +2.6
+                                                           ps in the flow's terms: scan paths bound
+C5h    scan budgets 145 and 245 ps over the port delay     partition -0.4 ps (``rw_valid``), no
+                                                           SLVT yet
+C6h    SLVT views in the database, barred from the         partition +7.7 ps, SLVT 7.4%, tree 610
+       floorplan's and placement's repairs                 buffers, 1.83 mW
+C6t    top tree from five buffer sizes                     tree 1,005 buffers, 3.39 mW; stopped
+C7t    top input registers clocked with the others         tree 877 buffers, 3.12 mW; routed
+=====  ==================================================  ==========================================
+
+Tree trials on the top (buffers; power where measured):
+
+=====================  ===================================================  =================
+Trial                  Change                                               Buffers, power
+=====================  ===================================================  =================
+N2                     release 1.2's partition placement, this flow         331 (partition)
+P0, P1, P2             partition placed at 1.15 GHz, at 1.2 GHz, at 1.15    331, 486, 566
+                       GHz with SLVT
+TB, TC                 top placed at 1.2 GHz and at 1.15 GHz, no SLVT       974, 1,466
+X0                     C2's top placement                                   1,612
+X1, X2                 leaf span 100 um; slew aim scaled by 1.25            1,630; 1,408
+X3, X4                 leaf driver BUFx8; BUFx12                            1,374; 927, 3.57 mW
+D45 to D60             placement density 0.45, 0.48, 0.50, 0.52, 0.55,      1,629, 821, 933,
+                       0.60                                                 939, 1,590, 1,612
+K60, M1, M3, M4        skew limit 60 ps; sink slew limit 80 ps; leaf span   1,214; 1,275;
+                       40 um; 30 flops a leaf                               1,369; 1,282
+G1, G2, G3             no input offset; no boundary offsets; inputs at      1,002; 992; 1,609
+                       -20 ps
+B1, B2, B3             three, five and seven buffer sizes                   1,524; 703, 3.14 mW;
+                                                                            902
+TB2, D45b              five sizes on TB's and D45's placements              992, 3.40 mW;
+                                                                            972, 3.31 mW
+R1, R2, R3, R6         on C6's placement: slew aim 75 ps; leaves of 64      1,061, 3.50 mW;
+                       within 80 um; no input offset; both of the last      982, 3.26 mW;
+                       two                                                  877, 3.12 mW;
+                                                                            1,351, 3.58 mW
+=====================  ===================================================  =================
+
+Causes found
+------------
+
+- The tree builder realizes the registers' latency offsets (the boundary
+  registers' 20 ps each way, the input registers' 10 ps and the SRAM clock
+  pins' 40 ps lead) from the sizes and loads of its cells.  With BUFx8 and
+  BUFx4 alone it split its leaves instead where registers of different
+  offsets stand together, to about ten flops a leaf (1,123 leaves against
+  687), and said so (CTS-0941).  Whether it did depended on small changes of
+  the placement: the same flow gave 821 or 1,629 buffers at densities 0.48 and
+  0.45.  With five sizes the split did not recur (703 to 1,005 buffers on four
+  placements), but the power still moved by 8% between placements.
+- The input registers' offset made one more group of leaves; without it the
+  tree on the same placement took 877 buffers and 3.12 mW against 1,005 and
+  3.39 mW.  It also took 10 ps of setup from the top's input paths that miss at
+  1.2 GHz.
+- The floorplan's and placement's repairs, given SLVT, swapped 1,550 cells in
+  the partition on rough wire prices, and the changed placement gave a larger
+  tree.  From the tree on, the repair swapped 2,409 partition cells to SLVT.
+- The partition's scan paths could not be repaired below about -1 ps: their
+  first and last flops stand up to 70 um from the pins, behind the hold
+  buffers of the 0 ps minimum.  Their budgets held about 120 ps (in) and 27 ps
+  (out) more of the top's side than it takes.
+- No class needed a change of the RTL or of the floorplan.
