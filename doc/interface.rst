@@ -18,7 +18,7 @@ Top-level ports
 =====================  =====  ======  ==============================================
 Port                   Dir    Width   Meaning
 =====================  =====  ======  ==============================================
-``clk``                in     1       clock, 1.15 GHz in function, 100 MHz in shift
+``clk``                in     1       clock, 1.15 or 1.2 GHz in function, 100 MHz in shift
 ``rst_n``              in     1       reset, active low, synchronous
 ``wt_valid``           in     1       weight beat valid
 ``wt_ready``           out    1       weight beat accepted (a register)
@@ -56,6 +56,19 @@ edge.  The ``rd_``, ``wr_`` and ``scan_`` ports, ``clk`` and ``rst_n`` face the
 network-on-chip on the south edge.  Scan chains 16h to 16h+15 run through
 ``u_head<h>`` (h = 0 to 3), and chains 64 to 87 through the top.  In the RTL every
 ``scan_out`` bit is driven low, and the chains are stitched in the layout.
+
+The block comes in two speed grades of one layout.  The ports' timing outside
+the block is a share of the function period, counted from the mean clock
+arrival at the block's registers, with a minimum of 0 on every port:
+
+=========  =========  ===========================  ====================================
+Grade      Period     ``wt_``, ``cmd_``, ``rsp_``  ``rd_``, ``wr_``, ``scan_``, ``rst_n``
+=========  =========  ===========================  ====================================
+1.15 GHz   869.5 ps   390 ps (45%)                 435 ps (50%)
+1.2 GHz    833.3 ps   375 ps (45%)                 416.7 ps (50%)
+=========  =========  ===========================  ====================================
+
+In scan shift (10 ns) every port has 4 ns outside the block at either grade.
 
 Weight beats
 ------------
