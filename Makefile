@@ -24,6 +24,11 @@ LAYOUT_CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R \
 	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
+# slvt cells are barred from the floorplan's and placement's repairs, which price wires roughly and took
+# 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade
+$(HEAD)/2_floorplan.odb $(HEAD)/3_place.odb $(TOP)/2_floorplan.odb $(TOP)/3_place.odb: \
+	LAYOUT_DONT_USE += *_ASAP7_75t_SL
+
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
 .PHONY: handoff

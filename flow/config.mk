@@ -1,11 +1,8 @@
 export PLATFORM = asap7
 
-# libraries: lvt first (flops, clock and hold buffers), rvt and slvt; slow and fast corners
+# libraries: lvt first (flops, clock and hold buffers), rvt and slvt; slow and fast corners; the
+# Makefile bars slvt from the floorplan's and placement's repairs
 export ASAP7_USE_VT = LVT RVT SLVT
-
-# slvt cells are barred from the floorplan's and placement's repairs, which price wires roughly and took
-# 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade
-override DONT_USE_CELLS += $(if $(filter do-2_% do-3_%,$(MAKECMDGOALS)),*_ASAP7_75t_SL)
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
