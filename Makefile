@@ -25,9 +25,10 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx*
 	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # slvt cells are barred from the floorplan's and placement's repairs, which price wires roughly and took
-# 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade
+# 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade; the
+# partition's later stages, built as prerequisites of the top's floorplan, must not inherit it
 $(HEAD)/2_floorplan.odb $(HEAD)/3_place.odb $(TOP)/2_floorplan.odb $(TOP)/3_place.odb: \
-	LAYOUT_DONT_USE += *_ASAP7_75t_SL
+	private LAYOUT_DONT_USE += *_ASAP7_75t_SL
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
@@ -77,7 +78,7 @@ FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl fl
 	constraints/clock.sdc
 
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
-	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,)
+	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,$(LAYOUT_DONT_USE))
 $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 	python3 flow/floorplan.py kvc_head --netlist $(HEAD)/synth/kvc_head.v --liberty $(CELL_LIBS) \
 	  --lef $(MACRO_LEFS_kvc_head) --out $(HEAD)
@@ -88,7 +89,7 @@ $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 head-floorplan: $(HEAD)/2_floorplan.odb
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json FORCE
-	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,)
+	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,$(LAYOUT_DONT_USE))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(HEAD)/out/kvc_head.lef
 	python3 flow/floorplan.py temuco_kvc --netlist $(TOP)/synth/temuco_kvc.v --liberty $(CELL_LIBS) \
 	  --lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef --head $(HEAD)/floorplan.json --out $(TOP)
