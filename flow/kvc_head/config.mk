@@ -15,7 +15,11 @@ export MAX_ROUTING_LAYER = M6
 export SCAN_CHAINS = 16
 export SCAN_FIRST_PORT = 0
 
-# clock tree: the tree builder's branches, then the rest of the planned 250 ps at the root
+# clock tree: leaf clusters of up to 40 flops within 60 um, as at the top: with LVT flops placed at
+# 1.2 GHz the builder's own clusters took 696 buffers and its branches 257.7 ps, over the plan; then the
+# tree builder's branches, and the rest of the planned 250 ps at the root
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_PLANNED_LATENCY = 250
 export CTS_LATENCY_TOLERANCE = 3
 export CTS_ROOT_PORT = clk
