@@ -487,8 +487,12 @@ Findings
        the outputs' 0 ps minimum unseen by the top's views.
      - high
      - SLVT and RVT flip-flops, scan flip-flops and clock gates are barred in
-       layout, and the hold delay cells are LVT and RVT.
-     - ``make check-port-budgets``, minimum side
+       layout, and the hold delay cells are LVT and RVT.  In runs C6 and C7
+       the bar did not hold: the flow's own addition to the list took the
+       Makefile's list off the stock flow's command line, and 8,087
+       partition flops came out RVT; from run C8 every flop and clock gate is
+       LVT.
+     - ``make check-port-budgets``, minimum side; flop count by Vt
    * - R7-6
      - The SRAM read class rests on the macros' typical view with a 10%
        derate, which a real slow-corner view may exceed.

@@ -345,7 +345,11 @@ Estimated power             1.8 mW at typical
 In run R36 the tree has 332 buffers (241 BUFx8 leaves with about 23 flops
 each), its branches reach the flops at 229.0 ps and a BUFx3 at the root brings
 them to 247.6 ps after the tree and 244.8 ps routed (slow).  The estimate
-after the tree is 1.75 mW and the sign-off reads 1.69 mW.
+after the tree is 1.75 mW and the sign-off reads 1.69 mW.  From release 1.3
+the leaves are bounded as at the top, to 40 flops within 60 um: on the layout
+placed for 1.2 GHz the builder's own clusters took 696 buffers and reached
+the flops at 257.7 ps, over the plan, and the bounded ones 461 buffers and
+241.9 ps (``runs/speed-grade.rst``).
 
 The planned latency is built in one place.  After the tree is built,
 ``flow/root_delay.tcl`` measures the flops' mean arrival from the clock pin
