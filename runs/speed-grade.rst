@@ -78,10 +78,30 @@ C5h    scan budgets 145 and 245 ps over the port delay     partition -0.4 ps (``
 C6h    SLVT views in the database, barred from the         partition +7.7 ps, SLVT 7.4%, tree 610
        floorplan's and placement's repairs                 buffers, 1.83 mW
 C6t    top tree from five buffer sizes                     tree 1,005 buffers, 3.39 mW; stopped
-C7t    top input registers clocked with the others         tree 877 buffers, 3.12 mW; routed
+C7t    top input registers clocked with the others         tree 877 buffers, 3.12 mW; routed; sign-off
+                                                           at 1.2 GHz (timing, power): partition
+                                                           +11.5 / +9.5 ps, top +22.3 / +5.6 ps,
+                                                           clock power 1.77 and 3.06 mW; flat +8.3
+                                                           ps.  But 8,087 partition flops and 11,876
+                                                           top flops were RVT, and 82 and 16 clock
+                                                           gates SLVT: the flow's override of the
+                                                           list of barred cells had taken the
+                                                           Makefile's list off the stock flow's
+                                                           command line (from C6 on)
+R37    release run of C6h and C7t, stopped                 ``kvc_head`` SIGNOFF PASS at 1.15 GHz;
+                                                           stopped in ``temuco_kvc`` once the flops'
+                                                           Vt was found
+C8     the bar of SLVT set by the Makefile for the         every flop and clock gate LVT; the
+       floorplan's and placement's stages alone            partition's branches reached the flops
+                                                           at 257.7 ps (696 buffers), over the
+                                                           planned 250 ps, and the root delay
+                                                           stopped the flow
+C9     partition leaves of up to 40 flops within 60 um     partition 461 buffers, 241.9 ps, 1.77 mW,
+                                                           flow +11.5 ps; top 948 buffers, 3.21 mW;
+                                                           routed: the release candidate
 =====  ==================================================  ==========================================
 
-Tree trials on the top (buffers; power where measured):
+Tree trials (the top unless named; buffers, and power where measured):
 
 =====================  ===================================================  =================
 Trial                  Change                                               Buffers, power
@@ -103,6 +123,8 @@ B1, B2, B3             three, five and seven buffer sizes                   1,52
                                                                             902
 TB2, D45b              five sizes on TB's and D45's placements              992, 3.40 mW;
                                                                             972, 3.31 mW
+F1, F2                 partition on C8's placement: five buffer sizes;      600, 2.30 mW;
+                       leaves of 40 within 60 um                            461, 1.77 mW
 R1, R2, R3, R6         on C6's placement: slew aim 75 ps; leaves of 64      1,061, 3.50 mW;
                        within 80 um; no input offset; both of the last      982, 3.26 mW;
                        two                                                  877, 3.12 mW;
@@ -132,4 +154,13 @@ Causes found
   first and last flops stand up to 70 um from the pins, behind the hold
   buffers of the 0 ps minimum.  Their budgets held about 120 ps (in) and 27 ps
   (out) more of the top's side than it takes.
+- The partition's tree, with the flops LVT and placed at 1.2 GHz, took 696
+  buffers from the builder's own clusters and reached the flops 7.7 ps after
+  the planned latency, which the root delay cannot take back; leaves bounded
+  to 40 flops within 60 um took 461 buffers and 241.9 ps.
+- An override in the flow's settings, meant to add SLVT to the list of barred
+  cells for two stages, took the whole list off the stock flow's command line
+  from C6 on, so its stages ran with the platform's list: flops and clock
+  gates came out RVT and SLVT.  The bar is now set by the Makefile for those
+  stages alone.
 - No class needed a change of the RTL or of the floorplan.
