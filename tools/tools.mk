@@ -27,7 +27,7 @@ define orfs
 	  LOG_DIR=$(abspath $(BUILD))/$(1)/logs REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
 	  OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
-	  FLOW_SDC=$(CURDIR)/constraints/$(1).sdc DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  FLOW_SDC=$(CURDIR)/constraints/$(1).sdc DONT_USE_CELLS="$(LAYOUT_DONT_USE_$(1))" \
 	  CTS_TOOL_TCL=$(CURDIR)/tools/cts.tcl REPAIR_TOOL_TCL=$(CURDIR)/tools/repair.tcl \
 	  -o $(abspath $(BUILD))/$(1)/1_2_yosys.v -o $(abspath $(BUILD))/$(1)/1_2_yosys.sdc $(2)
 endef
