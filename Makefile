@@ -20,15 +20,19 @@ BLACKBOXES_temuco_kvc := kvc_head
 CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2[12]*.lib*))
 # the layout's repair also takes SLVT cells, so the placed and routed netlists read all three
 LAYOUT_CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*))
-# flops, scan flops and clock gates stay lvt: the rvt and slvt ones are barred
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R \
+# cells barred in layout: the partition's flops, scan flops and clock gates stay lvt; the top's flops may
+# be rvt, whose longer clock-to-output keeps the hold of the paths they launch, and which its floorplan's
+# repair chooses for most of them (hold cells 4.0% of area with them, 6.9% with lvt flops: runs C7, C9)
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDFL* ICG*_ASAP7_75t_R \
 	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+LAYOUT_DONT_USE_kvc_head := $(LAYOUT_DONT_USE) DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+LAYOUT_DONT_USE_temuco_kvc := $(LAYOUT_DONT_USE)
 
 # slvt cells are barred from the floorplan's and placement's repairs, which price wires roughly and took
 # 1,550 of them in the partition, and free from the tree's timing repair on for the 1.2 GHz grade; the
 # partition's later stages, built as prerequisites of the top's floorplan, must not inherit it
-$(HEAD)/2_floorplan.odb $(HEAD)/3_place.odb $(TOP)/2_floorplan.odb $(TOP)/3_place.odb: \
-	private LAYOUT_DONT_USE += *_ASAP7_75t_SL
+$(HEAD)/2_floorplan.odb $(HEAD)/3_place.odb: private LAYOUT_DONT_USE_kvc_head += *_ASAP7_75t_SL
+$(TOP)/2_floorplan.odb $(TOP)/3_place.odb: private LAYOUT_DONT_USE_temuco_kvc += *_ASAP7_75t_SL
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
@@ -78,7 +82,7 @@ FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl fl
 	constraints/clock.sdc
 
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
-	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,$(LAYOUT_DONT_USE))
+	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,$(LAYOUT_DONT_USE_kvc_head))
 $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 	python3 flow/floorplan.py kvc_head --netlist $(HEAD)/synth/kvc_head.v --liberty $(CELL_LIBS) \
 	  --lef $(MACRO_LEFS_kvc_head) --out $(HEAD)
@@ -89,7 +93,7 @@ $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 head-floorplan: $(HEAD)/2_floorplan.odb
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json FORCE
-	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,$(LAYOUT_DONT_USE))
+	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,$(LAYOUT_DONT_USE_temuco_kvc))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(HEAD)/out/kvc_head.lef
 	python3 flow/floorplan.py temuco_kvc --netlist $(TOP)/synth/temuco_kvc.v --liberty $(CELL_LIBS) \
 	  --lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef --head $(HEAD)/floorplan.json --out $(TOP)
