@@ -617,11 +617,14 @@ Order of the fixes, as the plan prefers them:
    with LVT first), from the tree's timing repair on.  The floorplan's and
    placement's repairs, which price wires roughly, are barred from them: with
    SLVT free there they took 1,550 cells in the partition.  Setup repair keeps
-   10 ps in hand, since the flow's timing and sign-off's part by a few ps.  Flip-flops, scan flip-flops and clock gates in RVT and
-   SLVT are barred, the clock buffers are named in LVT, and the top's hold
-   delay cells are LVT and RVT, so that the clock-to-output of every register
-   and the hold cells stay as in release 1.2.
-   The repair swaps only cells on failing paths.  With about 100 failing
+   10 ps in hand, since the flow's timing and sign-off's part by a few ps.
+   Flip-flops and clock gates in SLVT are barred, the partition's flip-flops
+   stay LVT, the clock buffers are named in LVT, and the top's hold delay
+   cells are LVT and RVT.  The top's flip-flops may be RVT, which its
+   floorplan's repair chooses for most of them: their longer clock-to-output
+   keeps the hold of the paths they launch, and with every top flop LVT and
+   SLVT on its setup paths the top took 6,139 hold cells (6.9% of its cell
+   area) against 3,647 (4.3%).  The repair swaps only cells on failing paths.  With about 100 failing
    endpoints the plan expects under 3% of cells in SLVT at each level; the
    cap is 32% (``make check-cells`` fails above it).  Each SLVT cell leaks
    about ten times an LVT one at the typical corner; the record gives the
@@ -687,7 +690,8 @@ clock gate whose test enable is ``scan_en``.  The platform bars the scan
 flip-flops and ICG cells from synthesis, so the flow overrides that list.
 
 Standard cells use LVT and RVT, with SLVT only where slack needs it (32% of
-cells at most).  Flip-flops and clock buffers are LVT.
+cells at most).  Clock buffers and the partition's flip-flops are LVT; the
+top's flip-flops are mostly RVT (section Speed grade).
 
 The static IR limit of 3% a rail is shared as 1.0% in ``kvc_head`` and 2.0% at
 the top, since their drops add.  The macros alone draw 34 mW a partition, about
