@@ -486,12 +486,14 @@ Findings
        SLVT, so the repair could shorten a register's clock-to-output below
        the outputs' 0 ps minimum unseen by the top's views.
      - high
-     - SLVT and RVT flip-flops, scan flip-flops and clock gates are barred in
-       layout, and the hold delay cells are LVT and RVT.  In runs C6 and C7
-       the bar did not hold: the flow's own addition to the list took the
-       Makefile's list off the stock flow's command line, and 8,087
-       partition flops came out RVT; from run C8 every flop and clock gate is
-       LVT.
+     - SLVT flip-flops, scan flip-flops and clock gates are barred in layout,
+       and the hold delay cells are LVT and RVT.  In runs C6 and C7 the bar
+       did not hold: the flow's own addition to the list took the Makefile's
+       list off the stock flow's command line, and 8,087 partition flops came
+       out RVT.  From run C8 the partition's flops and every clock gate are
+       LVT; from run C10 the top's flops may be RVT, which keeps its hold
+       cells under 5% (4.3% against 6.9% with LVT flops in C9).  The
+       partition's outputs therefore keep their LVT clock-to-output.
      - ``make check-port-budgets``, minimum side; flop count by Vt
    * - R7-6
      - The SRAM read class rests on the macros' typical view with a 10%

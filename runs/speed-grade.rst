@@ -97,8 +97,15 @@ C8     the bar of SLVT set by the Makefile for the         every flop and clock 
                                                            planned 250 ps, and the root delay
                                                            stopped the flow
 C9     partition leaves of up to 40 flops within 60 um     partition 461 buffers, 241.9 ps, 1.77 mW,
-                                                           flow +11.5 ps; top 948 buffers, 3.21 mW;
-                                                           routed: the release candidate
+                                                           flow +11.5 ps, hold cells 2.8%; top 948
+                                                           buffers, 3.21 mW, hold cells 6,139, 6.9%
+                                                           of its cell area (5% target); flat +3.0
+                                                           ps at 1.2 GHz
+R38    release run of C9, stopped                          stopped in ``kvc_head``'s sign-off once
+                                                           the top's hold cells were found
+C10t   the top's flops may be RVT                          12,013 of 12,261 top flops RVT; tree 948
+                                                           buffers, 3.14 mW; hold cells 3,647,
+                                                           4.3%; routed: the release candidate
 =====  ==================================================  ==========================================
 
 Tree trials (the top unless named; buffers, and power where measured):
@@ -163,4 +170,9 @@ Causes found
   from C6 on, so its stages ran with the platform's list: flops and clock
   gates came out RVT and SLVT.  The bar is now set by the Makefile for those
   stages alone.
+- With every top flop LVT and SLVT cells on the top's setup paths, the top's
+  hold cells rose to 6.9% of its cell area (1,241 in release 1.2 and 2,285 in
+  C9 outside the input ports, scan hops and boundary).  The top's flops had
+  come out RVT in C7 by the lost bar, with 4.0%; made RVT on purpose in C10,
+  4.3%.
 - No class needed a change of the RTL or of the floorplan.
