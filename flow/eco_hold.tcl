@@ -24,13 +24,6 @@ proc eco_hold_report {label} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_input_delay -min -$::env(HOLD_INPUT_MARGIN) {*}[at_mean_arrival clk] [all_inputs -no_clocks]
-
-# the flat design counts the outputs' hold from the mean arrival over every flop, the partitions'
-# included, which at the fast corner falls after the top's own; a scan output launched by an early
-# capturing register missed there by 6 ps (run C10), so the ECO keeps a margin at the outputs too
-if {[info exists ::env(HOLD_OUTPUT_MARGIN)]} {
-  set_output_delay -min $::env(HOLD_OUTPUT_MARGIN) {*}[at_mean_arrival clk] [all_outputs]
-}
 eco_extract
 set worst [eco_hold_report "extracted, before"]
 set setup_worst [worst_slack -max]

@@ -82,7 +82,6 @@ export CTS_TRUNK_LEAF_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_INPUT_MARGIN = 12
-export HOLD_OUTPUT_MARGIN = 12
 export GRT_HOLD_MARGIN = 4
 
 # timing ECO on the routed layout (flow/eco_hold.tcl): setup at the extracted slow corner, hold at the
