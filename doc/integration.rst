@@ -5,8 +5,8 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.2 (run R36) unless it says
-otherwise.
+measured on the final layouts of release 1.3 (run R39) unless it says
+otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
 
 Outline and pins
 ----------------
@@ -33,19 +33,19 @@ Clock
 -----
 
 ``clk`` enters at the middle of the south edge from the chip spine.  There is
-one clock, at 869.5 ps in function and 10 ns in scan shift.  The chip's spine
-sees the insertion delays below, from the ``clk`` pin, with the block's own
-parasitics:
+one clock, at 869.5 ps (1.15 GHz) or 833.3 ps (1.2 GHz) in function and 10 ns
+in scan shift.  The chip's spine sees the insertion delays below, from the
+``clk`` pin, with the block's own parasitics, at either grade:
 
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      387.0 to     220.2 to
-                                            461.4 ps     276.2 ps
-skew across every flip-flop                 74.4 ps      56.0 ps
-SRAM clock pins                             379.6 to     231.2 to
-                                            391.1 ps     240.8 ps
-mean arrival at the top's registers         398.4 ps     238.2 ps
+flip-flops, all levels                      419.2 to     242.4 to
+                                            479.5 ps     295.9 ps
+skew across every flip-flop                 60.3 ps      53.5 ps
+SRAM clock pins                             390.4 to     233.2 to
+                                            415.8 ps     265.8 ps
+mean arrival at the top's registers         MEANSLOW     MEANFAST
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -56,15 +56,14 @@ SRAM inputs their hold time.
 Port budgets
 ------------
 
-The ``wt_``, ``cmd_`` and ``rsp_`` ports need 390 ps of the cycle outside the
-block, and the ``rd_``, ``wr_``, ``rst_n`` and ``scan_`` ports 435 ps, with a
-minimum of 0 on every port.  In scan shift every port has 4 ns.  The delays
-count from the mean clock arrival at the top's registers, 398.4 ps (slow),
-296.3 ps (typical) and 238.2 ps (fast).  The hand-off SDC states them as plain
-figures against the register nearest that mean that the sign-off counts from
-(``u_weight_fanout.input_data[335]`` at the slow corner): a maximum from its
-late arrival (424.9, 316.6 and 255.7 ps) and a minimum from its early one
-(371.9, 275.9 and 220.6 ps).  A port that the chip's timing sees with the
+The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
+block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
+``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
+every port.  In scan shift every port has 4 ns.  The delays
+count from the mean clock arrival at the top's registers, MEANLIST.  The
+hand-off SDC states them as plain figures against the register nearest that
+mean that the sign-off counts from (REFREG at the slow corner): a maximum from
+its late arrival (REFLATE) and a minimum from its early one (REFEARLY).  A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
@@ -78,8 +77,8 @@ each partition, and the two levels' drops add.
 =======  ==========  ===========  ==========  ===========
 Rail     Top         Partition    Sum         Limit
 =======  ==========  ===========  ==========  ===========
-VDD      1.62%       0.21%        1.83%       3%
-VSS      1.23%       0.18%        1.40%       3%
+VDD      IRTV        IRPV         IRSV        3%
+VSS      IRTS        IRPS         IRSS        3%
 =======  ==========  ===========  ==========  ===========
 
 Scan and reset
@@ -115,18 +114,18 @@ from its ``clk`` pin to its sinks:
 =============  ====================  ====================  ====================
 Corner         Flip-flops            SRAM clock pins       Mean, flip-flops
 =============  ====================  ====================  ====================
-slow           235.7 to 255.9 ps     198.3 to 204.3 ps     244.8 ps
-typical        172.8 to 191.4 ps     146.3 to 151.0 ps     181.7 ps
-fast           135.8 to 155.8 ps     116.5 to 120.5 ps     145.7 ps
+slow           245.0 to 269.8 ps     200.2 to 217.9 ps     256.7 ps
+typical        182.3 to 202.4 ps     148.7 to 163.7 ps     192.4 ps
+fast           145.8 to 165.5 ps     119.2 to 132.3 ps     155.5 ps
 =============  ====================  ====================  ====================
 
 The same latency holds in all four placements: measured flat from each
 placement's ``clk`` pin, the four differ by at most 0.2 ps at either corner.
-The flat figures are about 6 ps (slow) and 3 ps (fast) above those alone,
+The flat figures are about 7 ps (slow) and 3.5 ps (fast) above those alone,
 because the flat session counts the top's last wire to the pin and the real
-slew at it.  The placements' ``clk`` pins themselves arrive within 0.7 ps of
-each other (177.6 to 178.3 ps, slow, ``make top-clock-report``), all on one
-trunk of placed buffers.
+slew at it.  The placements' ``clk`` pins themselves arrive within 3.1 ps of
+each other (191.3 to 194.4 ps slow, 126.4 to 129.7 ps fast, ``make
+top-clock-report``), all on one trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
 the mean arrival.  They are set per interface from the top's share in the
@@ -144,26 +143,30 @@ Ports                               Direction  func, maximum   shift,      Minim
 ``rq_valid``, ``rq_page``,          output     590 ps          4 ns        0
 ``rq_beat``, ``rq_slot``
 ``ww_`` outputs                     output     640 ps          4 ns        0
-``scan_in``                         input      650 ps          5 ns        0
-``scan_out``                        output     690 ps          5 ns        0
+``scan_in``                         input      580 ps,         5 ns        0
+                                               561.7 ps at
+                                               1.2 GHz
+``scan_out``                        output     680 ps,         5 ns        0
+                                               661.7 ps at
+                                               1.2 GHz
 ``scan_en``                         input      held at 0       5 ns        0
 ==================================  =========  ==============  ==========  =======
 
 An output's budget holds the top's clock uncertainty.  ``make
 check-port-budgets`` measures the top's share at every placed partition pin
 and checks both sides, the maximum and the minimum, in ``func`` and in shift
-at the slow and the fast corner.  In ``func`` all 2,692 timed pins are within
-both budgets.  The closest on the maximum side is ``u_head2/scan_out[0]``,
-26.8 ps under its budget at the slow corner.  The closest on the minimum side
-are ``u_head2/sts_score_data[15]``, 26.7 ps clear of its minimum at the slow
-corner, and ``u_head1/scan_in[10]``, 6.7 ps clear at the fast corner.  In
-shift all 2,696 pins are within both budgets, with the same pins closest on
-the minimum side and ``u_head2/scan_en`` closest on the maximum side,
-550.8 ps under its budget at the slow corner.  In the flat design the worst
-slack through each group of pins, over the four placements, is at least
-93.8 ps of setup at the slow corner (``scan_`` at ``u_head1``) and 22.9 ps of
-hold at the fast corner (``wt_`` at ``u_head1``), in
-``partition_budgets.rpt``.
+at the slow and the fast corner, at both grades.  In ``func`` all 2,692 timed
+pins are within both budgets at either grade.  The closest on the maximum side
+is ``u_head3/scan_out[6]``, 38.3 ps under its budget at the slow corner.  The
+closest on the minimum side are ``u_head1/scan_out[11]``, 7.8 ps clear of its
+minimum at the slow corner, and ``u_head0/scan_in[12]``, 0.9 ps clear at the
+fast corner.  In shift all 2,696 pins are within both budgets, with the same
+pins closest on the minimum side and ``u_head2/scan_en`` closest on the
+maximum side, 446.1 ps under its budget at the slow corner.  In the flat
+design the worst slack through each group of pins, over the four placements,
+is at least 99.1 ps of setup at the slow corner at 1.15 GHz and 81.2 ps at
+1.2 GHz (``scan_`` at ``u_head2``), and 18.7 ps of hold at the fast corner
+(``cfg_`` at ``u_head3``), in ``partition_budgets.rpt``.
 
 The top's layout flow times the partition by two budget views, so that a
 rebuilt top keeps its share within the budgets.  The slow one is the
@@ -180,41 +183,44 @@ Hand-off views
 layouts of both levels, after ``make signoff``, whose extraction and record of
 slacks it uses.
 
-==============================  ===========  ===============  ======  ======================================  =====
-File                            Level        Corner           Mode    Contents                                Run
-==============================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``              top          all              all     the top with the partitions merged      R36
-``temuco_kvc.lef``              top          all              all     abstract, pins and obstructions         R36
-``temuco_kvc_<c>.lib``          top          slow, typical,   all     timing view, one session a corner       R36
-                                             fast
-``temuco_kvc.v``                top          all              all     routed netlist                          R36
-``temuco_kvc_<c>.spef``         top          slow, typical,   all     parasitics                              R36
-                                             fast
-``temuco_kvc_<m>_<c>.sdc``      top          slow, typical,   func,   stand-alone constraints                 R36
-                                             fast             shift
-``kvc_head.lef``                partition    all              all     abstract                                R36
-``kvc_head_<c>.lib``            partition    slow, typical,   all     timing view                             R36
-                                             fast
-``kvc_head.v``                  partition    all              all     routed netlist                          R36
-``kvc_head_<c>.spef``           partition    slow, typical,   all     parasitics                              R36
-                                             fast
-``timing_<m>_<c>.rpt``          flat         slow, fast       func,   worst paths and endpoint summary        R36
-                                                              shift
-``clocks_<c>.rpt``              flat         slow, fast       func    insertion and skew by group             R36
-``partition_budgets.rpt``       partition    slow, typical,   func,   latency, budgets, pin slacks            R36
-                                             fast             shift
-==============================  ===========  ===============  ======  ======================================  =====
+================================  ===========  ===============  ======  ======================================  =====
+File                              Level        Corner           Mode    Contents                                Run
+================================  ===========  ===============  ======  ======================================  =====
+``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R39
+``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R39
+``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R39
+                                               fast
+``temuco_kvc.v``                  top          all              all     routed netlist                          R39
+``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R39
+                                               fast
+``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R39
+                                               fast             shift
+``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R39
+                                               fast
+``kvc_head.lef``                  partition    all              all     abstract                                R39
+``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R39
+                                               fast
+``kvc_head.v``                    partition    all              all     routed netlist                          R39
+``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R39
+                                               fast
+``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R39
+                                                                shift   1.15 GHz
+``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R39
+``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R39
+``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R39
+                                               fast             shift
+================================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R36.  The SPEF files of both levels are the
-sign-off's own extraction; the kit has one set of extraction rules, so the
+Every file comes from run R39; the shift mode's files serve both grades.  The
+SPEF files of both levels are the sign-off's own extraction; the kit has one set of extraction rules, so the
 three of a level are the same.  The stand-alone SDC files are resolved in the
 open timer that the sign-off runs, on that extraction and against the
 register that the sign-off counts the port delays from (a ``-max`` delay from
 its late clock arrival, a ``-min`` delay from its early one).  Read back on
 the hand-off views alone (netlist, SPEF, Liberty, SDC), they give every
 output port and every path from an input the slack that the sign-off run
-recorded, within 0.001 ps at each mode and corner, and every port the slack
-of the project's own constraints (``make handoff`` runs both comparisons,
+recorded at the same grade, within 0.001 ps at each mode and corner, and every
+port the slack of the project's own constraints (``make handoff`` runs both comparisons,
 with a tolerance of 0.01 ps).
 
 Estimates and limits of the sign-off

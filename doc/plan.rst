@@ -461,9 +461,9 @@ Ports                               Top's share      func, max /    shift
 ``sts_*``                           470              510 / 0        4 ns / 0
 ``rq_`` outputs                     548              590 / 0        4 ns / 0
 ``ww_`` outputs                     605              640 / 0        4 ns / 0
-``scan_in``                         665 (R17), 526  580 / 0        5 ns / 0
+``scan_in``                         665, 526         580 / 0        5 ns / 0
   at 1.2 GHz                                         561.7 / 0
-``scan_out``                        707 (R17), 663  680 / 0        5 ns / 0
+``scan_out``                        707, 663         680 / 0        5 ns / 0
   at 1.2 GHz                                         661.7 / 0
 ``scan_en``                         held at 0        300 / 0        5 ns / 0
 ==================================  ===============  =============  =============
@@ -503,7 +503,8 @@ uncertainty and the derates (about 500 ps) and the wire from the south edge,
 up to 280 um.  The partition can give them at most about 650 ps in and
 700 ps out, so the top's wire was shortened in time instead: the repeaters
 above bring the upper partitions' scan pins to about 550 ps in and 640 ps out
-(526 and 663 ps in run R36, the second figure of the table's scan rows).  The
+(526 and 663 ps in run R36, the second figure of the table's scan rows, the
+first being R17's).  The
 budgets were then cut to 580 and 680 ps for the partition's sake (section
 Speed grade).
 

@@ -421,6 +421,94 @@ decided something.
      - 0
      - 7,303.1 um2 (top), 5,519.1 um2 (partition)
      - `clock-power.rst`_, `temuco_kvc-signoff.txt`_
+   * - C1
+     - d4b1742
+     - both levels, 1.2 GHz
+     - first layout at 1.2 GHz with SLVT free; stopped by the top's tree report (3.80 mW)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `speed-grade.rst`_
+   * - C2
+     - d4b1742 + tree
+     - both levels
+     - SLVT out of the floorplan and placement; stopped by the top's tree report (4.33 mW)
+     - +1.4 (partition, flow)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `speed-grade.rst`_
+   * - C3 to C5
+     - 4022429 (tree)
+     - kvc_head
+     - SLVT from the tree on (none reached the database), 10 ps setup margin, scan budgets moved
+     - +2.4 (flow)
+     - 0
+     - n/r
+     - 0
+     - 0
+     - n/r
+     - `speed-grade.rst`_
+   * - C6, C7
+     - 4022429, 35474f8
+     - both levels
+     - SLVT views in the database; top: five buffer sizes, input registers with the others; routed; sign-off timing and power at 1.2 GHz passed, but flops RVT by a lost bar
+     - +11.5 / +22.3
+     - 0
+     - +9.5 / +5.6
+     - 0
+     - 0
+     - 5,435.0 um2 (partition), 7,179.6 um2 (top)
+     - `speed-grade.rst`_
+   * - R37, R38
+     - c298c50, 07f954f
+     - both levels
+     - release runs of C7 and C9, stopped once a flaw was found
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `speed-grade.rst`_
+   * - C8 to C10
+     - 42beab5 to 866c634
+     - both levels
+     - flops LVT again; partition leaves bounded; top flops RVT for hold; routed
+     - +11.5 (partition, flow)
+     - 0
+     - n/r
+     - 0
+     - 0
+     - 5,576.4 um2 (partition), 7,183.8 um2 (top)
+     - `speed-grade.rst`_
+   * - C11
+     - 93aa5e0
+     - temuco_kvc
+     - routed ECO with a 12 ps output hold margin: layout unchanged, reverted
+     - n/r
+     - 0
+     - n/r
+     - 0
+     - 0
+     - 7,183.8 um2
+     - `speed-grade.rst`_
+   * - R39
+     - 866c634
+     - both levels, release 1.3
+     - whole sign-off of four configurations from a clean checkout, recorded; own checks; hand-off
+     - R39SETUP
+     - 0
+     - R39HOLD
+     - not judged
+     - 0
+     - 5,576.4 um2 (partition), 7,183.8 um2 (top)
+     - `speed-grade.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -458,3 +546,4 @@ decided something.
 .. _top-channels.rst: top-channels.rst
 .. _port-budgets.rst: port-budgets.rst
 .. _clock-power.rst: clock-power.rst
+.. _speed-grade.rst: speed-grade.rst
