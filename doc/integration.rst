@@ -72,13 +72,14 @@ Supply
 The block is fed from the microbump array over it, a 30 um checkerboard of
 VDD and VSS pads 15 um wide, on its M9 straps (54 pads of each).  The 3%
 static drop limit of each rail is shared out as 2.0% to the top and 1.0% to
-each partition, and the two levels' drops add.
+each partition, and the two levels' drops add.  The figures are those of the
+1.2 GHz workload; at 1.15 GHz they are 1.79% (VDD) and 1.39% (VSS).
 
 =======  ==========  ===========  ==========  ===========
 Rail     Top         Partition    Sum         Limit
 =======  ==========  ===========  ==========  ===========
-VDD      IRTV        IRPV         IRSV        3%
-VSS      IRTS        IRPS         IRSS        3%
+VDD      1.69%       0.18%        1.87%       3%
+VSS      1.28%       0.17%        1.45%       3%
 =======  ==========  ===========  ==========  ===========
 
 Scan and reset

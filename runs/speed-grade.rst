@@ -56,7 +56,7 @@ the workload's clock gate activity at 833.3 ps.
 =====  ==================================================  ==========================================
 Run    Change                                              Result
 =====  ==================================================  ==========================================
-C1     SLVT free in every stage, layout at 1.2 GHz          Stopped by a fault of the build: the stock
+C1     SLVT free in every stage, layout at 1.2 GHz         Stopped by a fault of the build: the stock
                                                            flow ran its route and fill stages side by
                                                            side under a parallel make, and the fill
                                                            read release 1.2's routed database.  The
@@ -137,6 +137,39 @@ R1, R2, R3, R6         on C6's placement: slew aim 75 ps; leaves of 64      1,06
                        two                                                  877, 3.12 mW;
                                                                             1,351, 3.58 mW
 =====================  ===================================================  =================
+
+Release 1.3
+-----------
+
+The same classes on the layouts of run R39 (the layouts of run C10), 1.2 GHz,
+slow corner, ``func``, by the project's own extraction (the sign-off's own
+figures are in the README and the excerpts ``*_1g2-signoff.txt``):
+
+================================================  =========  =================  =================
+Class                                             Level      Release 1.2 (R36)  Release 1.3 (R39)
+================================================  =========  =================  =================
+scan inputs to ``SI`` in ``func``                 partition  -25.2 ps, 14 ends  over +30 ps
+SRAM read, score bank to compactor                partition  -18.3 ps, 7 ends   +22.8 ps
+scan outputs in ``func``                          partition  -17.4 ps, 10 ends  +2.1 ps
+registers, score unit                             partition  -4.5 ps, 1 end     over +30 ps
+clock-gate enable ``rw_valid``                    partition  -1.6 ps, 1 end     +18.3 ps
+``ww_`` outputs                                   partition  +8.3 ps            +3.5 ps
+registers, page-write merger                      top        -10.8 ps, 10 ends  +6.6 ps
+registers, command decoder                        top        -10.3 ps, 12 ends  over +30 ps
+registers, read arbiter                           top        -7.6 ps, 14 ends   over +30 ps
+input ``wr_ready``                                top        -2.6 ps, 1 end     +12.5 ps
+input ``rd_rsp_valid`` / ``rd_req_ready``         top        -1.1 ps, 1 end     +12.1 ps
+``wr_ready`` / ``rd_req_ready`` to a gate enable  top        +7.1 ps            +22.3 ps
+flat, worst of all                                flat       -18.3 ps, 71 ends  +6.6 ps
+================================================  =========  =================  =================
+
+The sign-off's worst paths at 1.2 GHz are the partition's ``rw_valid`` clock
+gate enable (+20.4 ps) and, at the top, ``rd_req_ready`` to the read arbiter's queue fill (+16.6 ps); at 1.15 GHz the partition's
+worst setup is +53.0 ps and the top's +34.5 ps (``rd_req_ready`` to the read
+arbiter's queue fill).  The SLVT cells stand at 5.0% of the partition's cells,
+7.1% of the top's and 5.5% flat.  The sign-off's leakage is 1.34 mW in the
+partition (1.32 mW in release 1.2) and 0.433 mW at the top (0.433 mW); the
+clock power at 1.2 GHz is 1.72 mW in the partition and 3.07 mW at the top.
 
 Causes found
 ------------
