@@ -502,9 +502,9 @@ decided something.
      - 866c634
      - both levels, release 1.3
      - whole sign-off of four configurations from a clean checkout, recorded; own checks; hand-off
-     - R39SETUP
+     - +20.4 partition, +16.6 top (1.2 GHz); +53.0, +34.5 (1.15 GHz)
      - 0
-     - R39HOLD
+     - +9.1 partition, +4.2 top; flat -6.0 (one scan output)
      - not judged
      - 0
      - 5,576.4 um2 (partition), 7,183.8 um2 (top)
