@@ -59,12 +59,13 @@ Port budgets
 The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
 block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
-every port.  In scan shift every port has 4 ns.  The delays
-count from the mean clock arrival at the top's registers, 416.9 ps (slow),
-309.1 ps (typical) and 248.2 ps (fast), at either grade.  The
-hand-off SDC states them as plain figures against the register nearest that
-mean that the sign-off counts from (``u_read_arbiter.lookup_head[0]`` at the slow corner): a maximum from
-its late arrival (444.7, 329.3 and 264.1 ps) and a minimum from its early one (389.1, 288.8 and 232.3 ps).  A port that the chip's timing sees with the
+every port. In scan shift every port has 4 ns. The delays count from the mean
+clock arrival at the top's registers, 416.9 ps (slow), 309.1 ps (typical) and
+248.2 ps (fast), at either grade. The hand-off SDC states them as plain
+figures against the register nearest that mean that the sign-off counts from
+(``u_read_arbiter.lookup_head[0]`` at the slow corner): a maximum from its
+late arrival (444.7, 329.3 and 264.1 ps) and a minimum from its early one
+(389.1, 288.8 and 232.3 ps). A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
