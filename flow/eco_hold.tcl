@@ -24,6 +24,14 @@ proc eco_hold_report {label} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_input_delay -min -$::env(HOLD_INPUT_MARGIN) {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+
+# the flat design counts the outputs' hold from the mean arrival over every flop, the partitions'
+# included, which at the fast corner falls about 45 ps after the top's own mean (run R39): the top's
+# output scan_out[78] read +38.6 ps alone and -6.0 ps flat. A negative minimum output delay asks
+# the outputs for that much more hold (a positive one, as in run C11, asks for less)
+if {[info exists ::env(HOLD_OUTPUT_MARGIN)]} {
+  set_output_delay -min -$::env(HOLD_OUTPUT_MARGIN) {*}[at_mean_arrival clk] [all_outputs]
+}
 eco_extract
 set worst [eco_hold_report "extracted, before"]
 set setup_worst [worst_slack -max]

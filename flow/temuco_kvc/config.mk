@@ -85,7 +85,9 @@ export HOLD_INPUT_MARGIN = 12
 export GRT_HOLD_MARGIN = 4
 
 # timing ECO on the routed layout (flow/eco_hold.tcl): setup at the extracted slow corner, hold at the
-# extracted fast corner with the inputs' margin
+# extracted fast corner with the inputs' margin, and at the outputs the 45 ps by which the flat
+# design's mean clock arrival follows the top's at the fast corner (run R39) and 5 ps more
+export HOLD_OUTPUT_MARGIN = 50
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 25
 
