@@ -131,7 +131,7 @@ check-port-budgets-bad:
 	@echo "the port budget check rejects a pin 40 ps over its budget, an input 5 ps early, an output held 6 ps," \
 	  "another corner's times and a missing report, and passes the same pins within both sides"
 
-# hold cells of each level by cause: input port, partition boundary, scan hop or other
+# hold cells of each level by cause: input port, partition boundary, scan hop, output port or other
 HOLD_CAUSES = python3 scripts/hold_causes.py --hold-pattern '$(HOLD_BUFFERS)' --lef $(CELL_LEFS)
 hold-causes: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v
 	$(HOLD_CAUSES) $(MACRO_LEFS_kvc_head) --netlist $(CHECKS)/kvc_head.v --top kvc_head | tee $(CHECKS)/hold_causes.txt

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).parent))
 from netlist import NetlistError, read_netlists  # noqa: E402
 
-CLASSES = ("input port", "partition boundary", "scan hop", "other")
+CLASSES = ("input port", "partition boundary", "scan hop", "output port", "other")
 REPEATERS = ("BUF", "HB")
 
 
@@ -62,10 +62,11 @@ class Graph:
             if pins is None:
                 raise NetlistError(f"no LEF pins for {inst.master} ({inst.name})")
             for pin, bits in inst.pins.items():
-                direction = pins.get(pin)
                 for index, net in enumerate(bits):
                     net = alias.get(net, net)
                     term = (inst.name, bit_name(pin, index, len(bits)))
+                    # a cell's LEF names a pin once; a partition's abstract names each bit of a bus
+                    direction = pins.get(pin, pins.get(term[1]))
                     if direction == "OUTPUT":
                         self.drivers[net] = term
                     elif direction == "INPUT":
@@ -125,6 +126,8 @@ def classify(graph, name, block):
         return "scan hop", ""
     if graph.masters.get(source[0]) == block or any(graph.masters.get(inst) == block for inst, _ in sinks):
         return "partition boundary", ""
+    if sinks and all(inst == "port" for inst, _ in sinks):
+        return "output port", ""
     return "other", ""
 
 
