@@ -32,30 +32,30 @@ kvc_head_1g2,wire_length_um,297844
 temuco_kvc,bench_cycles,31280
 temuco_kvc,bench_move_beats_per_cycle,0.442
 temuco_kvc,bench_scores_per_cycle,64
-temuco_kvc,cell_area_um2,7183.77
+temuco_kvc,cell_area_um2,7218.19
 temuco_kvc,core_area_um2,109480
 temuco_kvc,die_area_um2,109688
 temuco_kvc,excepted_endpoints,0
 temuco_kvc,exceptions,1
-temuco_kvc,hold_slack_ns,0.004241
+temuco_kvc,hold_slack_ns,0.004255
 temuco_kvc,period_ns,0.8695
-temuco_kvc,power_mw,192.268
-temuco_kvc,setup_slack_ns,0.034461
+temuco_kvc,power_mw,192.291
+temuco_kvc,setup_slack_ns,0.031963
 temuco_kvc,synth_cells,27719
 temuco_kvc,timed_endpoints,66792
-temuco_kvc,wire_length_um,890200
+temuco_kvc,wire_length_um,890381
 temuco_kvc_1g2,bench_cycles,31280
 temuco_kvc_1g2,bench_move_beats_per_cycle,0.442
 temuco_kvc_1g2,bench_scores_per_cycle,64
-temuco_kvc_1g2,cell_area_um2,7183.77
+temuco_kvc_1g2,cell_area_um2,7218.19
 temuco_kvc_1g2,core_area_um2,109480
 temuco_kvc_1g2,die_area_um2,109688
 temuco_kvc_1g2,excepted_endpoints,0
 temuco_kvc_1g2,exceptions,1
-temuco_kvc_1g2,hold_slack_ns,0.004241
+temuco_kvc_1g2,hold_slack_ns,0.004255
 temuco_kvc_1g2,period_ns,0.8333
-temuco_kvc_1g2,power_mw,200.371
-temuco_kvc_1g2,setup_slack_ns,0.016561
+temuco_kvc_1g2,power_mw,200.396
+temuco_kvc_1g2,setup_slack_ns,0.014063
 temuco_kvc_1g2,synth_cells,27719
 temuco_kvc_1g2,timed_endpoints,66792
-temuco_kvc_1g2,wire_length_um,890200
+temuco_kvc_1g2,wire_length_um,890381
