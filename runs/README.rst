@@ -490,7 +490,7 @@ decided something.
    * - C11
      - 93aa5e0
      - temuco_kvc
-     - routed ECO with a 12 ps output hold margin: layout unchanged, reverted
+     - routed ECO with a 12 ps output hold margin: layout unchanged, reverted (the margin had the wrong sign and asked for less hold)
      - n/r
      - 0
      - n/r
@@ -508,6 +508,17 @@ decided something.
      - not judged
      - 0
      - 5,576.4 um2 (partition), 7,183.8 um2 (top)
+     - `speed-grade.rst`_, `temuco_kvc-signoff.txt`_
+   * - R40
+     - e84fe28
+     - both levels, release 1.3
+     - whole sign-off of four configurations from a clean checkout, recorded; own checks; hand-off; the routed ECO asks the top's outputs for 50 ps more hold
+     - +20.4 partition, +14.1 top (1.2 GHz); +53.0, +32.0 (1.15 GHz)
+     - 0
+     - +9.1 partition, +4.3 top; flat +5.3
+     - not judged
+     - 0
+     - 5,576.4 um2 (partition), 7,218.2 um2 (top)
      - `speed-grade.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56

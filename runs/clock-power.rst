@@ -311,19 +311,33 @@ and the ECO 11.
 Hold cells by cause
 -------------------
 
-From ``make hold-causes`` on the routed layouts (cells, and area in um2).
+From ``make hold-causes`` on the routed layouts of the release run of 1.3,
+R40 (cells, and area in um2).
 
-==============  ===================  ===================  ===================  ===================
-Cause           kvc_head, R26        kvc_head, R36        temuco_kvc, R26      temuco_kvc, R36
-==============  ===================  ===================  ===================  ===================
-input port      281, 23.1            482, 44.4            2,997, 260.6         2,722, 237.7
-scan hop        3,796, 299.2         426, 33.4            814, 50.4            514, 32.0
-other           1,041, 79.2          693, 50.7            1,318, 85.4          1,241, 93.2
-all             5,118, 401.5, 6.8%   1,601, 128.5, 2.3%   5,129, 396.4, 5.4%   4,477, 362.9, 5.0%
-==============  ===================  ===================  ===================  ===================
+==================  ===================  ===================
+Cause               kvc_head             temuco_kvc
+==================  ===================  ===================
+input port          349, 32.8            3,013, 264.4
+partition boundary  0, 0                 353, 25.6
+scan hop            685, 55.9            148, 8.7
+output port         21, 1.5              472, 29.7
+other               834, 65.3            205, 12.8
+all                 1,889, 155.5, 2.8%   4,191, 341.2, 4.7%
+==================  ===================  ===================
 
-R26 is the release run of 1.1 and R36 that of 1.2 (the partition's figures
-equal those of R31; the top's share is 4.97%).  The flat design's hold cells
-fall from 25,601 (6.4% of its cell area) to 10,881 (3.0%).  Most of the top's are on its 1,500 data inputs, whose
+Until R40 the script missed every hold cell at a partition's bus pin, since
+it looked the pin's direction up by the bus's name where the partition's
+abstract names each bit, and it had no class for output ports: both fell
+under other.  The figures of earlier runs therefore give the partition
+boundary as 0.  In release 1.2 (R36) the partition had 1,601 hold cells
+(2.3%: input port 482, scan hop 426, other 693) and the top 4,477 (4.97%:
+input port 2,722, scan hop 514, other 1,241).  The top's 544 more than in
+run R39 (3,647) come from the routed ECO's 50 ps output margin for the flat
+design's hold, on the top's outputs and on the partitions' scan outputs on
+their way to them (``u_head0/scan_out[9]`` reaches ``scan_out[9]`` through
+one HB3 delay cell and the output buffer).  Release 1.1 (R26) had 5,118 cells (6.8%) in the
+partition and 5,129 (5.4%) at the top.  The flat design's hold cells fell
+from 25,601 (6.4% of its cell area) in R26 to 10,881 (3.0%) in R36 and stand
+at 11,747 (3.3%) in R40.  Most of the top's are on its 1,500 data inputs, whose
 minimum delay is 0 ps from the mean clock arrival and whose hold repair keeps
 12 ps more for the sign-off's reference flop (``top-hold.rst``).

@@ -106,6 +106,18 @@ R38    release run of C9, stopped                          stopped in ``kvc_head
 C10t   the top's flops may be RVT                          12,013 of 12,261 top flops RVT; tree 948
                                                            buffers, 3.14 mW; hold cells 3,647,
                                                            4.3%; routed: the release candidate
+C11t   the routed ECO keeps 12 ps of hold at the outputs   layout unchanged: a minimum output delay
+                                                           of +12 ps asks for 12 ps less hold, not
+                                                           more; reverted
+R39    release run of C10                                  SIGNOFF PASS for all four configurations;
+                                                           own checks pass but flat hold at the fast
+                                                           corner, -6.0 ps at the top's
+                                                           ``scan_out[78]``
+R40    the routed ECO asks the top's outputs for 50 ps     top hold cells 4,191 (544 more than R39),
+       more hold (minimum output delay -50 ps): the flat   4.7% of its cell area (4.3%); top setup
+       design's mean clock arrival follows the top's by    +14.1 ps at 1.2 GHz (+16.6); flat hold
+       about 45 ps at the fast corner; release run         +5.3 ps; SIGNOFF PASS for all four;
+                                                           every own check passes
 =====  ==================================================  ==========================================
 
 Tree trials (the top unless named; buffers, and power where measured):
@@ -163,11 +175,34 @@ input ``rd_rsp_valid`` / ``rd_req_ready``         top        -1.1 ps, 1 end     
 flat, worst of all                                flat       -18.3 ps, 71 ends  +6.6 ps
 ================================================  =========  =================  =================
 
-The sign-off's worst paths at 1.2 GHz are the partition's ``rw_valid`` clock
-gate enable (+20.4 ps) and, at the top, ``rd_req_ready`` to the read arbiter's queue fill (+16.6 ps); at 1.15 GHz the partition's
-worst setup is +53.0 ps and the top's +34.5 ps (``rd_req_ready`` to the read
-arbiter's queue fill).  The SLVT cells stand at 5.0% of the partition's cells,
-7.1% of the top's and 5.5% flat.  The sign-off's leakage is 1.34 mW in the
+The release run R40 differs from R39 only in the top's routed ECO (below);
+the partition's layout is the same.  The sign-off's worst paths at 1.2 GHz
+are the partition's ``rw_valid`` clock gate enable (+20.4 ps) and, at the
+top, ``rd_req_ready`` to the read arbiter's queue fill (+14.1 ps; +16.6 ps in
+R39); at 1.15 GHz the partition's worst setup is +53.0 ps and the top's
++32.0 ps (the same path).  The SLVT cells stand at 5.0% of the partition's
+cells, 7.0% of the top's and 5.4% flat (run R40).
+
+Flat hold at the fast corner missed by 6.0 ps in R39 at the top's output
+``scan_out[78]``, launched by one of the merger's capturing registers, which
+the plan clocks 20 ps early.  The top's own sign-off read the same output at
++38.6 ps: the flat check counts an output's minimum delay from the mean clock
+arrival over every flop of both levels, and at the fast corner that mean
+falls about 45 ps after the top's own, since the partitions' 33,612 flops
+sit deeper in the tree than the top's 12,261.  Run C11 gave the routed ECO a
+minimum output delay of +12 ps, which asks for less hold, not more, and
+changed nothing.  In R40 the ECO reads every output with a minimum delay of
+-50 ps from the top's mean (the 45 ps and 5 ps in hand): it found -33.0 ps
+before and +1.0 ps after, with 567 cells added or resized and 1,092 nets
+routed again.  Flat hold is then +5.3 ps at the fast corner in both modes
+(+24.0 ps at the slow corner, unchanged).  The cost: 544 more hold cells at
+the top (4.7% of its cell area against the 5.0% limit), 2.5 ps of the top's
+setup at 1.2 GHz, and on the partition's side the delay cells on the scan
+outputs' way to the top's ports take more of their budget: the closest pin
+of the maximum side is now ``u_head0/scan_out[9]`` with 25.2 ps within (38.3
+ps in R39).
+
+The sign-off's leakage is 1.34 mW in the
 partition (1.32 mW in release 1.2) and 0.433 mW at the top (0.433 mW); the
 clock power at 1.2 GHz is 1.72 mW in the partition and 3.07 mW at the top.
 
@@ -208,4 +243,10 @@ Causes found
   C9 outside the input ports, scan hops and boundary).  The top's flops had
   come out RVT in C7 by the lost bar, with 4.0%; made RVT on purpose in C10,
   4.3%.
+- The top's outputs meet hold against the top's own mean clock arrival, but
+  the flat design counts them from the mean over both levels' flops, about
+  45 ps later at the fast corner; an output within 45 ps of its minimum at
+  the top misses flat.  The routed ECO now asks the outputs for 50 ps more
+  (run R40).  A margin given as a positive minimum output delay relaxes hold
+  instead (run C11).
 - No class needed a change of the RTL or of the floorplan.
