@@ -654,6 +654,15 @@ What it costs, and what to watch
   top's hold cells stood at 4.97% of cell area in release 1.2, just under 5%.
   The swaps are on setup-critical paths, which are seldom hold-critical; the
   record gives the hold cells of each run by cause (``make hold-causes``).
+- Flat hold at the top's outputs.  The top's outputs meet a minimum delay of
+  0 from the top's own mean clock arrival, but the flat design counts them
+  from the mean over both levels' flops, which at the fast corner falls about
+  45 ps later (run R39, where the top's ``scan_out[78]`` read +38.6 ps alone
+  and -6.0 ps flat).  The top's routed ECO therefore asks every output for
+  50 ps more hold, as a minimum output delay of -50 ps from the top's mean.
+  In the release run R40 that cost 544 hold cells (the top's share from 4.3%
+  to 4.7% of its cell area) and 2.5 ps of the top's setup at 1.2 GHz, and
+  gave +5.3 ps of flat hold.
 - Leakage.  Counted in sign-off's ``power_mw``; the record gives it by run.
 - Clock power at 1.2 GHz scales with the rate: 1.69 mW in the partition
   becomes about 1.76 mW, 3.03 mW at the top about 3.16 mW (limit 3.3), 9.80 mW
