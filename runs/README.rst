@@ -520,6 +520,17 @@ decided something.
      - 0
      - 5,576.4 um2 (partition), 7,218.2 um2 (top)
      - `speed-grade.rst`_, `temuco_kvc-signoff.txt`_
+   * - R41
+     - 795c1e2
+     - both levels, release 1.2 rebuilt
+     - make signoff on a clean checkout of the release 1.2 commit; own checks passed; sign-off failed lock (the 1.2 GHz limit files added since), levels and record (draft figures in that commit's record)
+     - +12.3 partition, +22.2 top
+     - 0
+     - +8.3 partition, +4.5 top; flat +2.5
+     - not judged
+     - 0
+     - 5,519.1 um2 (partition), 7,303.1 um2 (top)
+     - this table
    * - T1
      - 2f4cb56
      - both levels, new tests
