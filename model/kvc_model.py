@@ -22,6 +22,7 @@ RELEASE = 0x8
 LOOKUP = 0x9
 STATUS = 0xA
 READ_SCORE = 0xB
+SET_SINK = 0xC
 COMPACT_DONE = 0xE
 RELEASE_DONE = 0xF
 
@@ -60,15 +61,17 @@ def score_bin(score):
     return 1 + 2 * position + below
 
 
-def select_survivors(scores, length, budget, window):
+def select_survivors(scores, length, budget, window, sinks=0):
     window_start = max(0, length - window)
     candidates = window_start
-    if budget >= candidates:
-        kept = list(range(candidates))
+    kept_sinks = min(sinks, budget, candidates)
+    budget -= kept_sinks
+    if budget >= candidates - kept_sinks:
+        kept = list(range(kept_sinks, candidates))
     elif budget == 0:
         kept = []
     else:
-        bins = [score_bin(scores[slot]) for slot in range(candidates)]
+        bins = [score_bin(scores[slot]) for slot in range(kept_sinks, candidates)]
         counts = [0] * BINS
         for value in bins:
             counts[value] += 1
@@ -79,13 +82,13 @@ def select_survivors(scores, length, budget, window):
             threshold -= 1
         room = budget - above
         kept = []
-        for slot in range(candidates):
-            if bins[slot] > threshold:
+        for slot, value in zip(range(kept_sinks, candidates), bins):
+            if value > threshold:
                 kept.append(slot)
-            elif bins[slot] == threshold and room > 0:
+            elif value == threshold and room > 0:
                 kept.append(slot)
                 room -= 1
-    return kept + list(range(window_start, length))
+    return list(range(kept_sinks)) + kept + list(range(window_start, length))
 
 
 def pages_for(count):
@@ -173,6 +176,7 @@ class Head:
         self.budget = 0
         self.window = 0
         self.length = 0
+        self.sinks = 0
         self.generation = 0
         self.unreleased = None
 
@@ -249,15 +253,17 @@ class Kvc:
         if opcode == NOP:
             return response_word(opcode, OK), []
 
-        if opcode in (SET_BUDGET, SET_WINDOW, SET_LENGTH):
+        if opcode in (SET_BUDGET, SET_WINDOW, SET_LENGTH, SET_SINK):
             if value > SLOTS:
                 return response_word(opcode, BAD_ARG), []
             if opcode == SET_BUDGET:
                 head.budget = value
             elif opcode == SET_WINDOW:
                 head.window = value
-            else:
+            elif opcode == SET_LENGTH:
                 head.length = value
+            else:
+                head.sinks = value
             return response_word(opcode, OK), []
 
         if opcode == SET_BASE:
@@ -311,7 +317,7 @@ class Kvc:
         old_generations = []
         unmapped_pages = []
         for h, head in enumerate(self.heads):
-            kept = select_survivors(head.score, head.length, head.budget, head.window)
+            kept = select_survivors(head.score, head.length, head.budget, head.window, head.sinks)
             survivors.append(kept)
             old = head.generation
             new = (old + 1) % GENERATIONS

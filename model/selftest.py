@@ -100,6 +100,52 @@ def test_selection():
                   "no dropped candidate in a higher bin")
 
 
+# the selection of release 1.3, as a ranking by bin and then slot
+def ranked(scores, length, budget, window):
+    candidates = max(0, length - window)
+    order = sorted(range(candidates), key=lambda slot: (-score_bin(scores[slot]), slot))
+    return sorted(order[:budget]) + list(range(candidates, length))
+
+
+def test_sinks():
+    scores = [5, 9, 9, 0, 7, 9, 1, 2] + [0] * (SLOTS - 8)
+    check(select_survivors(scores, 8, 2, 0, 1) == [0, 1], "one sink and the best of the rest")
+    # bins 5 7 7 0 6 7 1 3, so slots 1, 2 and 5 of bin 7 compete for the two places after the sink
+    check(select_survivors(scores, 8, 3, 0, 1) == [0, 1, 2], "tie at the threshold after a sink")
+    check(select_survivors(scores, 8, 3, 0, 3) == [0, 1, 2], "sinks fill the budget")
+    check(select_survivors(scores, 8, 2, 0, 5) == [0, 1], "sinks capped by the budget")
+    check(select_survivors(scores, 8, 0, 3, 4) == [5, 6, 7], "budget 0 keeps no sink")
+    check(select_survivors(scores, 8, 6, 5, 7) == list(range(8)), "sinks capped by the candidates")
+    check(select_survivors(scores, 8, 1, 5, 7) == [0, 3, 4, 5, 6, 7], "sinks capped by the budget before the window")
+    check(select_survivors(scores, 8, 2, 2, 20) == [0, 1, 6, 7], "sinks beyond the length")
+    check(select_survivors(scores, 8, 4, 0, 2048) == [0, 1, 2, 3], "largest sink count")
+    check(select_survivors(scores, 0, 4, 0, 4) == [], "empty head with sinks")
+    check(select_survivors(scores, 8, 4, 2, 3) == [0, 1, 2, 5, 6, 7], "sinks then the best of the rest")
+    check(select_survivors(scores, 8, 4, 0, 2) == [0, 1, 2, 5], "two sinks, then the rest of bin 7")
+    low = [0, 0, 3, 3, 3, 3, 40, 3] + [0] * (SLOTS - 8)
+    check(select_survivors(low, 8, 4, 0, 0) == [2, 3, 4, 6], "tie without sinks")
+    check(select_survivors(low, 8, 4, 0, 2) == [0, 1, 2, 6], "sinks take the tie's places")
+
+    rng = random.Random(4)
+    for _ in range(400):
+        length = rng.randint(0, 200)
+        budget = rng.randint(0, 220)
+        window = rng.randint(0, 220)
+        sinks = rng.choice([0, 1, rng.randint(0, 40), rng.randint(0, 250), 2048])
+        scores = [rng.choice([0, 1, 2, 3, rng.randint(0, 50), rng.randint(0, SCORE_MAX)]) for _ in range(SLOTS)]
+        plain = ranked(scores, length, budget, window)
+        check(select_survivors(scores, length, budget, window) == plain, "release 1.3 selection")
+        check(select_survivors(scores, length, budget, window, 0) == plain, "no sinks, no change")
+
+        kept = select_survivors(scores, length, budget, window, sinks)
+        candidates = max(0, length - window)
+        fixed = min(sinks, budget, candidates)
+        check(len(kept) == min(budget, candidates) + min(window, length), "survivor count with sinks")
+        check(kept[:fixed] == list(range(fixed)), "sinks survive")
+        rest = ranked(scores[fixed:] + [0] * fixed, length - fixed, budget - fixed, window)
+        check(kept[fixed:] == [fixed + slot for slot in rest], "the rest as release 1.3 on the slots after the sinks")
+
+
 def test_accumulate():
     kvc = Kvc()
     lanes = [0x3F00] * 64
@@ -126,7 +172,8 @@ def test_commands():
     kvc = Kvc()
     check(kvc.command(command_word(MAP, 1, 4))[0] == response_word(MAP, NO_PAGES), "map on an empty list")
     check(kvc.command(command_word(SET_BUDGET, 0, 2049))[0] == response_word(SET_BUDGET, BAD_ARG), "bad budget")
-    check(kvc.command(command_word(0xC))[0] == response_word(0xC, BAD_OPCODE), "bad opcode")
+    for opcode in (0xD, 0xE, 0xF):
+        check(kvc.command(command_word(opcode))[0] == response_word(opcode, BAD_OPCODE), "bad opcode")
     check(kvc.command(command_word(RELEASE))[0] == response_word(RELEASE, NONE_TO_RELEASE), "nothing to release")
     kvc.command(command_word(SET_BASE, 0, 0xFFFFFFF0))
     for index in range(0, FREE_DEPTH, 2):
@@ -157,13 +204,46 @@ def test_commands():
     check(status & 0xFF == 0x55 and (status >> 14) & 1 == 1, "status generations and unmapped")
 
 
+def test_sink_commands():
+    kvc = Kvc()
+    check(kvc.command(command_word(SET_SINK, 3, 2048))[0] == response_word(SET_SINK, OK), "sink count 2048")
+    check(kvc.heads[3].sinks == 2048, "sink count set")
+    for value in (2049, 4095):
+        check(kvc.command(command_word(SET_SINK, 3, value))[0] == response_word(SET_SINK, BAD_ARG), "bad sink count")
+        check(kvc.heads[3].sinks == 2048, "bad sink count changes nothing")
+    noise = (3 << 58) | (((1 << 44) - 1) << 12)
+    check(kvc.command(command_word(SET_SINK, 1, 7) | noise)[0] == response_word(SET_SINK, OK), "ignored bits")
+    check([head.sinks for head in kvc.heads] == [0, 7, 0, 2048], "sink count of one head")
+
+    # the compaction takes K as it stood when accepted
+    kvc.command(command_word(SET_BASE, 0, 0x100))
+    for index in range(0, 64, 2):
+        kvc.command(command_word(FREE_PUSH, 0, (1 << 32) | ((index + 1) << 16) | index))
+    kvc.command(command_word(SET_LENGTH, 1, 48))
+    kvc.command(command_word(SET_BUDGET, 1, 10))
+    kvc.command(command_word(SET_WINDOW, 1, 8))
+    for row in range(3):
+        kvc.beat(row, beat_lanes(MODE_TYPICAL, 0x40 + row))
+    scores = list(kvc.heads[1].score)
+    response, reports = kvc.command(command_word(COMPACT))
+    check(response == response_word(COMPACT, OK), "compaction with sinks")
+    kept = kvc.last_compaction.survivors[1]
+    check(kept == select_survivors(scores, 48, 10, 8, 7) and kept[:7] == list(range(7)), "seven sinks kept")
+    check(reports[0] == response_word(COMPACT_DONE, OK, 18 << 12), "survivor count unchanged by sinks")
+
+    kvc.reset()
+    check(all(head.sinks == 0 for head in kvc.heads), "reset clears the sink counts")
+
+
 def main():
     test_conversion()
     test_bins()
     test_selection()
+    test_sinks()
     test_accumulate()
     test_mapping()
     test_commands()
+    test_sink_commands()
     print("model selftest passed")
 
 
