@@ -58,6 +58,7 @@ IGNORED = {
     LOOKUP: HEAD_UNUSED | (((1 << 47) - 1) << 9),
     STATUS: (1 << 60) - 1,
     READ_SCORE: HEAD_UNUSED | (((1 << 45) - 1) << 11),
+    SET_SINK: HEAD_UNUSED | (((1 << 44) - 1) << 12),
 }
 PAGE_BITS = 0xFFFFFFFF
 
@@ -162,13 +163,15 @@ class Program:
         self.commands_open = True
         return response
 
-    def set_head(self, h, length=None, budget=None, window=None):
+    def set_head(self, h, length=None, budget=None, window=None, sinks=None):
         if length is not None:
             self.cmd(command_word(SET_LENGTH, h, length))
         if budget is not None:
             self.cmd(command_word(SET_BUDGET, h, budget))
         if window is not None:
             self.cmd(command_word(SET_WINDOW, h, window))
+        if sinks is not None:
+            self.cmd(command_word(SET_SINK, h, sinks))
 
     def free_push(self, first, second=None):
         value = first
@@ -713,12 +716,17 @@ def case_commands():
     rng = random.Random(17)
 
     # answers that need no state
-    for opcode in (NOP, 0xC, 0xD, 0xE, 0xF):
+    for opcode in (NOP, 0xD, 0xE, 0xF):
         p.cmd(command_word(opcode, 2, 0x123))
-    for opcode in (SET_BUDGET, SET_WINDOW, SET_LENGTH):
+    for opcode in (SET_BUDGET, SET_WINDOW, SET_LENGTH, SET_SINK):
         p.cmd(command_word(opcode, 1, 2049))
         p.cmd(command_word(opcode, 1, 4095))
         p.cmd(command_word(opcode, 1, 2048))
+
+    # Head 1's sink count returns to 0 through words with every ignored bit set. A decode
+    # that reads those bits leaves it at 2048, which shows in the first compaction.
+    p.cmd(command_word(SET_SINK, 1, 2049) | IGNORED[SET_SINK])
+    p.cmd(command_word(SET_SINK, 1, 0) | IGNORED[SET_SINK])
     p.release()
     p.status()
 
