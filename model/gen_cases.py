@@ -956,14 +956,207 @@ def case_random(seed):
     return p
 
 
+# Each head named in visible must keep other survivors than it would with no sinks, and each
+# set of sink counts in others must change some head's survivors, so that the case tells them apart.
+def sink_compaction(p, visible=(), others=(), flags=0):
+    def survivors(counts):
+        return [select_survivors(head.score, head.length, head.budget, head.window, count)
+                for head, count in zip(p.kvc.heads, counts)]
+
+    counts = [head.sinks for head in p.kvc.heads]
+    kept = survivors(counts)
+    plain = survivors([0] * HEADS)
+    for h in visible:
+        if kept[h] == plain[h]:
+            raise SystemExit("%s: head %d keeps the same survivors as with no sinks" % (p.name, h))
+    for other in others:
+        if survivors(other) == kept:
+            raise SystemExit("%s: sink counts %s keep the same survivors as %s" % (p.name, other, counts))
+    fixed = [min(head.sinks, head.budget, max(0, head.length - head.window)) for head in p.kvc.heads]
+    if (p.compact(flags) >> 56) & 0xF != OK:
+        raise SystemExit("%s: compaction refused" % p.name)
+    return fixed
+
+
+def read_sinks(p, fixed, extra=4):
+    for h, count in enumerate(fixed):
+        p.read_scores(h, range(count + extra))
+
+
+def case_sinks_workload():
+    p = start("sinks_workload")
+    rng = random.Random(21)
+    full_setup(p, 2048, 384, 128, pool=704)
+    for h, sinks in enumerate((0, 1, 4, 16)):
+        p.set_head(h, sinks=sinks)
+    p.settle()
+    p.beats(0, 512, MODE_TYPICAL, 0x1000)
+    p.wait_last_beat(9)
+    fixed = sink_compaction(p, visible=(1, 2, 3), others=[(16, 4, 1, 0)])
+    check_after_compaction(p, rng)
+    read_sinks(p, fixed)
+    p.release()
+
+    # second segment on the packed tokens, a third of the candidates kept
+    for h, sinks in enumerate((16, 4, 1, 0)):
+        p.set_head(h, None, 128, None, sinks)
+    p.beats(0, 512, MODE_TYPICAL, 0x1400)
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 2), others=[(0, 1, 4, 16)])
+    check_after_compaction(p, rng)
+    read_sinks(p, fixed)
+    p.release()
+    p.end()
+    return p
+
+
+def case_sinks_limits():
+    p = start("sinks_limits", dict(latency=20, jitter=30))
+    rng = random.Random(22)
+    p.noise = random.Random(23)
+    p.load_pool(0x2800, 1024, rng)
+
+    # Length, budget, window and sink count of each head. The first set caps K' by the budget,
+    # with K above L, with K + W above L and with B = 0. The second caps it by the candidates,
+    # takes K = 2048, refuses 2049 after K = 5, and has K + W above L with B >= C. In the third
+    # every candidate survives: min(K, B) above L, K and B at 2048, B >= C above a few sinks,
+    # and an empty head.
+    configurations = [
+        [(200, 10, 20, 50), (50, 20, 10, 60), (100, 20, 60, 45), (120, 0, 16, 8)],
+        [(100, 70, 40, 80), (300, 40, 30, 2048), (256, 30, 16, 5), (100, 50, 60, 45)],
+        [(50, 100, 10, 60), (40, 2048, 0, 2048), (100, 90, 20, 10), (0, 5, 5, 100)],
+    ]
+    visible = [(0, 1, 2), (1, 2), ()]
+    for number, heads in enumerate(configurations):
+        for h, (length, budget, window, sinks) in enumerate(heads):
+            p.set_head(h, None, budget, window, sinks)
+            p.resize(h, length)
+        mode = (MODE_TYPICAL, MODE_COARSE, MODE_SPARSE)[number]
+        p.beats(0, 128, mode, 0x8000 + 0x100 * number)
+        p.beats(2, 64, mode, 0x8800 + 0x100 * number, stride=3)
+        others = []
+        if number == 1:
+            if (p.cmd(command_word(SET_SINK, 2, 2049)) >> 56) & 0xF != BAD_ARG:
+                raise SystemExit("sinks_limits: sink count 2049 accepted")
+            # a 2049 taken as 1 or as 2048 would show on head 2
+            others = [(80, 2048, 1, 45), (80, 2048, 2048, 45)]
+        fixed = sink_compaction(p, visible[number], others)
+        check_after_compaction(p, rng, 8)
+        read_sinks(p, fixed)
+        p.release()
+        p.settle()
+
+    # Ties at the threshold bin among the candidates after the sinks. Sinks below the
+    # threshold take places that the tie would have had without them.
+    high = 0x3F00
+    middle = 0x3C00
+    low = 0x3A00
+    floor = 0x3800
+    patterns = [{slot: 0 for slot in range(4)}, {0: high, 1: 0, 3: 0, 20: high, 30: high},
+                {slot: floor for slot in range(4)}, {0: 0, 2: 0, 3: low, 4: high, 5: 0, 8: low, 9: low}]
+    patterns[0].update({slot: high for slot in (10, 25, 40, 50, 55, 60)})
+    patterns[2].update({slot: high for slot in range(5, 60, 7)})
+    for h, (budget, window, sinks) in enumerate([(20, 0, 4), (10, 0, 4), (12, 0, 4), (15, 10, 6)]):
+        p.set_head(h, None, budget, window, sinks)
+        p.resize(h, 64)
+    for row in range(4):
+        lanes = [patterns[h].get(16 * row + i, middle) for h in range(HEADS) for i in range(16)]
+        p.table_beat(row, lanes)
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 2, 3))
+    check_after_compaction(p, rng, 8)
+    for h in range(HEADS):
+        p.read_scores(h, range(32))
+    p.release()
+    p.end()
+    return p
+
+
+def case_sinks_timing():
+    p = start("sinks_timing", dict(latency=30, jitter=20))
+    rng = random.Random(24)
+    full_setup(p, 512, 64, 32, base=0x31000, pool=700, seed=24)
+    p.settle()
+
+    # sink counts written while the beats flow
+    first = p.beat_count
+    p.beats(0, 256, MODE_TYPICAL, 0x9000)
+    p.wait_beat(first + 40)
+    for h, sinks in enumerate((3, 10, 0, 40)):
+        p.set_head(h, sinks=sinks)
+    p.wait_beat(first + 120)
+    p.set_head(2, sinks=24)
+    p.wait_cmds()
+    p.wait_last_beat(9)
+    fixed = sink_compaction(p, visible=(0, 1, 2, 3), others=[(3, 10, 0, 40)])
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
+    p.release()
+    p.settle()
+
+    # The last sink counts go out in the cycles just ahead of the compaction. The next ones
+    # queue behind it, to be taken as the move starts, or follow in the middle of the move.
+    for h in range(HEADS):
+        p.set_head(h, None, 48, 16)
+        p.resize(h, 400)
+    p.beats(0, 128, MODE_SPARSE, 0x9400)
+    p.wait_beats()
+    for h, sinks in enumerate((12, 0, 30, 2)):
+        p.set_head(h, sinks=sinks)
+    fixed = sink_compaction(p, visible=(0, 2, 3), others=[(3, 10, 24, 40), (1, 20, 5, 0)])
+    p.set_head(0, sinks=1)
+    p.set_head(1, sinks=20)
+    p.wait_cmds()
+    p.wait_writes(300)
+    p.set_head(2, sinks=5)
+    p.set_head(3, sinks=0)
+    p.settle()
+    p.status()
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
+    p.release()
+    p.settle()
+
+    # the sink counts taken during the move hold for the next compaction
+    for h in range(HEADS):
+        p.resize(h, 200)
+    p.beats(0, 64, MODE_TYPICAL, 0x9600)
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 2), others=[(12, 0, 30, 2)])
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
+    p.release()
+    p.settle()
+
+    # a reset in the middle of a segment clears every sink count
+    for h, sinks in enumerate((8, 16, 2, 32)):
+        p.set_head(h, sinks=sinks)
+    first = p.beat_count
+    p.beats(0, 200, MODE_TYPICAL, 0x9800)
+    p.wait_beat(first + 100)
+    p.reset(4)
+    p.wait_open()
+    full_setup(p, 256, 40, 16, base=0x38000, pool=300, seed=25)
+    p.beats(0, 64, MODE_TYPICAL, 0x9900)
+    p.wait_beats()
+    fixed = sink_compaction(p, others=[(8, 16, 2, 32)])
+    check_after_compaction(p, rng, 8)
+    for h in range(HEADS):
+        p.read_scores(h, range(36))
+    p.release()
+    p.end()
+    return p
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     programs = [case_workload(), case_accumulate(), case_interlock(), case_freelist(), case_reset(),
                 case_network(), case_commands(), case_conversion(), case_selection(),
-                case_histogram(), case_random(1), case_random(2)]
+                case_histogram(), case_random(1), case_random(2), case_sinks_workload(), case_sinks_limits(),
+                case_sinks_timing()]
     for program in programs:
         program.write()
-        print("%-12s %6d operations %6d survivors" % (program.name, len(program.lines), len(program.survivors)))
+        print("%-16s %6d operations %6d survivors" % (program.name, len(program.lines), len(program.survivors)))
 
 
 if __name__ == "__main__":
