@@ -140,19 +140,23 @@ Code    Name            Arguments
 0x9     ``LOOKUP``      h, generation (8:7), logical page (6:0)
 0xA     ``STATUS``      none
 0xB     ``READ_SCORE``  h, slot (10:0)
+0xC     ``SET_SINK``    h, sink count K (11:0), 0 to 2048
 ======  ==============  ================================================================
 
 Every command receives exactly one response, and responses leave in command
 order.  ``COMPACT`` and ``RELEASE`` also cause a report later, when their work
 ends (see `Reports`_).  Reports and responses share ``rsp_`` and may interleave.
 
-Configuration, budget, window and length
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Configuration, budget, window, length and sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset every head has B = 0, W = 0, L = 0, current generation 0 and no
-unreleased generation, and the pool base is 0.  A value above 2048 in
-``SET_BUDGET``, ``SET_WINDOW`` or ``SET_LENGTH`` is refused with ``BAD_ARG``
-and changes nothing.  Tokens at slots L and above are not valid: they are
+After reset every head has B = 0, W = 0, L = 0, K = 0, current generation 0
+and no unreleased generation, and the pool base is 0.  A value above 2048 in
+``SET_BUDGET``, ``SET_WINDOW``, ``SET_LENGTH`` or ``SET_SINK`` is refused with
+``BAD_ARG`` and changes nothing.  K is the head's count of attention-sink
+tokens: the first tokens of a sequence, which every later query attends to
+and which survive every compaction whatever their score (see
+`Compaction`_).  Tokens at slots L and above are not valid: they are
 scored, but never survive a compaction.
 
 Free list and pool
@@ -220,17 +224,23 @@ segment, which continues.
 
 Once accepted, every beat accepted before the command's first valid cycle is in
 the store before the first score is read.  Each head then selects its survivors
-from L, B and W as they stood when the command was accepted:
+from L, B, W and K as they stood when the command was accepted:
 
 - Slots ``max(0, L-W)`` to ``L-1`` form the recent window and always survive.
 - Slots 0 to ``L-W-1`` are the candidates; there are ``C = max(0, L-W)``.
-- If ``B >= C`` every candidate survives.  Otherwise each candidate's score is
+- The first ``K' = min(K, B, C)`` candidates, slots 0 to ``K'-1``, are the
+  sinks, and survive ahead of the selection.  The selection below then runs
+  on the other candidates, slots ``K'`` to ``C-1``, with the budget
+  ``B' = B - K'``; with K = 0 it runs on all candidates with B.
+- If ``B' >= C - K'`` every candidate survives.  Otherwise each selected
+  candidate's score is
   placed in a bin: bin 0 for a score of 0, else ``1 + 2p + b``, where p is the
   position of the score's leading one (0 to 23) and b the bit below it (0
   when p = 0).  There are 49 bins, and bin 2 is never used.  The threshold bin T is the highest bin for
-  which the candidates in bins T and above number at least B.  Every candidate
-  above bin T survives, and so do the first ``B - (number above T)``
-  candidates of bin T, in slot order.  With B = 0 no candidate survives.
+  which the selected candidates in bins T and above number at least B'.
+  Every selected candidate above bin T survives, and so do the first
+  ``B' - (number above T)`` selected candidates of bin T, in slot order.
+  With B' = 0 no selected candidate survives.
 
 The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
 order: the survivor with the j-th lowest old slot moves to new slot j, with its
@@ -311,7 +321,7 @@ Bits     Field
 Code    Status               Meaning
 ======  ===================  =================================================
 0       ``OK``
-1       ``BAD_OPCODE``       opcode 0xC to 0xF
+1       ``BAD_OPCODE``       opcode 0xD to 0xF
 2       ``BAD_ARG``          value above 2048
 3       ``NOT_RELEASED``     ``COMPACT`` with an unreleased generation
 4       ``NO_PAGES``         free list too short for ``MAP`` or ``COMPACT``
@@ -384,7 +394,7 @@ reset like any other state.  From the next cycle every ready output is low.
 Every state is then as after
 power-up reset: all ready outputs low from the first edge at which ``rst_n`` is
 sampled low until the block has left reset and cleared the score store and the
-page map valid bits (about 2,060 cycles), lengths, budgets, windows and pool base
+page map valid bits (about 2,060 cycles), lengths, budgets, windows, sink counts and pool base
 0, generations 0, free list empty, no move or walk running, the ``unmapped``
 flag clear.  No response or report is pending.  The block never accepts a
 transfer on any port while the logic behind it is in reset.
@@ -442,10 +452,11 @@ Port                   Dir    Width   Meaning
 ``ww_credit``          in     1       one word credit returned
 =====================  =====  ======  ==============================================
 
-Head commands on ``cfg_op``: 0 set budget, 1 set window, 2 set length (each
-with the value on ``cfg_data``), 3 start compaction, 4 read score (slot on
-``cfg_data`` 10:0).  The top sends a start or a read only when no beat is in
-the head's accumulator pipeline.  The head answers a start with
+Head commands on ``cfg_op``: 0 set budget, 1 set window, 2 set length, 5 set
+sink count (each with the value on ``cfg_data``, at most 2048), 3 start
+compaction, 4 read score (slot on ``cfg_data`` 10:0); 6 and 7 are not sent.
+The top sends a start or a read only when no beat is in the head's
+accumulator pipeline.  The head answers a start with
 ``sts_pass_done``, and with ``sts_move_done`` once it has sent all words of the
 move (at once when S = 0), and a read with ``sts_score_valid``.
 
@@ -454,3 +465,15 @@ or a word only while it holds a credit, and the top returns one when it has
 passed the request or word on.  The four words of a beat are sent in
 consecutive cycles, word 0 first.  The head accepts a read-response word in
 every cycle.  A word for a slot that is not waiting is dropped.
+
+Revisions
+---------
+
+=========  ====================================================================
+Release    Change
+=========  ====================================================================
+1.0 - 1.3  The commands 0x0 to 0xB and the head commands 0 to 4.
+1.4        ``SET_SINK`` (0xC) and head command 5: the first K' candidates of a
+           head survive every compaction ahead of the selection (attention-sink
+           tokens).  ``BAD_OPCODE`` now covers 0xD to 0xF.  No port changes.
+=========  ====================================================================
