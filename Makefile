@@ -36,7 +36,7 @@ $(TOP)/2_floorplan.odb $(TOP)/3_place.odb: private LAYOUT_DONT_USE_temuco_kvc +=
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
-.PHONY: handoff
+.PHONY: handoff layout-handoff
 .PHONY: head-synth head-floorplan head-place head-views head-early head-eqcheck head-picture
 .PHONY: top-synth top-floorplan top-place top-early top-picture
 .PHONY: head-cts head-grt head-route head-final top-cts top-grt top-route top-final final
@@ -225,7 +225,7 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 	mv $(HANDOFF)/*.log $(HANDOFF)/*.lib.spef $(BUILD)/handoff_logs/
 # the project's own constraints count port delays through the sign-off command's helper, so the
 # hand-off carries the stand-alone ones that handoff-sdc writes
-handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports
+layout-handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports
 
 # equivalence of the placed partition with its rtl
 head-eqcheck: $(HEAD)/3_place.odb
@@ -284,7 +284,7 @@ top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 	  --report $(TOP)/reports/congestion.rpt --out $(TOP)/congestion.png
 
 # testbench and design checks of the sign-off
-bench:
+bench: eco-rtl
 	$(SIGNOFF) run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
@@ -295,3 +295,4 @@ include scripts/gate_activity.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_reports.mk
 include formal/formal.mk
+include eco/eco.mk

@@ -154,9 +154,9 @@ After reset every head has B = 0, W = 0, L = 0, K = 0, current generation 0
 and no unreleased generation, and the pool base is 0.  A value above 2048 in
 ``SET_BUDGET``, ``SET_WINDOW``, ``SET_LENGTH`` or ``SET_SINK`` is refused with
 ``BAD_ARG`` and changes nothing.  K is the head's count of attention-sink
-tokens: the first tokens of a sequence, which every later query attends to
-and which survive every compaction whatever their score (see
-`Compaction`_).  Tokens at slots L and above are not valid: they are
+tokens, the first tokens of a sequence, which every later query attends to.
+Up to K of them survive each compaction whatever their score (see
+`Compaction`_), and a compaction leaves K as it is.  Tokens at slots L and above are not valid: they are
 scored, but never survive a compaction.
 
 Free list and pool
@@ -229,18 +229,19 @@ from L, B, W and K as they stood when the command was accepted:
 - Slots ``max(0, L-W)`` to ``L-1`` form the recent window and always survive.
 - Slots 0 to ``L-W-1`` are the candidates; there are ``C = max(0, L-W)``.
 - The first ``K' = min(K, B, C)`` candidates, slots 0 to ``K'-1``, are the
-  sinks, and survive ahead of the selection.  The selection below then runs
-  on the other candidates, slots ``K'`` to ``C-1``, with the budget
-  ``B' = B - K'``; with K = 0 it runs on all candidates with B.
-- If ``B' >= C - K'`` every candidate survives.  Otherwise each selected
-  candidate's score is
-  placed in a bin: bin 0 for a score of 0, else ``1 + 2p + b``, where p is the
-  position of the score's leading one (0 to 23) and b the bit below it (0
-  when p = 0).  There are 49 bins, and bin 2 is never used.  The threshold bin T is the highest bin for
-  which the selected candidates in bins T and above number at least B'.
-  Every selected candidate above bin T survives, and so do the first
-  ``B' - (number above T)`` selected candidates of bin T, in slot order.
-  With B' = 0 no selected candidate survives.
+  sinks, and survive ahead of the selection.  The other candidates, slots
+  ``K'`` to ``C-1``, are the remaining candidates, and the selection below
+  runs on them with the budget ``B' = B - K'``.  With K = 0 every candidate
+  is a remaining candidate and B' = B.
+- If ``B' >= C - K'`` every candidate survives.  Otherwise each remaining
+  candidate's score is placed in a bin: bin 0 for a score of 0, else
+  ``1 + 2p + b``, where p is the position of the score's leading one (0 to
+  23) and b the bit below it (0 when p = 0).  There are 49 bins, and bin 2 is
+  never used.  The threshold bin T is the highest bin for which the remaining
+  candidates in bins T and above number at least B'.  Every remaining
+  candidate above bin T survives, and so do the first ``B' - (number above
+  T)`` remaining candidates of bin T, in slot order.  With B' = 0 no remaining
+  candidate survives.
 
 The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
 order: the survivor with the j-th lowest old slot moves to new slot j, with its
@@ -473,7 +474,7 @@ Revisions
 Release    Change
 =========  ====================================================================
 1.0 - 1.3  The commands 0x0 to 0xB and the head commands 0 to 4.
-1.4        ``SET_SINK`` (0xC) and head command 5: the first K' candidates of a
-           head survive every compaction ahead of the selection (attention-sink
-           tokens).  ``BAD_OPCODE`` now covers 0xD to 0xF.  No port changes.
+1.4        ``SET_SINK`` (0xC) and head command 5: the first
+           ``K' = min(K, B, C)`` candidates of a head survive each compaction
+           ahead of the selection (attention-sink tokens).  ``BAD_OPCODE`` now covers 0xD to 0xF.  No port changes.
 =========  ====================================================================
