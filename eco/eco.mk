@@ -12,7 +12,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) SIGNOFF_DIR=$(SIGNOFF_DIR) 
 	HEAD_RTL="$(ECO_HEAD_RTL)" TOP_RTL="$(ECO_TOP_RTL)" \
 	-o $(ECO)/kvc_head/5_route.odb -o $(ECO)/temuco_kvc/5_route.odb
 
-.PHONY: eco eco-rtl eco-synth eco-layouts eco-checks eco-handoff eco-pictures eco-start
+.PHONY: eco eco-rtl eco-synth eco-layouts eco-checks eco-handoff eco-pictures eco-start eco-formal
 
 ifndef ECO_INNER
 
@@ -34,10 +34,11 @@ eco-synth: eco-rtl
 	$(ECO_MAKE) $(ECO)/kvc_head/synth/kvc_head.v $(ECO)/temuco_kvc/synth/temuco_kvc.v
 
 # libraries of each level for the patch's timing, both corners; the top times the patched partition
-# by its budget views, as the layout flow does
+# by its views, as the sign-off does, so that the repair does not chase the budget views' stricter
+# partition pins, which the port budget check judges on its own
 ECO_CORNER_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_2[12]*.lib*))
 ECO_LIBS_kvc_head = $(call ECO_CORNER_LIBS,$(1)) $(MACRO_LIBS_kvc_head)
-ECO_LIBS_temuco_kvc = $(call ECO_CORNER_LIBS,$(1)) $(MACRO_LIBS_temuco_kvc) $(ECO)/kvc_head/out/kvc_head_budget_$(2).lib
+ECO_LIBS_temuco_kvc = $(call ECO_CORNER_LIBS,$(1)) $(MACRO_LIBS_temuco_kvc) $(ECO)/kvc_head/out/kvc_head_$(2).lib
 ECO_FILL := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 ECO_SCRIPTS := eco/session.tcl eco/scan_map.tcl eco/scan_netlist.py eco/eco_route.tcl eco/eco_close.tcl \
 	tools/eco_netlist.tcl tools/eco_route.tcl tools/repair.tcl
@@ -47,13 +48,14 @@ eco_session = SPEED_GRADE=$(LAYOUT_GRADE) SLOW_LIBS="$(call ECO_LIBS_$(1),SS,slo
 	ECO_DB=$(3) ECO_OUT=$(4) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_DIR=$(ECO)/$(1) ECO_SCRIPTS=$(CURDIR)/eco \
 	ECO_NETLIST=$(ECO)/$(1)/scan.v ECO_NETLIST_TCL=$(CURDIR)/tools/eco_netlist.tcl ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl \
 	REPAIR_TOOL_TCL=$(CURDIR)/tools/repair.tcl FILL_MASTERS="$(ECO_FILL)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	DONT_USE="$(LAYOUT_DONT_USE_$(1))" \
 	$(ECO_SETTINGS_$(1)) $(PNR_SCRIPT) $(2) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
-# closing margins: the partition keeps the setup slack that its own flow kept, the top its flow's
-# margins, with the output margin measured on the flat design at the fast corner
+# closing margins: the partition keeps the setup slack that its own flow kept, the top 10 ps on the
+# sign-off's view, with the output margin measured on the flat design at the fast corner
 ECO_SETTINGS_kvc_head := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=4 \
 	HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L"
-ECO_SETTINGS_temuco_kvc = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=2 HOLD_INPUT_MARGIN=12 HOLD_OUTPUT_KEPT=5 \
+ECO_SETTINGS_temuco_kvc = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 HOLD_INPUT_MARGIN=12 HOLD_OUTPUT_KEPT=5 \
 	ECO_FLAT_MEAN=$(ECO)/temuco_kvc/flat_mean.txt \
 	HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
@@ -106,8 +108,16 @@ $(ECO)/kvc_head/out/final.def $(ECO)/kvc_head/out/kvc_head.lef: $(ECO)/kvc_head/
 $(ECO)/temuco_kvc/out/final.def: $(ECO)/temuco_kvc/5_route.odb $(ECO)/kvc_head/out/final.def
 	$(ECO_MAKE) $@
 
+# each level's [frozen] table from its start and patched layouts; the configurations include the
+# committed copy, which must match
+$(ECO)/%/frozen.toml: $(ECO)/%/out/final.def eco/frozen_except.py
+	python3 eco/frozen_except.py --start $(BUILD)/$*/out/final.def --final $< \
+	  --start-name build/$*/out/final.def --out $@
+	@diff -q $@ signoff/$*.frozen.toml > /dev/null || echo "signoff/$*.frozen.toml differs from this run's $@"
+
 # synthesis first, whose stamps leave the netlists alone unless their sources change
-eco-layouts: $(ECO)/kvc_head/out/kvc_head.lef $(ECO)/temuco_kvc/out/final.def
+eco-layouts: $(ECO)/kvc_head/out/kvc_head.lef $(ECO)/temuco_kvc/out/final.def $(ECO)/kvc_head/frozen.toml \
+	$(ECO)/temuco_kvc/frozen.toml
 eco: eco-start
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layouts
@@ -120,6 +130,10 @@ eco-handoff: eco
 handoff: eco-handoff
 eco-pictures: eco
 	$(ECO_MAKE) pictures
+
+# the interlock proof and its bad case on the patched RTL
+eco-formal: eco-rtl
+	$(MAKE) --no-print-directory formal formal-bad TOP_RTL="$(ECO_TOP_RTL)" FORMAL_RTL_ROOT=$(ECO)/rtl
 endif
 ifdef ECO_INNER
 handoff: layout-handoff

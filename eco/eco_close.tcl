@@ -44,11 +44,11 @@ foreach inst [$block getInsts] {
 if {$hold_worst < $::env(ECO_HOLD_MARGIN) || $setup_worst < $::env(ECO_SETUP_MARGIN)} {
   global_route -start_incremental
   source $::env(REPAIR_TOOL_TCL)
-  # the patch's new nets can span the die where one gate now serves several units: slew and load
-  # first, then setup with buffers allowed
-  repair_design
+  # setup with buffers allowed, for the patch's new nets that span the die where one gate now serves
+  # several units; cells stay where they are, which keeps the clock tree.  The router's design repair
+  # is left out: on the top it buffered 2,836 nets of the release's layout against coupling
   if {$setup_worst < $::env(ECO_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
   }
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_repair_options
