@@ -75,9 +75,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [files]
-synth = "build/kvc_head/out/synth.v"
-def = "build/kvc_head/out/final.def"
-gds = "build/kvc_head/out/final.gds"
+synth = "build/eco/kvc_head/out/synth.v"
+def = "build/eco/kvc_head/out/final.def"
+gds = "build/eco/kvc_head/out/final.gds"
+
+# the late change's cases, run by the same testbench; the bench's own list holds its twelve runs
+[[extra_bench]]
+top = "temuco_kvc_tb"
+files = ["tb/kvc_network.sv", "tb/temuco_kvc_tb.sv"]
+plusargs = ["+test=sinks_workload", "+test=sinks_limits", "+test=sinks_timing"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,5 +1,5 @@
 # kvc_head at the 1.15 GHz speed grade; the layout and GDS are those of every grade
-include = ["signoff/kvc_head.limits.toml", "signoff/kvc_head.common.toml"]
+include = ["signoff/kvc_head.limits.toml", "signoff/kvc_head.common.toml", "signoff/kvc_head.frozen.toml"]
 design = "designs/kvc_head.json"
 
 [[mode]]
