@@ -2,6 +2,7 @@
 .PHONY: formal formal-spaced formal-bad
 FORMAL := $(BUILD)/formal
 FORMAL_FAULT := tests/cases/interlock_fault_late_pause.patch
+FORMAL_RTL_ROOT ?= rtl
 formal_run = cd formal && sby -f -j 2 --prefix ../$(FORMAL)/interlock interlock.sby $(1)
 formal_passed = for task in $(1); do grep -q '^PASS' $(FORMAL)/interlock_$$task/status || exit 1; done
 
@@ -22,9 +23,9 @@ formal-spaced: $(FORMAL)/rtl.f
 formal-bad:
 	rm -rf $(FORMAL)/bad
 	mkdir -p $(FORMAL)/bad
-	cp -r rtl $(FORMAL)/bad/
+	cp -r $(FORMAL_RTL_ROOT) $(FORMAL)/bad/rtl
 	patch -s -d $(FORMAL)/bad -p1 < $(FORMAL_FAULT)
-	printf '%s\n' $(abspath $(addprefix $(FORMAL)/bad/,$(TOP_RTL))) > $(FORMAL)/bad/rtl.f
+	printf '%s\n' $(abspath $(patsubst $(FORMAL_RTL_ROOT)/%,$(FORMAL)/bad/rtl/%,$(TOP_RTL))) > $(FORMAL)/bad/rtl.f
 	@if $(call formal_run,bad) > $(CURDIR)/$(FORMAL)/bad.log; then \
 	  echo "the proof passed a weight port that closes late"; exit 1; fi
 	@grep -q '^FAIL' $(FORMAL)/interlock_bad/status

@@ -2,7 +2,7 @@ include tools/checks_tools.mk
 
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
-.PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad
+.PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -179,6 +179,19 @@ check-scan: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 	$(call scan_shift,$(CHECKS)/temuco_kvc.v,$(CHECKS)/scan.log); status=$$?; \
 	  grep -e FAIL -e ERROR -e 'scan shift' $(CHECKS)/scan.log | tail -12; exit $$status
 
+# the late change's cases and the commands case on the routed netlists of both levels
+SINK_CASES := sinks_workload sinks_limits sinks_timing commands
+check-sink-netlist: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(SIM_CELLS)/cells.stamp
+	mkdir -p $(CHECKS)/sinks
+	printf '%s\n' $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(SIM_CELLS)/*.v tb/macros/*.v \
+	  tb/kvc_network.sv tb/temuco_kvc_tb.sv > $(CHECKS)/sinks/netlist.f
+	status=0; for case in $(SINK_CASES); do \
+	  $(SIMULATE) $(SIM_NETLIST_ARGS) -f $(CHECKS)/sinks/netlist.f --top temuco_kvc_tb +test=$$case +period_ns=0.8695 \
+	    > $(CHECKS)/sinks/$$case.log 2>&1; \
+	  if tail -1 $(CHECKS)/sinks/$$case.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(CHECKS)/sinks/$$case.log; then \
+	    echo "$$case: BENCH PASS on the routed netlists"; else echo "$$case: failed"; tail -3 $(CHECKS)/sinks/$$case.log; status=1; fi; \
+	done; exit $$status
+
 # clock arrivals on the routed top by group at each corner, for the run records
 TOP_CLOCK_CORNERS := slow typical fast
 kit_corner_name = $(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))
@@ -190,7 +203,7 @@ top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock_report_$(co
 	cat $^
 
 checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan \
-	check-port-budgets
+	check-port-budgets check-sink-netlist
 
 # each check must fail on its bad input
 BAD := $(BUILD)/checks/bad
