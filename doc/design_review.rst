@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started,
 and again later: after the port budgets were set by interface and the top's
 flow was given the partition's budget view (R5), after the clock trees were
 planned again for power and hold (R6), and last when the 1.2 GHz speed grade
-was planned, before its first layout (R7).  Each fault below was
+was planned, before its first layout (R7), and last when the late change of
+release 1.4 and its ECO were planned, before the first ECO build (R8).  Each
+fault below was
 shown with a concrete failing case.  The table gives the case, its
 severity, the fix taken into the plan or the interface specification, and the
 test or run that covers it.  A test named ``test=NAME`` is a run of the
@@ -534,3 +536,73 @@ Findings
        at-speed test, as the plan states.  The top's budget view keeps its
        own figure of the period beside the constraints'.
      - run table, ``runs/speed-grade.rst``
+   * - R8-1
+     - In a trial ECO, sink count bits 11 to 1 were hung on a leaf named
+       ``clknet_leaf_*`` that lies behind the weight input's clock gate, so
+       they load only when a weight slice arrives with ``SET_SINK``, and reset
+       does not clear them.  ``test=sinks_workload`` on that netlist would
+       leave heads 2 and 3 with K = 0.  Timing, scan shift and the frozen
+       list do not show it.
+     - high
+     - A new free-running register takes the nearest leaf that buffers alone
+       lead back to the clock port; the ECO log names the clock gate or port
+       behind every new register's clock.
+     - ``eco_route.log`` (ECO-0002); ``make check-sink-netlist`` on the
+       routed netlists
+   * - R8-2
+     - The budget left after the sinks is a 12-bit ripple subtraction from
+       ``sinks_held``, whose gated clock arrives about 50 ps after the
+       capturing leaf: 37.5 ps short at 1.2 GHz before repair.
+     - medium
+     - The subtraction is registered in a free-running register the cycle
+       after the settings are held, at least 128 cycles before the search
+       reads it, and the routed ECO closes it by sizing.  It stays a
+       single-cycle path.
+     - sign-off timing at 1.2 GHz
+   * - R8-3
+     - The sink test on the slot classes, a subtraction from ``sinks_held``
+       in every pass cycle, missed 95 ps in the first trial, and the twelve
+       ``sinks_held`` flops load the settings gate's output.
+     - medium
+     - The sink test compares the group number and a lane mask instead of
+       subtracting (``lanes_before``); the settings gate keeps its size and
+       the new flops are listed as tree sinks.
+     - sign-off timing at 1.2 GHz, ``frozen``
+   * - R8-4
+     - New registers join a chain as a run behind one register of their
+       unit and clock, which can hop between leaves (hold on
+       ``search_budget[3]/SI`` -8.2 ps before repair) and makes 12 of the 88
+       chains 12 flops longer.
+     - low
+     - The routed ECO pads the hops; the chain table is traced from the
+       routed netlist, so the scan shift test follows the new lengths.
+       Ordering the runs by leaf is not done.
+     - ``make check-scan`` on the patched layouts
+   * - R8-5
+     - Taking ``min(K, B)`` in place of ``min(K, B, C)`` differs only where
+       C < min(K, B), and then B >= C, so every candidate survives: no port
+       can show a case where K' is capped by C rather than by B.
+     - note
+     - Kept; ``test=sinks_limits`` runs the cases with min(K, B) > C and
+       min(K, B) > L.
+     - ``test=sinks_limits``
+   * - R8-6
+     - The sink cases ran on RTL only, the bench's own list cannot take them
+       (twelve runs at most), and three corners were missing: L = 2048,
+       W = 0, B = 2047, K = 2048; K = B - 1; a refused ``COMPACT`` followed
+       by ``SET_SINK`` and an accepted one.
+     - medium
+     - The cases stand beside the bench as extra runs, which the sign-off's
+       coverage and mutants include, and ``make check-sink-netlist`` runs
+       them on the routed netlists.  The three corners are not yet in a
+       case.
+     - ``make check-sink-netlist``; listed as open in the README
+   * - R8-7
+     - The specification said that sinks survive every compaction whatever
+       their score, which is wrong for K > B; "selected candidates" read like
+       survivors; reset and ``COMPACT`` did not say what becomes of K.
+     - low
+     - Interface specification, Compaction: up to K sinks survive, the others
+       are the remaining candidates, a compaction leaves K, reset clears it.
+     - ``test=sinks_timing`` (reset with K set)
+

@@ -679,6 +679,95 @@ What it costs, and what to watch
   longer: every setup path has 17.9 to 36.2 ps more slack than at 1.2 GHz, and
   hold is the same.
 
+Late change of release 1.4
+--------------------------
+
+Release 1.4 keeps attention-sink tokens: the first ``K' = min(K, B, C)``
+candidates of a head survive each compaction ahead of the selection, which
+runs on the remaining candidates with the budget ``B - K'`` (interface
+specification, Compaction).  The change came after release 1.3 was signed
+off, and is closed as a functional ECO on release 1.3's routed databases at
+both grades: the floorplan, the partition's abstract and pins, the clock
+trees and every placed cell stay.
+
+Units that change
+~~~~~~~~~~~~~~~~~
+
+=====================  ==========================================================
+Unit                   Change
+=====================  ==========================================================
+``head_control``       12-bit sink count K, loaded by head command 5 and reset to
+                       0, with a plain enable so that no clock gate joins the tree
+``score_unit``         at the compaction's start, ``sinks_held = min(K, B)`` is
+                       held beside the budget, length and candidate count; the
+                       slot classes take the sink slots out of the candidates, so
+                       that they reach the compactor as sure survivors, like the
+                       window
+``score_histogram``    the threshold search starts from ``B - min(K, B)``, held
+                       in a free-running register from the held settings
+``command_decoder``    ``SET_SINK`` (0xC), refused above 2048 like the other set
+                       commands, sent as head command 5 with K on ``cfg_data``
+=====================  ==========================================================
+
+No other unit changes.  The compactor's survivor test keeps its form: a sink
+slot arrives marked as sure, so the test, the packing, the survivor count and
+the move treat it as a window slot.  The histogram's counters see only the
+remaining candidates, because the slot classes leave the sinks out.  The
+``keep all`` test stays ``B >= C``: where ``min(K, B) > C`` every candidate
+survives anyway, so ``min(K, B)`` can stand for ``K'`` in every unit.  The
+top's page count for ``NO_PAGES`` does not depend on K.
+
+The head's sink test compares the group number with the held count's upper
+bits and a lane mask with its lower bits, since a subtraction in the pass's
+issue path missed 1.2 GHz by 95 ps in a trial.  The budget left after the
+sinks is a 12-bit subtraction that is registered once the settings are held
+and read at least 128 cycles later; it is timed as a single-cycle path.
+
+The ECO
+~~~~~~~
+
+The change is a patch on a copy of the frozen RTL (``eco/``), and make runs
+it in stages, each with its own database, on each level in turn:
+
+#. Release 1.3's routed databases are rebuilt from the frozen RTL and flow,
+   which equal those of commit e84fe28, and are held to run R40's DEF
+   checksums.
+#. The patched RTL is synthesized with the release's script and settings.
+#. The new netlist takes the routed database's scan: every register keeps its
+   name, cell and chain place, clock gates keep their cells, scan outputs
+   their chain ends.  New registers join a chain as a run behind a register
+   of the same unit and clock, so the 88 chains and the scan ports stay and
+   every register stays on a chain.
+#. The router's netlist update takes in the changed cones and sweeps the
+   logic that they replace.  Every start cell is held; the fillers make room.
+   New free-running registers hang on the nearest existing leaf of the clock
+   tree, new registers behind a clock gate on that gate's output.  The changed
+   nets are routed incrementally.
+#. The routed ECO extracts, mends slew and setup, pads hold with delay cells,
+   places only the new and resized cells, routes only their nets and puts the
+   fillers back.
+#. The release's recipes finish the level, merge its GDS and write its
+   views; the top's ECO reads the patched partition's views.
+
+The routed ECO keeps 15 ps of setup in the partition, as the partition's own
+flow did, and 10 ps at the top, where it times the patched partition by its
+sign-off views rather than the budget views: those read the partition's scan
+inputs up to 25 ps short on release 1.3's own layout, a miss that the port
+budget check does not see, and a repair would chase it across the top.  The
+repair keeps every cell where it stands, and so the clock tree, and uses
+only the cells that the layout flow may use.  The top's outputs ask for more hold by the gap
+between the flat design's mean clock arrival and the top's own at the fast
+corner, measured on the patched layouts (a flat session of both netlists
+after the top's incremental route), plus 5 ps kept.  The stage stops if
+either mean cannot be measured.  The release used a fixed 50 ps, read off
+run R39.
+
+Each configuration's ``[frozen]`` table holds the ports, pins, pin order,
+outline, clock tree and placement of the start database.  Its exceptions are
+the new registers (new sinks of the tree), the cells that the patch removes,
+the cells that the routed ECO resizes or adds, and the fillers, which are
+taken out and placed again around the new cells.
+
 Reset
 -----
 
