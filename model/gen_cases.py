@@ -956,9 +956,28 @@ def case_random(seed):
     return p
 
 
+# a tie at the threshold bin
+def threshold_tie(head):
+    candidates = max(0, head.length - head.window)
+    fixed = min(head.sinks, head.budget, candidates)
+    budget = head.budget - fixed
+    if budget == 0 or budget >= candidates - fixed:
+        return False
+    counts = [0] * BINS
+    for slot in range(fixed, candidates):
+        counts[score_bin(head.score[slot])] += 1
+    threshold = BINS - 1
+    above = 0
+    while above + counts[threshold] < budget:
+        above += counts[threshold]
+        threshold -= 1
+    return counts[threshold] > budget - above
+
+
 # Each head named in visible must keep other survivors than it would with no sinks, and each
 # set of sink counts in others must change some head's survivors, so that the case tells them apart.
-def sink_compaction(p, visible=(), others=(), flags=0):
+# Each head named in ties must break a tie at its threshold bin.
+def sink_compaction(p, visible=(), others=(), flags=0, ties=()):
     def survivors(counts):
         return [select_survivors(head.score, head.length, head.budget, head.window, count)
                 for head, count in zip(p.kvc.heads, counts)]
@@ -972,6 +991,9 @@ def sink_compaction(p, visible=(), others=(), flags=0):
     for other in others:
         if survivors(other) == kept:
             raise SystemExit("%s: sink counts %s keep the same survivors as %s" % (p.name, other, counts))
+    for h in ties:
+        if not threshold_tie(p.kvc.heads[h]):
+            raise SystemExit("%s: head %d has no tie at its threshold bin" % (p.name, h))
     fixed = [min(head.sinks, head.budget, max(0, head.length - head.window)) for head in p.kvc.heads]
     if (p.compact(flags) >> 56) & 0xF != OK:
         raise SystemExit("%s: compaction refused" % p.name)
@@ -1068,6 +1090,25 @@ def case_sinks_limits():
     for h in range(HEADS):
         p.read_scores(h, range(32))
     p.release()
+    p.settle()
+
+    # Head 0 keeps slots 0 to 2046 as sinks and drops slot 2047, the highest score. Heads 1
+    # to 3 have K = B - 1 and keep the first of a tie in their top bin; K - 1 keeps others.
+    for h, (length, budget, window, sinks) in enumerate([(2048, 2047, 0, 2048), (300, 31, 20, 30),
+                                                         (200, 9, 0, 8), (64, 17, 8, 16)]):
+        p.set_head(h, None, budget, window, sinks)
+        p.resize(h, length)
+    p.beats(0, 128, MODE_COARSE, 0x8C00)
+    p.beats(0, 64, MODE_COARSE, 0x8D00, stride=2)
+    # slot 2047 of head 0
+    p.table_beat(127, [high if lane == 15 else 0 for lane in range(64)])
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 2, 3), others=[(2048, 29, 7, 15)], ties=(1, 2, 3))
+    check_after_compaction(p, rng, 8)
+    p.read_scores(0, range(2040, 2048))
+    for h in range(1, HEADS):
+        p.read_scores(h, range(fixed[h] + 4))
+    p.release()
     p.end()
     return p
 
@@ -1143,6 +1184,51 @@ def case_sinks_timing():
     check_after_compaction(p, rng, 8)
     for h in range(HEADS):
         p.read_scores(h, range(36))
+
+    # refused, unreleased generation
+    for h, sinks in enumerate((6, 30, 3, 17)):
+        p.set_head(h, sinks=sinks)
+        p.resize(h, 160)
+    p.wait_cmds()
+    p.beats(0, 40, MODE_TYPICAL, 0x9A00)
+    p.wait_last_beat(1)
+    if (p.compact() >> 56) & 0xF != NOT_RELEASED:
+        raise SystemExit("sinks_timing: the compaction before the release was not refused")
+    p.beat(3, MODE_CONSTANT, 0x3C00, concurrent=True)
+    # new counts, the first queued behind the refusal
+    p.cmd(command_word(SET_SINK, 0, 25), FLAG_QUEUED)
+    for h, sinks in ((1, 9), (2, 12), (3, 36)):
+        p.set_head(h, sinks=sinks)
+    p.release()
+    p.beats(0, 40, MODE_TYPICAL, 0x9A80)
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 2, 3), others=[(6, 30, 3, 17)])
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
+    p.release()
+    p.settle()
+
+    # refused, short of pages
+    for h, sinks in enumerate((4, 0, 33, 9)):
+        p.set_head(h, sinks=sinks)
+        p.resize(h, 220)
+    needed = sum(pages_for(min(head.length, head.budget + head.window)) for head in p.kvc.heads)
+    spare = len(p.kvc.free) - needed + 1
+    # pages past the length
+    for i in range(spare):
+        p.map_pages(i % HEADS, [PAGES - 1 - i // HEADS])
+    p.beats(0, 56, MODE_SPARSE, 0x9B00)
+    p.wait_beats()
+    if (p.compact() >> 56) & 0xF != NO_PAGES:
+        raise SystemExit("sinks_timing: the compaction short of pages was not refused")
+    # new counts around the pages pushed
+    p.cmd(command_word(SET_SINK, 1, 14), FLAG_QUEUED)
+    p.free_push(300, 301)
+    for h, sinks in ((0, 19), (2, 5), (3, 28)):
+        p.set_head(h, sinks=sinks)
+    fixed = sink_compaction(p, visible=(0, 1, 2, 3), others=[(4, 0, 33, 9)])
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
     p.release()
     p.end()
     return p
