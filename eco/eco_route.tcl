@@ -93,15 +93,59 @@ dict for {name record} $start {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 utl::info ECO 1 "patch: $added cells added, $removed removed, $moved start cells moved, [llength $new_flops] new registers"
+
+# the unit of a new cell: that of the first registers that it feeds, or its own for a register
+proc register_unit {name} {
+  set path [split [lindex [split $name "\$"] 0] .]
+  if {[llength $path] < 2} { return "top" }
+  return [join [lrange $path 0 end-1] .]
+}
+
+proc unit_of {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return [register_unit [string map [list "\\" ""] [$inst getName]]]
+  }
+  set seen [dict create]
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    set units {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {[dict exists $seen [$other getName]] || ![$load isInputSignal]} continue
+          dict set seen [$other getName] 1
+          if {[[$other getMaster] isSequential] || [[$other getMaster] isBlock]} {
+            set name [string map [list "\\" ""] [$other getName]]
+            lappend units [register_unit $name]
+          } else {
+            lappend next $other
+          }
+        }
+        foreach bterm [[$iterm getNet] getBTerms] { lappend units "ports" }
+      }
+    }
+    if {[llength $units]} { return [lindex [lsort -unique $units] 0] }
+    set front $next
+  }
+  return "none"
+}
+
 set out [open $::env(ECO_DIR)/patch_cells.txt w]
 foreach inst [lsort [lmap inst [$block getInsts] {$inst getName}]] {
   if {![dict exists $start $inst]} {
     set cell [$block findInst $inst]
-    puts $out "added\t$inst\t[[$cell getMaster] getName]"
+    set master [[$cell getMaster] getName]
+    if {[string match "FILLER*" $master] || [string match "DECAP*" $master]} continue
+    puts $out "added\t$inst\t$master\t[unit_of $cell]"
   }
 }
 dict for {name record} $start {
-  if {[$block findInst $name] eq "NULL"} { puts $out "removed\t$name\t[lindex $record 0]" }
+  set master [lindex $record 0]
+  if {[string match "FILLER*" $master] || [string match "DECAP*" $master]} continue
+  if {[$block findInst $name] eq "NULL"} { puts $out "removed\t$name\t$master" }
 }
 close $out
 
