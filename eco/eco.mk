@@ -7,10 +7,13 @@ ECO_HEAD_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(HEAD_RTL))
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
 
 # the same recipes in a second build folder: synthesis of the patched RTL, the finishing stage and
-# views of the patched layouts, the checks and the hand-off; the routed stage comes from below
+# views of the patched layouts, the checks and the hand-off; the routed stage comes from below, and
+# the floorplan and placement are the start's, which the patch keeps
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) SIGNOFF_DIR=$(SIGNOFF_DIR) ECO_INNER=1 \
 	HEAD_RTL="$(ECO_HEAD_RTL)" TOP_RTL="$(ECO_TOP_RTL)" \
-	-o $(ECO)/kvc_head/5_route.odb -o $(ECO)/temuco_kvc/5_route.odb
+	-o $(ECO)/kvc_head/5_route.odb -o $(ECO)/temuco_kvc/5_route.odb \
+	-o $(ECO)/kvc_head/2_floorplan.odb -o $(ECO)/temuco_kvc/2_floorplan.odb \
+	-o $(ECO)/kvc_head/3_place.odb -o $(ECO)/temuco_kvc/3_place.odb
 
 .PHONY: eco eco-rtl eco-synth eco-layouts eco-checks eco-handoff eco-pictures eco-start eco-formal
 
@@ -76,6 +79,7 @@ $(ECO)/$(1)/5_route.odb: $(ECO)/$(1)/eco_route.odb
 	$$(call eco_session,$(1),eco/eco_close.tcl,$$<,$$@,$(ECO)/$(1)/eco_close.log)
 	grep 'ECO-002' $(ECO)/$(1)/eco_close.log
 	cp $(2)/5_route.sdc $(2)/floorplan.mk $(2)/floorplan.tcl $(2)/floorplan.json $(ECO)/$(1)/
+	cp $(2)/2_floorplan.odb $(2)/2_floorplan.def $(2)/3_place.odb $(2)/3_place.def $(ECO)/$(1)/
 	cp $(ECO)/$(1)/synth/$(1).v $(ECO)/$(1)/1_2_yosys.v
 	echo 'source $(CURDIR)/constraints/$(1).sdc' > $(ECO)/$(1)/1_2_yosys.sdc
 	rm -f $(ECO)/$(1)/6_final.odb
@@ -129,7 +133,9 @@ eco-handoff: eco
 	$(ECO_MAKE) layout-handoff
 handoff: eco-handoff
 eco-pictures: eco
-	$(ECO_MAKE) pictures
+	$(call picture,$(ECO)/kvc_head/out/final.def,$(MACRO_LEFS_kvc_head),$(ECO)/kvc_head/route.png,0.3)
+	PICTURE_CLOCK=1 $(call picture,$(ECO)/kvc_head/out/final.def,$(MACRO_LEFS_kvc_head),$(ECO)/kvc_head/clock.png)
+	$(call picture,$(ECO)/temuco_kvc/out/final.def,$(MACRO_LEFS_temuco_kvc) $(ECO)/kvc_head/out/kvc_head.lef,$(ECO)/temuco_kvc/route.png,0.6)
 
 # the interlock proof and its bad case on the patched RTL
 eco-formal: eco-rtl
