@@ -5,8 +5,32 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.3 (run R40) unless it says
+measured on the final layouts of release 1.4 (run R42) unless it says
 otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
+
+Release 1.4
+-----------
+
+Release 1.4 adds attention-sink tokens (interface specification, Commands
+and Compaction, revision 1.4): the command ``SET_SINK`` (0xC) sets a head's
+sink count K, and the first ``min(K, B, C)`` candidates of that head survive
+each compaction ahead of the selection.  ``BAD_OPCODE`` now answers 0xD to
+0xF only.  The engine's command encoder must know the new opcode; with K = 0
+the block behaves exactly as release 1.3.
+
+The change was made as an ECO on release 1.3's routed layouts.  The outline,
+pins, pin order, partition abstract (LEF), clock trees, power grid and every
+placed cell but those listed in the sign-off's frozen tables are those of
+release 1.3, so the floorplan and the block's abstract need no new review.
+The chip team must re-read:
+
+- the timing views (Liberty) of ``temuco_kvc`` at every corner, and those of
+  ``kvc_head`` if it is timed at its own level, since the patched paths,
+  the repaired cells and the port slacks moved;
+- the routed netlists of both levels, which hold the new registers and the
+  patch's cells, and the 88 scan chains, 12 of which grew by 12 flops;
+- the SPEF of both levels and the stand-alone constraints of the hand-off;
+- the GDS of both levels.
 
 Outline and pins
 ----------------
@@ -90,7 +114,7 @@ Scan and reset
 --------------
 
 ``scan_en`` is the test enable of every clock gate, held low in function.
-The 88 scan chains (``scan_in`` and ``scan_out`` 0 to 87) hold 508 to 526
+The 88 scan chains (``scan_in`` and ``scan_out`` 0 to 87) hold 508 to 538
 flip-flops each and shift at 100 MHz.  Chains 0 to 63 run through the
 partitions, 16 each, and 64 to 87 through the top.  ``rst_n`` is synchronous
 and active low, and must be held low for at least 4 cycles.  After reset the

@@ -531,6 +531,94 @@ decided something.
      - 0
      - 5,519.1 um2 (partition), 7,303.1 um2 (top)
      - this table
+   * - E1
+     - uncommitted, 5c2abf6
+     - kvc_head, ECO trial
+     - patch on R40's layout: K' taken whole at the compaction's start
+     - -454.5 (ECO session)
+     - n/r
+     - +4.7
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E2
+     - uncommitted, 5c2abf6
+     - kvc_head, ECO trial
+     - min(K, B) held; sink test by subtraction
+     - -95.0 (ECO session)
+     - n/r
+     - +0.5
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E3
+     - uncommitted, 5c2abf6
+     - kvc_head, ECO trial
+     - sink test by group and lane mask
+     - -88.0 (ECO session)
+     - n/r
+     - +1.6
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E4
+     - uncommitted, 5c2abf6
+     - kvc_head, ECO trial
+     - budget after the sinks registered
+     - -137.5 (ECO session)
+     - n/r
+     - -62.0
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E5
+     - uncommitted, 5c2abf6
+     - kvc_head, ECO trial
+     - new free-running registers on the nearest leaf; routed ECO
+     - +14.5 (ECO session)
+     - n/r
+     - +4.4
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E6
+     - 5c2abf6
+     - both levels, ECO
+     - make eco: leaves traced to the clock port; top's output margin
+     - +14.9 partition, -30.2 top (ECO session)
+     - n/r
+     - +5.0, -51.9
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E7
+     - 5c2abf6 + closing changes
+     - both levels, ECO
+     - flow's cell list, top on sign-off views, design repair
+     - +2.0 partition, +11.2 top (ECO session)
+     - n/r
+     - +4.4, +2.5
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - E8
+     - 30ba80c
+     - both levels, ECO
+     - no design repair; sign-off at 1.2 GHz of frozen, slack and electrical
+     - +20.9 partition (sign-off, 1.2 GHz); +15.0 top (ECO session)
+     - 0
+     - +6.9, +3.1
+     - 0
+     - 0
+     - not kept
+     - `late-change.rst`_
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -569,3 +657,4 @@ decided something.
 .. _port-budgets.rst: port-budgets.rst
 .. _clock-power.rst: clock-power.rst
 .. _speed-grade.rst: speed-grade.rst
+.. _late-change.rst: late-change.rst

@@ -64,3 +64,9 @@ coverage, mutants and gate-level simulation at both levels: bench 15 of 15,
 gate-level simulation 24 of 24 at each level, and the mutants check lists
 only survivors 22 and 96 in ``kvc_head`` and 16 at the top.  The bench's run
 time grew from about 20 s to 22 s with the new case.
+
+Release 1.4 (the late change's RTL, with its three sink cases as extra runs)
+drew the same mutants but for one place: the partition's staging word-count
+survivor is now number 23, with 96 beside it, and the top's is still 16.  The
+partition's check gave 95% in control logic and the top's 96.7% over all
+modules and 100% in control logic (run R43).
