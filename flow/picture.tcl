@@ -31,6 +31,25 @@ proc draw {} {
       gui::set_display_controls "Nets/$kind" visible false
     }
   }
+  # the cells that a late change added, listed one name a line, highlighted over the layout
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Nets/*" visible false
+    set names [open $::env(PICTURE_HIGHLIGHT)]
+    set count 0
+    foreach name [split [read $names] "\n"] {
+      if {$name eq ""} { continue }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "picture: no cell $name in the layout"
+      }
+      gui::highlight_inst $name 0
+      incr count
+    }
+    close $names
+    puts "picture: $count cells highlighted"
+  }
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show draw false
