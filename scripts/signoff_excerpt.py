@@ -46,6 +46,14 @@ def main():
             for folder in sorted(run_folders, key=len, reverse=True):
                 text = text.replace(folder, shown_folder)
             print(f"  {name:10} {item['name']}: {text}")
+        # the check's own figures and notes, such as the frozen check's counts of changed cells
+        for figure, entry in checks[name].get("figures", {}).items():
+            value = entry.get("value") if isinstance(entry, dict) else entry
+            print(f"  {name:10} figure {figure}: {value}")
+        for note in checks[name].get("notes", []):
+            for folder in sorted(run_folders, key=len, reverse=True):
+                note = note.replace(folder, shown_folder)
+            print(f"  {name:10} note: {note}")
 
 
 if __name__ == "__main__":
