@@ -594,9 +594,13 @@ Findings
      - medium
      - The cases stand beside the bench as extra runs, which the sign-off's
        coverage and mutants include, and ``make check-sink-netlist`` runs
-       them on the routed netlists.  The three corners are not yet in a
-       case.
-     - ``make check-sink-netlist``; listed as open in the README
+       them on the routed netlists.  The three corners were then added:
+       ``sinks_limits`` holds L = 2048, W = 0, B = 2047, K = 2048 and
+       K = B - 1, ``sinks_timing`` the refused ``COMPACT`` (``NOT_RELEASED``
+       and ``NO_PAGES``), ``SET_SINK`` and an accepted one; each case fails
+       on release 1.3's RTL.  The bench and gate-level checks of the
+       sign-off still do not run them (listed as open in the README).
+     - ``test=sinks_limits``, ``test=sinks_timing``; ``make check-sink-netlist``
    * - R8-7
      - The specification said that sinks survive every compaction whatever
        their score, which is wrong for K > B; "selected candidates" read like
