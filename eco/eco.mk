@@ -139,7 +139,7 @@ eco-pictures: eco
 	awk -F'\t' '$$1 == "added" {print $$2}' $(ECO)/kvc_head/patch_cells.txt > $(ECO)/kvc_head/added.txt
 	PICTURE_HIGHLIGHT=$(ECO)/kvc_head/added.txt $(call picture,$(ECO)/kvc_head/out/final.def,$(MACRO_LEFS_kvc_head),$(ECO)/kvc_head/eco.png)
 	awk -F'\t' '$$1 == "added" {print $$2}' $(ECO)/temuco_kvc/patch_cells.txt > $(ECO)/temuco_kvc/added.txt
-	PICTURE_HIGHLIGHT=$(ECO)/temuco_kvc/added.txt $(call picture,$(ECO)/temuco_kvc/out/final.def,$(MACRO_LEFS_temuco_kvc) $(ECO)/kvc_head/out/kvc_head.lef,$(ECO)/temuco_kvc/eco.png,0.3)
+	PICTURE_HIGHLIGHT=$(ECO)/temuco_kvc/added.txt PICTURE_MARGIN=30 $(call picture,$(ECO)/temuco_kvc/out/final.def,$(MACRO_LEFS_temuco_kvc) $(ECO)/kvc_head/out/kvc_head.lef,$(ECO)/temuco_kvc/eco.png,0.08)
 
 # the interlock proof and its bad case on the patched RTL
 eco-formal: eco-rtl

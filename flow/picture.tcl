@@ -50,6 +50,34 @@ proc draw {} {
     close $names
     puts "picture: $count cells highlighted"
   }
+  # only the cells' neighbourhood, PICTURE_MARGIN um round the box that holds them
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && [info exists ::env(PICTURE_MARGIN)]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set box {}
+    set names [open $::env(PICTURE_HIGHLIGHT)]
+    foreach name [split [read $names] "\n"] {
+      if {$name eq ""} { continue }
+      set cell [[$block findInst $name] getBBox]
+      set edges [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      if {$box eq {}} {
+        set box $edges
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+                      [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+      }
+    }
+    close $names
+    set unit [$block getDbUnitsPerMicron]
+    set margin [expr {$::env(PICTURE_MARGIN) * $unit}]
+    set area [list [expr {max([$die xMin], [lindex $box 0] - $margin) / double($unit)}] \
+                   [expr {max([$die yMin], [lindex $box 1] - $margin) / double($unit)}] \
+                   [expr {min([$die xMax], [lindex $box 2] + $margin) / double($unit)}] \
+                   [expr {min([$die yMax], [lindex $box 3] + $margin) / double($unit)}]]
+    puts "picture: area $area"
+    save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+    return
+  }
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show draw false
