@@ -16,7 +16,7 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 # the sign-off run of the top: the figures are resolved on its extraction, so that they count from the
 # register that it counts from, and its record of slacks, from the run of the same grade, is what the
 # hand-off must reproduce
-SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/temuco_kvc
+SIGNOFF_TOP_DIR ?= $(SIGNOFF_DIR)/temuco_kvc
 HANDOFF_SDC_SPEFS := $(foreach kit,SS TT FF,$(SIGNOFF_TOP_DIR)/parasitics/$(kit).spef)
 signoff_spef = $(SIGNOFF_TOP_DIR)/parasitics/$(call handoff_kit,$(1)).spef
 signoff_record = $(SIGNOFF_TOP_DIR)$(if $(filter 1g2,$(call grade_of,$(1))),_1g2)/timing/$(call handoff_mode,$(1))/$(call handoff_kit,$(call handoff_corner,$(1)))/sta.tsv
