@@ -2,60 +2,60 @@ name,figure,value
 kvc_head,bench_cycles,31280
 kvc_head,bench_move_beats_per_cycle,0.442
 kvc_head,bench_scores_per_cycle,64
-kvc_head,cell_area_um2,5576.37
+kvc_head,cell_area_um2,5605.97
 kvc_head,core_area_um2,18106.6
 kvc_head,die_area_um2,18198.8
 kvc_head,excepted_endpoints,0
 kvc_head,exceptions,1
-kvc_head,hold_slack_ns,0.009129
+kvc_head,hold_slack_ns,0.006866
 kvc_head,period_ns,0.8695
-kvc_head,power_mw,42.0165
-kvc_head,setup_slack_ns,0.052987
-kvc_head,synth_cells,27986
-kvc_head,timed_endpoints,45239
-kvc_head,wire_length_um,297844
+kvc_head,power_mw,42.0836
+kvc_head,setup_slack_ns,0.052064
+kvc_head,synth_cells,28302
+kvc_head,timed_endpoints,45419
+kvc_head,wire_length_um,299377
 kvc_head_1g2,bench_cycles,31280
 kvc_head_1g2,bench_move_beats_per_cycle,0.442
 kvc_head_1g2,bench_scores_per_cycle,64
-kvc_head_1g2,cell_area_um2,5576.37
+kvc_head_1g2,cell_area_um2,5605.97
 kvc_head_1g2,core_area_um2,18106.6
 kvc_head_1g2,die_area_um2,18198.8
 kvc_head_1g2,excepted_endpoints,0
 kvc_head_1g2,exceptions,1
-kvc_head_1g2,hold_slack_ns,0.009129
+kvc_head_1g2,hold_slack_ns,0.006866
 kvc_head_1g2,period_ns,0.8333
-kvc_head_1g2,power_mw,43.7847
-kvc_head_1g2,setup_slack_ns,0.020372
-kvc_head_1g2,synth_cells,27986
-kvc_head_1g2,timed_endpoints,45239
-kvc_head_1g2,wire_length_um,297844
+kvc_head_1g2,power_mw,43.8547
+kvc_head_1g2,setup_slack_ns,0.020886
+kvc_head_1g2,synth_cells,28302
+kvc_head_1g2,timed_endpoints,45419
+kvc_head_1g2,wire_length_um,299377
 temuco_kvc,bench_cycles,31280
 temuco_kvc,bench_move_beats_per_cycle,0.442
 temuco_kvc,bench_scores_per_cycle,64
-temuco_kvc,cell_area_um2,7218.19
+temuco_kvc,cell_area_um2,7218.31
 temuco_kvc,core_area_um2,109480
 temuco_kvc,die_area_um2,109688
 temuco_kvc,excepted_endpoints,0
 temuco_kvc,exceptions,1
-temuco_kvc,hold_slack_ns,0.004255
+temuco_kvc,hold_slack_ns,0.004266
 temuco_kvc,period_ns,0.8695
-temuco_kvc,power_mw,192.291
-temuco_kvc,setup_slack_ns,0.031963
-temuco_kvc,synth_cells,27719
+temuco_kvc,power_mw,192.561
+temuco_kvc,setup_slack_ns,0.034422
+temuco_kvc,synth_cells,27714
 temuco_kvc,timed_endpoints,66792
-temuco_kvc,wire_length_um,890381
+temuco_kvc,wire_length_um,890943
 temuco_kvc_1g2,bench_cycles,31280
 temuco_kvc_1g2,bench_move_beats_per_cycle,0.442
 temuco_kvc_1g2,bench_scores_per_cycle,64
-temuco_kvc_1g2,cell_area_um2,7218.19
+temuco_kvc_1g2,cell_area_um2,7218.31
 temuco_kvc_1g2,core_area_um2,109480
 temuco_kvc_1g2,die_area_um2,109688
 temuco_kvc_1g2,excepted_endpoints,0
 temuco_kvc_1g2,exceptions,1
-temuco_kvc_1g2,hold_slack_ns,0.004255
+temuco_kvc_1g2,hold_slack_ns,0.004266
 temuco_kvc_1g2,period_ns,0.8333
-temuco_kvc_1g2,power_mw,200.396
-temuco_kvc_1g2,setup_slack_ns,0.014063
-temuco_kvc_1g2,synth_cells,27719
+temuco_kvc_1g2,power_mw,200.677
+temuco_kvc_1g2,setup_slack_ns,0.016522
+temuco_kvc_1g2,synth_cells,27714
 temuco_kvc_1g2,timed_endpoints,66792
-temuco_kvc_1g2,wire_length_um,890381
+temuco_kvc_1g2,wire_length_um,890943
