@@ -619,6 +619,28 @@ decided something.
      - 0
      - not kept
      - `late-change.rst`_
+   * - R42
+     - 0635b95
+     - both levels, release 1.4 candidate
+     - make signoff from a clean checkout: the ECO from its start, R40's start databases; ``kvc_head`` at 1.15 GHz failed coverage and mutants (the sink cases' extra runs lacked the top's RTL around the partition, fixed in f8ea69a); ``temuco_kvc`` passed all but levels; stopped
+     - +52.1 partition, +34.4 top (1.15 GHz)
+     - 0
+     - +6.9 partition, +4.3 top
+     - not judged
+     - 0
+     - not kept
+     - `late-change.rst`_
+   * - R43
+     - a18d733, 7349afa
+     - both levels, release 1.4
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout of a18d733: R40's start databases (checksums equal), the ECO from its start, whole sign-off of four configurations: PASS, ``frozen`` among the passed checks, recorded; own checks at both grades; make handoff stopped on the sign-off's extraction, then completed with the checkout moved to 7349afa
+     - +20.9 partition, +16.5 top (1.2 GHz); +52.1, +34.4 (1.15 GHz); flat +9.8, +27.7
+     - 0
+     - +6.9 partition, +4.3 top; flat +5.3
+     - not judged
+     - 0
+     - 5,606.0 um2 (partition), 7,218.3 um2 (top)
+     - `late-change.rst`_, `temuco_kvc-signoff.txt`_
    * - T1
      - 2f4cb56
      - both levels, new tests

@@ -65,8 +65,28 @@ gate-level simulation 24 of 24 at each level, and the mutants check lists
 only survivors 22 and 96 in ``kvc_head`` and 16 at the top.  The bench's run
 time grew from about 20 s to 22 s with the new case.
 
-Release 1.4 (the late change's RTL, with its three sink cases as extra runs)
-drew the same mutants but for one place: the partition's staging word-count
-survivor is now number 23, with 96 beside it, and the top's is still 16.  The
-partition's check gave 95% in control logic and the top's 96.7% over all
-modules and 100% in control logic (run R43).
+Release 1.4
+-----------
+
+The late change's RTL moves the draw: the patch adds and edits expressions,
+and the draw follows each expression's text.  In ``kvc_head`` at 1.15 GHz
+(run R43) the check caught 28 of 30 over all modules (93.3%, at least 85%)
+and 18 of 20 in control logic (90%, at least 70%), with four survivors; a run
+of the same check on the same RTL from another build folder drew the same
+mutants and the same survivors.  Survivor 23 is survivor 22 above, renumbered,
+and survivor 96 is unchanged.  The two new ones cannot be seen at any port
+either:
+
+- Survivor 18 (``staging_buffer.sv:149``, bit 1 of ``word_credits`` held at 1
+  in ``word_credits >= 4'd4``): the comparison with 4 reads only bits 2 and 3
+  of a four-bit count, so forcing bit 1 gives a value below 4 exactly when
+  the count is below 4.
+- Survivor 94 (``staging_buffer.sv:47``, the clear of slot 60's word count
+  losing its priority over a fill of the same slot in the same cycle): a
+  fill is taken only for a slot inside the window
+  (``rw_slot - base_slot < occupancy``), and a slot is issued only at
+  ``base_slot + occupancy`` while the window is not full (``kv_mover``
+  issues only with ``!window_full``), so an issue and a fill never name the
+  same slot in one cycle, and the clear always wins alone.
+
+The top's draw keeps survivor 16; its figures are those of run R43 below.
