@@ -741,8 +741,11 @@ it in stages, each with its own database, on each level in turn:
 #. The router's netlist update takes in the changed cones and sweeps the
    logic that they replace.  Every start cell is held; the fillers make room.
    New free-running registers hang on the nearest existing leaf of the clock
-   tree, new registers behind a clock gate on that gate's output.  The changed
-   nets are routed incrementally.
+   tree whose path to the clock port has buffers alone, new registers behind
+   a clock gate on that gate's output.  The leaf is chosen by distance, not
+   by arrival, so a new register may arrive early or late against its
+   neighbours; setup and hold repair then cover it.  The changed nets are
+   routed incrementally.
 #. The routed ECO extracts, mends slew and setup, pads hold with delay cells,
    places only the new and resized cells, routes only their nets and puts the
    fillers back.
