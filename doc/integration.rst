@@ -5,7 +5,7 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.4 (run R42) unless it says
+measured on the final layouts of release 1.4 (run R43) unless it says
 otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
 
 Release 1.4
@@ -64,12 +64,12 @@ in scan shift.  The chip's spine sees the insertion delays below, from the
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      419.2 to     242.4 to
-                                            479.5 ps     295.9 ps
-skew across every flip-flop                 60.3 ps      53.5 ps
-SRAM clock pins                             390.4 to     233.2 to
-                                            415.8 ps     262.7 ps
-mean arrival at the top's registers         416.9 ps     248.2 ps
+flip-flops, all levels                      415.2 to     242.4 to
+                                            480.6 ps     295.9 ps
+skew across every flip-flop                 65.4 ps      53.5 ps
+SRAM clock pins                             390.6 to     233.3 to
+                                            415.9 ps     262.7 ps
+mean arrival at the top's registers         417.0 ps     248.3 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -84,14 +84,14 @@ The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
 block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
 every port. In scan shift every port has 4 ns. The delays count from the mean
-clock arrival at the top's registers, 416.9 ps (slow), 309.1 ps (typical) and
-248.2 ps (fast), at either grade. The hand-off SDC states them as plain
+clock arrival at the top's registers, 417.0 ps (slow), 309.2 ps (typical) and
+248.3 ps (fast), at either grade. The hand-off SDC states them as plain
 figures against the register nearest that mean that the sign-off counts from
-at each corner (``u_read_arbiter.g_queue[3].g_entry[0].stored[19]`` at the
-slow corner, ``u_read_arbiter.g_queue[2].g_entry[1].stored[14]`` at the
-typical and ``g_receiver[2].u_receiver.pass_done_q`` at the fast): a maximum
-from its late arrival (447.2, 331.4 and 264.2 ps) and a minimum from its
-early one (386.6, 286.8 and 232.2 ps). A port that the chip's timing sees with the
+at each corner (``u_page_write_merger.wr_data[490]`` at the slow corner,
+``u_read_arbiter.g_queue[1].g_entry[0].stored[13]`` at the typical and
+``u_page_write_merger.map_index[0]`` at the fast): a maximum from its late
+arrival (444.9, 331.5 and 264.1 ps) and a minimum from its early one (389.1,
+286.9 and 232.6 ps). A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
@@ -101,7 +101,7 @@ The block is fed from the microbump array over it, a 30 um checkerboard of
 VDD and VSS pads 15 um wide, on its M9 straps (54 pads of each).  The 3%
 static drop limit of each rail is shared out as 2.0% to the top and 1.0% to
 each partition, and the two levels' drops add.  The figures are those of the
-1.2 GHz workload; at 1.15 GHz they are 1.79% (VDD) and 1.39% (VSS).
+1.2 GHz workload; at 1.15 GHz they are 1.80% (VDD) and 1.39% (VSS).
 
 =======  ==========  ===========  ==========  ===========
 Rail     Top         Partition    Sum         Limit
@@ -186,13 +186,12 @@ check-port-budgets`` measures the top's share at every placed partition pin
 and checks both sides, the maximum and the minimum, in ``func`` and in shift
 at the slow and the fast corner, at both grades.  In ``func`` all 2,692 timed
 pins are within both budgets at either grade.  The closest on the maximum side
-is ``u_head0/scan_out[9]``, 25.2 ps under its budget at the slow corner, whose
-way to the top's port holds delay cells for the flat design's output hold.
-The closest on the minimum side are ``u_head1/ww_data[102]``, 16.8 ps clear of
-its minimum at the slow corner, and ``u_head0/scan_in[12]``, 0.9 ps clear at
+is ``u_head0/scan_out[2]``, 26.6 ps under its budget at the slow corner.
+The closest on the minimum side are ``u_head1/ww_data[102]``, 16.0 ps clear of
+its minimum at the slow corner, and ``u_head1/scan_in[12]``, 2.9 ps clear at
 the fast corner.  In shift all 2,696 pins are within both budgets, with the
 same pins closest on the minimum side and ``u_head2/scan_en`` closest on the
-maximum side, 446.1 ps under its budget at the slow corner.  In the flat
+maximum side, 444.6 ps under its budget at the slow corner.  In the flat
 design the worst slack through each group of pins, over the four placements,
 is at least 86.3 ps of setup at the slow corner at 1.15 GHz and 68.4 ps at
 1.2 GHz (``scan_`` at ``u_head0``), and 18.7 ps of hold at the fast corner
@@ -209,39 +208,40 @@ the sign-off use the partition's own views.
 Hand-off views
 --------------
 
-``make handoff`` builds every view in ``build/handoff`` from the routed
+``make handoff`` builds every view in ``build/eco/handoff`` from the ECO'd
 layouts of both levels, after ``make signoff``, whose extraction and record of
 slacks it uses.
 
 ================================  ===========  ===============  ======  ======================================  =====
 File                              Level        Corner           Mode    Contents                                Run
 ================================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R40
-``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R40
-``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R40
+``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R43
+``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R43
+``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R43
                                                fast
-``temuco_kvc.v``                  top          all              all     routed netlist                          R40
-``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R40
+``temuco_kvc.v``                  top          all              all     routed netlist                          R43
+``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R43
                                                fast
-``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R40
+``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R43
                                                fast             shift
-``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R40
+``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R43
                                                fast
-``kvc_head.lef``                  partition    all              all     abstract                                R40
-``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R40
+``kvc_head.lef``                  partition    all              all     abstract                                R43
+``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R43
                                                fast
-``kvc_head.v``                    partition    all              all     routed netlist                          R40
-``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R40
+``kvc_head.v``                    partition    all              all     routed netlist                          R43
+``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R43
                                                fast
-``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R40
+``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R43
                                                                 shift   1.15 GHz
-``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R40
-``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R40
-``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R40
+``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R43
+``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R43
+``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R43
                                                fast             shift
 ================================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R40; the shift mode's files serve both grades.  The
+Every file comes from run R43 (``make handoff`` with the checkout at commit
+7349afa, after ``make signoff`` at a18d733); the shift mode's files serve both grades.  The
 SPEF files of both levels are the sign-off's own extraction; the kit has one set of extraction rules, so the
 three of a level are the same.  The stand-alone SDC files are resolved in the
 open timer that the sign-off runs, on that extraction and against the

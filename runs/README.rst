@@ -641,6 +641,17 @@ decided something.
      - 0
      - 5,606.0 um2 (partition), 7,218.3 um2 (top)
      - `late-change.rst`_, `temuco_kvc-signoff.txt`_
+   * - R44
+     - 7349afa
+     - both levels, release 1.4 repeated
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout of the release commit: the ECO'd DEF files of both levels equal R43's byte for byte, and ``kvc_head`` at 1.15 GHz gave SIGNOFF PASS with every figure of R43 but the simulation time; stopped during the top's DRC to free the cores for R43's hand-off, so the other three sign-offs, the checks and the hand-off did not run
+     - +52.1 partition (1.15 GHz)
+     - 0
+     - +6.9 partition
+     - not judged
+     - 0
+     - 5,606.0 um2 (partition)
+     - this table
    * - T1
      - 2f4cb56
      - both levels, new tests
@@ -656,6 +667,17 @@ decided something.
      - 87b0cc5, b9778c3
      - interlock proof
      - failed, then passed after the fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `interlock-proof.rst`_
+   * - F2
+     - cd4570d
+     - interlock proof, release 1.4
+     - make eco-formal: the proof (prove, bmc, cover) passed on the patched RTL in 60 s, and its bad case was rejected
      - n/a
      - n/a
      - n/a
