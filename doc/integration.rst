@@ -143,18 +143,22 @@ from its ``clk`` pin to its sinks:
 =============  ====================  ====================  ====================
 Corner         Flip-flops            SRAM clock pins       Mean, flip-flops
 =============  ====================  ====================  ====================
-slow           245.0 to 269.8 ps     200.2 to 217.9 ps     256.7 ps
-typical        182.3 to 202.4 ps     148.7 to 163.7 ps     192.4 ps
-fast           145.8 to 165.5 ps     119.2 to 132.3 ps     155.5 ps
+slow           220.3 to 282.7 ps     200.2 to 217.9 ps     257.0 ps
+typical        165.1 to 207.6 ps     148.7 to 163.7 ps     192.6 ps
+fast           133.1 to 165.5 ps     119.2 to 132.3 ps     155.6 ps
 =============  ====================  ====================  ====================
 
 The same latency holds in all four placements: measured flat from each
 placement's ``clk`` pin, the four differ by at most 0.2 ps at either corner.
 The flat figures are about 7 ps (slow) and 3.5 ps (fast) above those alone,
 because the flat session counts the top's last wire to the pin and the real
-slew at it.  The placements' ``clk`` pins themselves arrive within 3.1 ps of
-each other (191.3 to 194.4 ps slow, 126.4 to 129.7 ps fast, ``make
-top-clock-report``), all on one trunk of placed buffers.
+slew at it.  The placements' ``clk`` pins themselves arrive within 3.4 ps of
+each other (188.0 to 191.3 ps slow, 123.6 to 127.0 ps fast, hand-off
+``clocks_*.rpt``), all on one trunk of placed buffers.  Release 1.4's new
+flip-flops set both ends of the flip-flops' range: the earliest are the sink
+count registers and the latest the held sink counts, on leaves that the ECO
+chose by distance (release 1.3: 245.0 to 269.8 ps at the slow corner, mean
+256.7 ps).
 
 The partition's port budgets count from the clock at its flip-flop nearest
 the mean arrival.  They are set per interface from the top's share in the
@@ -193,8 +197,8 @@ the fast corner.  In shift all 2,696 pins are within both budgets, with the
 same pins closest on the minimum side and ``u_head2/scan_en`` closest on the
 maximum side, 444.6 ps under its budget at the slow corner.  In the flat
 design the worst slack through each group of pins, over the four placements,
-is at least 86.3 ps of setup at the slow corner at 1.15 GHz and 68.4 ps at
-1.2 GHz (``scan_`` at ``u_head0``), and 18.7 ps of hold at the fast corner
+is at least 97.9 ps of setup at the slow corner at 1.15 GHz and 80.0 ps at
+1.2 GHz (``scan_`` at ``u_head2``), and 18.4 ps of hold at the fast corner
 (``cfg_`` at ``u_head3``), in ``partition_budgets.rpt``.
 
 The top's layout flow times the partition by two budget views, so that a
