@@ -82,7 +82,13 @@ Results (run R43)
 a18d733: the start databases' checksums equal R40's, the ECO ran from its
 start, and all four configurations gave SIGNOFF PASS with ``frozen`` among
 the passed checks; the project's own checks passed on the ECO'd layouts at
-both grades (``flat-checks.txt``, ``port-budgets.txt``).
+both grades (``flat-checks.txt``, ``port-budgets.txt``).  ``make handoff``
+then built the hand-off views of the ECO'd layouts, once the checkout was
+moved to commit 7349afa, which corrects the hand-off's path to the
+sign-off's runs (``handoff.txt``).  Run R44, ``make signoff`` on a clean
+checkout of 7349afa, rebuilt the ECO'd DEF files of both levels byte for
+byte and passed ``kvc_head``'s sign-off with the same figures before it was
+stopped.
 
 The sign-off's ``frozen`` check, against the start database of each level
 (``signoff/kvc_head.frozen.toml``, ``signoff/temuco_kvc.frozen.toml``, both
