@@ -25,16 +25,16 @@ partition (27,986 in release 1.3) and 27,714 at the top (27,719; ceiling
 28,000).  The router's netlist update compared the new netlist with the routed
 one register by register and took in only the cones whose function changed:
 
-=========  ======================  ==========  ============  ==========
-Level      Unit                    New cells   of which      Cells
-                                               registers     removed
-=========  ======================  ==========  ============  ==========
-kvc_head   ``u_control``           40          12
-kvc_head   ``u_score``             74          12
-kvc_head   ``u_score.u_histogram`` 45          12
-kvc_head   all                     159         36            13
-temuco_kvc ``u_command_decoder``   12          0             9
-=========  ======================  ==========  ============  ==========
+==========  =======================  ==========  ============  ==========
+Level       Unit                     New cells   of which      Cells
+                                                 registers     removed
+==========  =======================  ==========  ============  ==========
+kvc_head    ``u_control``            40          12
+kvc_head    ``u_score``              74          12
+kvc_head    ``u_score.u_histogram``  45          12
+kvc_head    all                      159         36            13
+temuco_kvc  ``u_command_decoder``    12          0             9
+==========  =======================  ==========  ============  ==========
 
 The tests
 ---------
@@ -151,21 +151,21 @@ budget register); the other new registers have more than 80 ps.
 Flat across both levels (``make checks`` on the ECO'd layouts, run R43,
 ``flat-checks.txt``), in ps, against release 1.3 (R40):
 
-=====================================  ===============  ===============
-Figure                                 R40              R43
-=====================================  ===============  ===============
-setup, func, slow, 1.2 GHz             +6.6             +9.8
-setup, func, slow, 1.15 GHz            +26.7            +27.7
-setup, func, fast, 1.2 GHz             +165.4           +166.0
-hold, func, fast                       +5.3             +5.3
-hold, func, slow                       +24.0            +16.4
-insertion, slow / fast                 479.5 / 295.9    480.6 / 295.9
-skew, slow / fast                      60.3 / 53.5      65.4 / 53.5
-partitions' earliest flops, slow       within 3.1       within 3.1
-hold cells, partition / top / flat     2.8 / 4.7 / 3.3% 2.8 / 4.7 / 3.3%
-SLVT, partition / top / flat           5.0 / 7.0 / 5.4% 4.9 / 7.0 / 5.4%
-scan chains, flops                     508 to 526       508 to 538
-=====================================  ===============  ===============
+=====================================  ==================  ==================
+Figure                                 R40                 R43
+=====================================  ==================  ==================
+setup, func, slow, 1.2 GHz             +6.6                +9.8
+setup, func, slow, 1.15 GHz            +26.7               +27.7
+setup, func, fast, 1.2 GHz             +165.4              +166.0
+hold, func, fast                       +5.3                +5.3
+hold, func, slow                       +24.0               +16.4
+insertion, slow / fast                 479.5 / 295.9       480.6 / 295.9
+skew, slow / fast                      60.3 / 53.5         65.4 / 53.5
+partitions' earliest flops, slow       within 3.1          within 3.1
+hold cells, partition / top / flat     2.8 / 4.7 / 3.3%    2.8 / 4.7 / 3.3%
+SLVT, partition / top / flat           5.0 / 7.0 / 5.4%    4.9 / 7.0 / 5.4%
+scan chains, flops                     508 to 526          508 to 538
+=====================================  ==================  ==================
 
 The new flip-flops hang on existing leaves, which they load, and the leaf
 that the flow picks is the nearest one whose path to the clock port has
