@@ -226,6 +226,7 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 # the project's own constraints count port delays through the sign-off command's helper, so the
 # hand-off carries the stand-alone ones that handoff-sdc writes
 layout-handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports
+handoff: layout-handoff
 
 # equivalence of the placed partition with its rtl
 head-eqcheck: $(HEAD)/3_place.odb
@@ -284,7 +285,7 @@ top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 	  --report $(TOP)/reports/congestion.rpt --out $(TOP)/congestion.png
 
 # testbench and design checks of the sign-off
-bench: eco-rtl
+bench:
 	$(SIGNOFF) run signoff/temuco_kvc.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_function
 
 # what continuous integration runs
@@ -295,4 +296,3 @@ include scripts/gate_activity.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_reports.mk
 include formal/formal.mk
-include eco/eco.mk

@@ -1,21 +1,21 @@
 {
   "top": "kvc_head",
   "files": [
-    "build/eco/rtl/common/clock_gate.sv",
-    "build/eco/rtl/head/bf16_to_fixed.sv",
-    "build/eco/rtl/head/head_control.sv",
-    "build/eco/rtl/head/kv_mover.sv",
-    "build/eco/rtl/head/kvc_head.sv",
-    "build/eco/rtl/head/prefix_count.sv",
-    "build/eco/rtl/head/score_accumulator.sv",
-    "build/eco/rtl/head/score_bank.sv",
-    "build/eco/rtl/head/score_bin.sv",
-    "build/eco/rtl/head/score_compactor.sv",
-    "build/eco/rtl/head/score_histogram.sv",
-    "build/eco/rtl/head/score_unit.sv",
-    "build/eco/rtl/head/staging_buffer.sv",
-    "build/eco/rtl/head/staging_ram.sv",
-    "build/eco/rtl/head/token_compress.sv"
+    "rtl/common/clock_gate.sv",
+    "rtl/head/bf16_to_fixed.sv",
+    "rtl/head/head_control.sv",
+    "rtl/head/kv_mover.sv",
+    "rtl/head/kvc_head.sv",
+    "rtl/head/prefix_count.sv",
+    "rtl/head/score_accumulator.sv",
+    "rtl/head/score_bank.sv",
+    "rtl/head/score_bin.sv",
+    "rtl/head/score_compactor.sv",
+    "rtl/head/score_histogram.sv",
+    "rtl/head/score_unit.sv",
+    "rtl/head/staging_buffer.sv",
+    "rtl/head/staging_ram.sv",
+    "rtl/head/token_compress.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,20 +33,20 @@
   "bench": {
     "top": "temuco_kvc_tb",
     "files": [
-      "build/eco/rtl/top/command_decoder.sv",
-      "build/eco/rtl/top/free_list.sv",
-      "build/eco/rtl/top/free_list_ram.sv",
-      "build/eco/rtl/top/head_receiver.sv",
-      "build/eco/rtl/top/page_allocator.sv",
-      "build/eco/rtl/top/page_map_ram.sv",
-      "build/eco/rtl/top/page_write_merger.sv",
-      "build/eco/rtl/top/read_arbiter.sv",
-      "build/eco/rtl/top/read_fanout.sv",
-      "build/eco/rtl/top/reset_control.sv",
-      "build/eco/rtl/top/round_robin.sv",
-      "build/eco/rtl/top/temuco_kvc.sv",
-      "build/eco/rtl/top/weight_fanout.sv",
-      "build/eco/rtl/top/write_gather.sv",
+      "rtl/top/command_decoder.sv",
+      "rtl/top/free_list.sv",
+      "rtl/top/free_list_ram.sv",
+      "rtl/top/head_receiver.sv",
+      "rtl/top/page_allocator.sv",
+      "rtl/top/page_map_ram.sv",
+      "rtl/top/page_write_merger.sv",
+      "rtl/top/read_arbiter.sv",
+      "rtl/top/read_fanout.sv",
+      "rtl/top/reset_control.sv",
+      "rtl/top/round_robin.sv",
+      "rtl/top/temuco_kvc.sv",
+      "rtl/top/weight_fanout.sv",
+      "rtl/top/write_gather.sv",
       "tb/kvc_network.sv",
       "tb/temuco_kvc_tb.sv"
     ],

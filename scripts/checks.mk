@@ -263,13 +263,13 @@ check-scan-bad: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 
 checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad
 
-# every level from the rtl to gds, the late change's ECO on both, the sign-off of each and the checks
-# above on the patched layouts; the top is signed off even when the partition fails, so that one run
-# shows every miss; SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+# every level from the rtl to gds, the sign-off of each and the checks above; the top is signed off
+# even when the partition fails, so that one run shows every miss; SIGNOFF_ARGS=--record writes the
+# runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) eco
-	$(MAKE) -k signoff-levels eco-checks
+	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
+	$(MAKE) -k signoff-levels checks checks-bad
 
 SIGNOFF_CONFIGS := kvc_head temuco_kvc kvc_head_1g2 temuco_kvc_1g2
 signoff-levels:

@@ -75,15 +75,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [files]
-synth = "build/eco/kvc_head/out/synth.v"
-def = "build/eco/kvc_head/out/final.def"
-gds = "build/eco/kvc_head/out/final.gds"
+synth = "build/kvc_head/out/synth.v"
+def = "build/kvc_head/out/final.def"
+gds = "build/kvc_head/out/final.gds"
 
 # the late change's cases, run by the same testbench around the top's RTL; the bench's own list
 # holds its twelve runs
 [[extra_bench]]
 top = "temuco_kvc_tb"
-files = ["build/eco/rtl/top/command_decoder.sv", "build/eco/rtl/top/free_list.sv", "build/eco/rtl/top/free_list_ram.sv", "build/eco/rtl/top/head_receiver.sv", "build/eco/rtl/top/page_allocator.sv", "build/eco/rtl/top/page_map_ram.sv", "build/eco/rtl/top/page_write_merger.sv", "build/eco/rtl/top/read_arbiter.sv", "build/eco/rtl/top/read_fanout.sv", "build/eco/rtl/top/reset_control.sv", "build/eco/rtl/top/round_robin.sv", "build/eco/rtl/top/temuco_kvc.sv", "build/eco/rtl/top/weight_fanout.sv", "build/eco/rtl/top/write_gather.sv", "tb/kvc_network.sv", "tb/temuco_kvc_tb.sv"]
+files = ["rtl/top/command_decoder.sv", "rtl/top/free_list.sv", "rtl/top/free_list_ram.sv", "rtl/top/head_receiver.sv", "rtl/top/page_allocator.sv", "rtl/top/page_map_ram.sv", "rtl/top/page_write_merger.sv", "rtl/top/read_arbiter.sv", "rtl/top/read_fanout.sv", "rtl/top/reset_control.sv", "rtl/top/round_robin.sv", "rtl/top/temuco_kvc.sv", "rtl/top/weight_fanout.sv", "rtl/top/write_gather.sv", "tb/kvc_network.sv", "tb/temuco_kvc_tb.sv"]
 plusargs = ["+test=sinks_workload", "+test=sinks_limits", "+test=sinks_timing"]
 
 [[macro]]

@@ -14,9 +14,9 @@ vars = { SPEED_GRADE = "1g15" }
 
 [[macro]]
 name = "kvc_head"
-lef = "build/eco/kvc_head/out/kvc_head.lef"
-gds = "build/eco/kvc_head/out/final.gds"
-lib = { slow = "build/eco/kvc_head/out/kvc_head_slow.lib", typical = "build/eco/kvc_head/out/kvc_head_typical.lib", fast = "build/eco/kvc_head/out/kvc_head_fast.lib" }
+lef = "build/kvc_head/out/kvc_head.lef"
+gds = "build/kvc_head/out/final.gds"
+lib = { slow = "build/kvc_head/out/kvc_head_slow.lib", typical = "build/kvc_head/out/kvc_head_typical.lib", fast = "build/kvc_head/out/kvc_head_fast.lib" }
 report = "build/signoff/kvc_head/report.json"
 
 # the macros' power at 1.15 GHz; the partitions' own macros count through each partition's sign-off power

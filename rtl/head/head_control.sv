@@ -10,6 +10,7 @@ module head_control (
   output logic [11:0] budget,
   output logic [11:0] window,
   output logic [11:0] length,
+  output logic [11:0] sink,
   output logic        compact_start,
   output logic        read_start,
   output logic [10:0] read_slot,
@@ -34,6 +35,7 @@ module head_control (
   localparam logic [2:0] OP_LENGTH = 3'd2;
   localparam logic [2:0] OP_COMPACT = 3'd3;
   localparam logic [2:0] OP_READ = 3'd4;
+  localparam logic [2:0] OP_SINK = 3'd5;
 
   assign compact_start = cfg_valid && cfg_op == OP_COMPACT;
   assign read_start    = cfg_valid && cfg_op == OP_READ;
@@ -94,6 +96,14 @@ module head_control (
       length <= survivors;
     else
       length <= cfg_data;
+  end
+
+  // sink count, with a plain enable so that the tree keeps its gates
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sink <= '0;
+    else if (cfg_valid && cfg_op == OP_SINK)
+      sink <= cfg_data;
   end
 
   // the length register holds S in the cycle of the pass done pulse

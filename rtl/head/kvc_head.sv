@@ -129,6 +129,7 @@ module kvc_head #(
   logic [11:0]  budget;
   logic [11:0]  window;
   logic [11:0]  length;
+  logic [11:0]  sink;
   logic         compact_start;
   logic         read_start;
   logic [10:0]  read_slot;
@@ -152,6 +153,7 @@ module kvc_head #(
     .budget        (budget),
     .window        (window),
     .length        (length),
+    .sink          (sink),
     .compact_start (compact_start),
     .read_start    (read_start),
     .read_slot     (read_slot),
@@ -177,6 +179,7 @@ module kvc_head #(
     .budget          (budget),
     .window          (window),
     .length          (length),
+    .sink            (sink),
     .compact_start   (compact_start),
     .read_start      (read_start),
     .read_slot       (read_slot),

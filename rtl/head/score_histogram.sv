@@ -9,6 +9,7 @@ module score_histogram #(
   input  logic [WIDTH-1:0]       scan_candidate,
   input  logic [WIDTH-1:0][23:0] scan_score,
   input  logic [11:0]            budget,
+  input  logic [11:0]            sinks,
   input  logic [11:0]            candidates,
   output logic                   ready,
   output logic [24:0]            above_floor,
@@ -33,6 +34,7 @@ module score_histogram #(
   logic [BINS-1:0][11:0]           bin_count;
   logic                            searching;
   logic [5:0]                      search_bin;
+  logic [11:0]                     search_budget;
   logic [11:0]                     needed;
   logic                            found;
   logic [5:0]                      tie_bin;
@@ -124,6 +126,11 @@ module score_histogram #(
     end
   end
 
+  // the budget left after the sinks, settled long before the pass ends
+  always_ff @(posedge clk) begin
+    search_budget <= budget - sinks;
+  end
+
   // threshold search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +148,7 @@ module score_histogram #(
       if (add_last) begin
         searching <= 1'b1;
         search_bin <= 6'(BINS - 1);
-        needed <= budget;
+        needed <= search_budget;
         found <= 1'b0;
       end else if (searching) begin
         search_bin <= search_bin - 6'd1;

@@ -10,6 +10,7 @@ module score_unit #(
   input  logic [11:0]  budget,
   input  logic [11:0]  window,
   input  logic [11:0]  length,
+  input  logic [11:0]  sink,
   input  logic         compact_start,
   input  logic         read_start,
   input  logic [10:0]  read_slot,
@@ -62,6 +63,7 @@ module score_unit #(
   logic [11:0]                    budget_held;
   logic [11:0]                    length_held;
   logic [11:0]                    candidates_held;
+  logic [11:0]                    sinks_held;
   logic [COMPACT_WIDTH-1:0]       issue_candidate;
   logic                           scan_histogram;
   logic                           scan_pack;
@@ -81,6 +83,13 @@ module score_unit #(
     room = {1'b0, limit} - {2'b0, first};
     for (int i = 0; i < COMPACT_WIDTH; i++)
       slots_below[i] = !room[12] && room[11:0] > 12'(i);
+  endfunction
+
+  // aligned groups: a lane is before the limit if its group is, or shares the limit's group and lies below
+  function automatic logic [COMPACT_WIDTH-1:0] lanes_before(input logic [11:0] limit, input logic [10:0] first);
+    for (int i = 0; i < COMPACT_WIDTH; i++)
+      lanes_before[i] = {1'b0, first[10:LANE_BITS]} < limit[11:LANE_BITS]
+                     || ({1'b0, first[10:LANE_BITS]} == limit[11:LANE_BITS] && LANE_BITS'(i) < limit[LANE_BITS-1:0]);
   endfunction
 
   // score store
@@ -152,6 +161,7 @@ module score_unit #(
     budget_held <= budget;
     length_held <= length;
     candidates_held <= (length > window) ? length - window : 12'd0;
+    sinks_held <= (sink < budget) ? sink : budget;
   end
 
   assign issue_valid = state == HISTOGRAM || state == PACK;
@@ -188,8 +198,8 @@ module score_unit #(
     end
   end
 
-  // slot classes of the group being read
-  assign issue_candidate = slots_below(candidates_held, issue_slot);
+  // slot classes of the group being read; sinks join the window's sure survivors
+  assign issue_candidate = slots_below(candidates_held, issue_slot) & ~lanes_before(sinks_held, issue_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,6 +243,7 @@ module score_unit #(
     .scan_candidate (scan_candidate),
     .scan_score     (scan_score),
     .budget         (budget_held),
+    .sinks          (sinks_held),
     .candidates     (candidates_held),
     .ready          (thresholds_ready),
     .above_floor    (above_floor),

@@ -70,6 +70,7 @@ module command_decoder (
   localparam logic [3:0] OP_LOOKUP     = 4'h9;
   localparam logic [3:0] OP_STATUS     = 4'hA;
   localparam logic [3:0] OP_READ_SCORE = 4'hB;
+  localparam logic [3:0] OP_SET_SINK   = 4'hC;
   localparam logic [3:0] OP_COMPACT_DONE = 4'hE;
   localparam logic [3:0] OP_RELEASE_DONE = 4'hF;
 
@@ -88,6 +89,7 @@ module command_decoder (
   localparam logic [2:0] HEAD_SET_LENGTH = 3'd2;
   localparam logic [2:0] HEAD_COMPACT    = 3'd3;
   localparam logic [2:0] HEAD_READ_SCORE = 3'd4;
+  localparam logic [2:0] HEAD_SET_SINK   = 3'd5;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -253,7 +255,7 @@ module command_decoder (
         response_payload <= '0;
         case (opcode)
           OP_NOP, OP_SET_BASE, OP_FREE_PUSH, OP_LOOKUP, OP_READ_SCORE: ;
-          OP_SET_BUDGET, OP_SET_WINDOW, OP_SET_LENGTH: begin
+          OP_SET_BUDGET, OP_SET_WINDOW, OP_SET_LENGTH, OP_SET_SINK: begin
             if (set_value_bad)
               response_status <= ST_BAD_ARG;
           end
@@ -422,6 +424,10 @@ module command_decoder (
           if (opcode == OP_SET_LENGTH) begin
             cfg_send[head] = 1'b1;
             cfg_send_op = HEAD_SET_LENGTH;
+          end
+          if (opcode == OP_SET_SINK) begin
+            cfg_send[head] = 1'b1;
+            cfg_send_op = HEAD_SET_SINK;
           end
         end
       end
