@@ -4,11 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and again later: after the port budgets were set by interface and the top's
 flow was given the partition's budget view (R5), after the clock trees were
-planned again for power and hold (R6), and last when the 1.2 GHz speed grade
-was planned, before its first layout (R7), and last when the late change of
-release 1.4 and its ECO were planned, before the first ECO build (R8).  Each
-fault below was
-shown with a concrete failing case.  The table gives the case, its
+planned again for power and hold (R6), when the 1.2 GHz speed grade was
+planned, before its first layout (R7), when the late change of release 1.4
+and its ECO were planned, before the first ECO build (R8), and last when the
+spare-cell pool of release 1.5 was planned, before its first layout (R9).
+Each fault below was shown with a concrete failing case.  The table gives the case, its
 severity, the fix taken into the plan or the interface specification, and the
 test or run that covers it.  A test named ``test=NAME`` is a run of the
 top-level testbench.
@@ -610,3 +610,65 @@ Findings
        are the remaining candidates, a compaction leaves K, reset clears it.
      - ``test=sinks_timing`` (reset with K set)
 
+   * - R9-1
+     - The spare insertion connected only inputs of type ``SIGNAL``; the kit
+       marks ``CLK`` of ``SDFHx1`` and ``ICGx1`` as a clock pin, so the spare
+       flip-flops would have had no clock and the spare clock gates a
+       floating clock pin.
+     - high
+     - Clock pins go on the clock net and every other input on the tie; the
+       insertion stops the flow unless every spare clock pin is on the clock
+       net (FLW-0073).
+     - insertion log of the first layouts with spares (FLW-0072 gives the
+       clock pins), ``scripts/check_spares.py`` on the routed DEFs
+   * - R9-2
+     - Each tie cell and the net that it drives had one name, which no
+       netlist reader takes, so the netlist checks, equivalence and the
+       gate-level runs would stop.
+     - high
+     - Tie nets are named ``..._tie_net``; the scan trace and the spare check
+       read them so.
+     - placed netlist's equivalence check and the sign-off's ``equiv`` on the
+       first layouts with spares
+   * - R9-3
+     - The spare clock gate had its clock tied low, so using it would need an
+       untimed clock wire, the very thing that the plan rejects for the
+       flip-flops.
+     - medium
+     - The spare clock gates are tree sinks with their enable tied low and
+       count in clock power.
+     - tree report and sign-off ``clock_power_mw``
+   * - R9-4
+     - The plan puts five clusters in the top's middle channel, which the
+       Channels section keeps for repeaters, hold cells and clock buffers;
+       their tracks, leaves and power were not measured.
+     - medium
+     - The plan states the exception and why (no cluster outside the
+       channel reaches its cells within 60 um); the top's global route and
+       the clock power at sign-off measure the cost.
+     - top's global route congestion report and picture; sign-off clock
+       power at 1.2 GHz
+   * - R9-5
+     - Cover was planned on the cells at global placement only, while the
+       port buffers come later and stand at the pins.
+     - medium
+     - The signal pins join the cells that plan the cover; the check on the
+       routed DEF judges every cell that the later stages add.
+     - ``scripts/check_spares.py`` on the routed DEFs
+   * - R9-6
+     - Only the footprint's own header held R43's checksums, so nothing
+       committed showed the start to be R43's.
+     - medium
+     - ``signoff/start/r43.sha256`` holds the checksums of R43's routed DEFs
+       (which run R44 reproduced byte for byte), and the footprint script
+       refuses any DEF that does not match.
+     - ``make check-footprint-bad``
+   * - R9-7
+     - The plan called ``HB2xp67`` the flow's delay cell (only the top's hold
+       repair uses it), and the way a spare flip-flop joins a chain named
+       only its scan input.
+     - low
+     - Wording corrected; joining a chain moves the scan input, the hop's
+       next scan input and the scan enable, and changes the chain's length
+       and patterns.
+     - plan, Spare cells

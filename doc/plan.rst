@@ -771,6 +771,178 @@ the new registers (new sinks of the tree), the cells that the patch removes,
 the cells that the routed ECO resizes or adds, and the fillers, which are
 taken out and placed again around the new cells.
 
+Release 1.5
+-----------
+
+Release 1.5 is the next tape-out base.  Both levels are built again from the
+RTL of release 1.4, now in ``rtl/``, on release 1.4's outlines, macros, pins
+and floorplans, with a pool of spare cells in each level, so that a later
+change can be made in metal alone.  Release 1.4 is rebuilt from its own
+commit.
+
+Footprint
+~~~~~~~~~
+
+Each configuration's ``[frozen]`` table keeps the ports, pins, pin order and
+outline of release 1.4's routed layout of that level, with no exceptions.
+Its start is a footprint DEF in ``signoff/start/``: the die, rows, pins and
+macros of run R43's routed DEF, cut by ``scripts/footprint_def.py``, which
+writes that DEF's SHA-256 into the footprint's first lines.  The checksums of
+R43's routed DEFs stand in ``signoff/start/r43.sha256`` too, and the script
+refuses a DEF that does not match them, so the footprint can be cut again
+only from R43's layout (make footprint, after release 1.4 is rebuilt from its
+commit, which reproduces them byte for byte as run R44 showed).  The sign-off's
+frozen check reads no start without a cell, so the footprint keeps the macros
+(the memories, and at the top the four partitions) where the floorplan fixes
+them.  Rebuilding release 1.4 from its commit for the start would cost about
+an hour of eight cores for the same four items, and a routed database is not
+kept in the repository.
+
+Spare cells
+~~~~~~~~~~~
+
+The pool follows the kinds of change that this block has needed.  The late
+change of release 1.4 added adders and comparators (the budget subtraction
+and the group test), muxes (SET_SINK's decode and the held count), registers
+and one clock-gated register; its routed ECO added hold delay cells and
+resized cells for setup.  Every cluster holds the same 24 cells:
+
+===============  =====  ===================================================
+Cell             Count  For
+===============  =====  ===================================================
+``INVx2``        3      inversions, polarity of a scan output
+``NAND2x1``      3      gating, decode
+``NOR2x1``       3      gating, decode
+``AOI22x1``      2      a 2:1 mux with inverted output, and-or logic
+``OAI22x1``      2      or-and logic
+``AO22x1``       2      a 2:1 mux with both selects
+``XOR2x1``       2      comparators, parity
+``XNOR2x1``      1      equality
+``FAx1``         1      one bit of an adder or subtractor
+``BUFx4``        1      setup repair, a long wire
+``HB2xp67``      1      hold repair (the top's delay cell)
+``SDFHx1``       2      registers, on the clock tree, ready to join a chain
+``ICGx1``        1      a clock gate for a spare register, on the tree
+===============  =====  ===================================================
+
+The logic cells are LVT, as the partition's are, and the flip-flops are the
+level's own flavour (LVT in the partition, RVT at the top).  Each spare has a
+``TIELOx1`` of its own that ties every one of its inputs low, the clock pins
+of the flip-flops and the clock gate excepted, so that a change cuts one tie
+net and reuses no other.  Outputs are left open.  The cells are named
+``spare_NN_TYPE_K``, their ties ``spare_NN_TYPE_K_tie`` and the tie nets
+``spare_NN_TYPE_K_tie_net``, since a netlist cannot give a net and a cell one
+name.
+
+A cluster takes 3.44 um2 of spares and 1.05 um2 of ties.  Each level gets
+1.25% of its standard cells at global placement, in whole clusters, and at
+least as many clusters as cover it.  On release 1.4's placements that gives:
+
+=============  ======  ========  =========  ============  =============  ========
+Level          Cells   Clusters  Spares     Share         Area           Area
+               (R43)             (ties)     of cells      (um2)          share
+=============  ======  ========  =========  ============  =============  ========
+``kvc_head``   33,037  17        408 (408)  1.23%         76             1.36%
+``temuco_kvc`` 41,149  20        480 (480)  1.17%         90             1.24%
+=============  ======  ========  =========  ============  =============  ========
+
+against a floor of 1% of the standard cells (fillers, taps and decaps aside)
+and a ceiling of 2% of their area (5,606 and 7,218 um2 in release 1.4).
+
+The clusters are placed by ``flow/spare_sites.py`` on the cells' places
+after global placement and on the signal pins, near which the repair later
+puts the port buffers.  Their centres are chosen greedily among the placed
+cells, so each lies in a row, until every cell and pin is within the radius
+less a 4 um allowance for legalization (36 um in the partition, 56 um at the
+top).  Hold cells and repair buffers come later, beside the cells that they
+serve, and the check on the routed layout judges them with the rest.
+On release 1.4's placements the partition took 17 clusters, all of them
+needed for cover, and the top 18 for cover and 2 more for the share.  The
+top's cover reaches the middle channel with its own clusters (five between
+the partitions), the west column beside the page map with two, and the
+south strip with the rest; the vertical channel holds no logic and needs
+none.  A cluster needs about 4.5 um2, which fits the 13 rows of the middle
+channel.  The middle channel otherwise holds only repeaters, hold cells and
+clock buffers (section Channels): its spares are the one exception, since no
+cluster outside it comes within 60 um of its cells, and the top's global
+route shows what they cost there.
+
+``scripts/check_spares.py`` measures the pool on each level's routed DEF:
+spares and ties by type, their share of the cells and of the area, the
+clusters and the types that each holds, and the Manhattan distance from
+every standard cell but the clock tree's buffers to the nearest cluster
+centre (the mean of its spares), against 40 um in the partition and 60 um at
+the top.  It fails on a cluster without a type, a cell beyond the radius, a
+spare input not on its tie, too few spares or too much area, and a bad case
+shows each.
+
+Clock of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops and clock gates are sinks of the clock tree, the gates
+with their enable tied low.  A tied-off flip-flop would
+save its clock pin's share of the tree's power, but a later change would
+then route a clock wire to the nearest leaf, which no tree report has timed,
+and change that leaf's load.  As sinks they stand in every skew, insertion
+and clock power figure of the sign-off, and a later change touches only their
+data pins, and a spare clock gate's output, to which a change moves a spare
+flip-flop's clock.  The cost is small: release 1.4's trees draw about 0.2 uW
+a sink on average at 1.2 GHz (1.73 mW for 8,439 flip-flops in the partition,
+3.07 mW for 12,261 at the top), so about 50 spare clock pins in a partition
+and 60 at the top add about 0.01 mW each, against the top's 0.23 mW of
+margin, and about 0.05 mW flat.  The middle channel's spares need leaves
+there, which the tree report and the clock power at sign-off measure.
+
+How the flow and the checks treat them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares go in after global placement, in the same hook as the scan
+stitcher and after it, and detailed placement legalizes them with the rest.
+Every spare but the flip-flops and clock gates, every tie and every tie net
+is ``dont_touch``, so no repair sizes, buffers or removes them.  The clocked
+spares stay free, since the tree builder stops on a ``dont_touch`` sink; with
+their other inputs tied they start and end no timing path, so setup and hold
+repair pass them by, and the tree builder puts them on its leaves like any
+sink.  The insertion step stops the flow unless every spare clock pin is on
+the clock net.
+
+The scan stitcher runs before the spares exist, and the partition's chains
+are stitched again after the tree by tracing them from their scan inputs, so
+no spare joins a chain and the 88 chains keep their lengths.  A later change
+puts a spare flip-flop on a chain in metal: its scan input moves from the tie
+to the chain's net at the chosen hop, the hop's next scan input moves to the
+spare's output, and its scan enable moves to ``scan_en``; the chain's length
+and the scan patterns change with it.
+
+=======================  ===================================================
+Check                    Spares
+=======================  ===================================================
+cell shares              hold cells and SLVT counted with and without them;
+                         no spare is a hold cell or SLVT
+utilization              given with and without them
+scan trace               lists the spare flip-flops apart and requires them
+                         off every chain, with scan input and enable tied
+flat timing, clocks      no data path; the flip-flops count in skew and
+                         insertion as sinks
+reset check              reads the outputs; the spare flip-flops load 0 at
+                         the first edge
+equivalence              the spares drive nothing, so both the placed
+                         netlist's check and the sign-off's see no new logic
+clock power              counted, as sinks of the tree
+=======================  ===================================================
+
+Top's output hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout flow measures its output hold margin on the layout being
+closed, as release 1.4's routed ECO did: after detailed routing, a flat
+session of the routed partition and the routed top gives the mean clock
+arrival over both levels' flip-flops at the fast corner, the top's own mean
+comes from its session, and the outputs ask for the gap plus 5 ps.  The
+routed closing stage writes the figures down and stops when either mean
+cannot be measured.  Release 1.3's fixed 50 ps, and the hold cells that it
+took, go.
+
 Reset
 -----
 
