@@ -3,6 +3,7 @@ include tools/checks_tools.mk
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
 .PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
+.PHONY: check-footprint-bad footprint
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -261,7 +262,23 @@ check-scan-bad: $(CHECKS)/chains.hex $(SIM_CELLS)/cells.stamp
 	grep -q 'scan shift failed on 1 chains' $(BAD)/scan.log
 	@echo "the chain trace and the scan shift reject a cut chain"
 
-checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad
+# the footprint that the frozen check starts from is cut from run R43's routed DEF alone
+check-footprint-bad:
+	mkdir -p $(BAD)
+	if python3 scripts/footprint_def.py --def signoff/start/kvc_head.def --name R43 --expect signoff/start/r43.sha256 \
+	  --level kvc_head --check signoff/start/kvc_head.def > $(BAD)/footprint.log; then \
+	  cat $(BAD)/footprint.log; echo "footprint_def.py took a DEF that is not R43's"; exit 1; fi
+	grep -q 'is not the routed DEF of kvc_head in run R43' $(BAD)/footprint.log
+	@echo "the footprint script refuses a DEF that is not run R43's"
+
+# the footprint again from release 1.4's routed DEFs, rebuilt from its commit into R43_BUILD
+R43_BUILD ?=
+footprint:
+	@test -n "$(R43_BUILD)" || { echo "R43_BUILD: the build folder of release 1.4 rebuilt from its commit"; exit 1; }
+	for level in kvc_head temuco_kvc; do python3 scripts/footprint_def.py --def $(R43_BUILD)/eco/$$level/out/final.def \
+	  --name R43 --expect signoff/start/r43.sha256 --level $$level --check signoff/start/$$level.def || exit 1; done
+
+checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad check-footprint-bad
 
 # every level from the rtl to gds, the sign-off of each and the checks above; the top is signed off
 # even when the partition fails, so that one run shows every miss; SIGNOFF_ARGS=--record writes the
