@@ -78,7 +78,8 @@ top-synth: $(TOP)/synth/temuco_kvc.v
 FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/check_supply.tcl flow/clear_channels.tcl flow/dont_use.tcl flow/boundary.tcl flow/parasitics.tcl \
 	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/partition_repeaters.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/floorplan.py tools/cts.tcl \
-	flow/root_delay.tcl flow/scan_restitch.tcl \
+	flow/root_delay.tcl flow/scan_restitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/spare_sites.py \
+	flow/route_close.tcl flow/flat_mean.tcl scripts/flat_design.tcl scripts/level_spef.tcl \
 	constraints/clock.sdc
 
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
@@ -129,7 +130,9 @@ $(1)/reports/tree.ok: $(1)/4_cts.odb flow/tree_report.tcl flow/gate_activity/$(2
 $(1)/5_1_grt.odb: $(1)/4_cts.odb | $(1)/reports/tree.ok
 	$$(call orfs,$(2),do-5_1_grt)
 $(1)/5_route.odb: $(1)/5_1_grt.odb
-	$$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call orfs,$(2),do-5_2_route)
+	$$(route_close_$(2))
+	$$(call orfs,$(2),do-5_3_fillcell do-5_route do-5_route.sdc)
 $(1)/6_final.odb: $(1)/5_route.odb
 	$$(call orfs,$(2),do-finish do-gds)
 $(1)/out/final.def: $(1)/6_final.odb
@@ -139,6 +142,32 @@ $(1)/out/final.def: $(1)/6_final.odb
 endef
 $(eval $(call layout_stages,$(HEAD),kvc_head))
 $(eval $(call layout_stages,$(TOP),temuco_kvc))
+
+# the routed top is closed in a session of its own, once a flat session of both routed levels has
+# given the mean clock arrival that its outputs' hold counts from
+CLOSE := $(TOP)/close
+define route_close_temuco_kvc
+	mv $(TOP)/5_2_route.odb $(TOP)/5_2_route_open.odb
+	mkdir -p $(CLOSE)
+	$(call odb_to_verilog,$(HEAD)/6_final.odb,$(CLOSE)/kvc_head.v)
+	$(call odb_to_verilog,$(TOP)/5_2_route_open.odb,$(CLOSE)/temuco_kvc.v)
+	for level in kvc_head:$(HEAD)/6_final.odb temuco_kvc:$(TOP)/5_2_route_open.odb; do \
+	  SPEF_LIBS="$(call CORNER_CELLS,SS) $(MACRO_LIBS_kvc_head) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_slow.lib" \
+	  ODB_FILE=$${level#*:} SPEF_FILE=$(CLOSE)/$${level%%:*}.spef PARASITICS=extract PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/level_spef.tcl > $(CLOSE)/$${level%%:*}.spef.log 2>&1 || exit 1; done
+	SPEED_GRADE=$(LAYOUT_GRADE) FLAT_LIBS="$(call CORNER_CELLS,FF) $(MACRO_LIBS_kvc_head) $(MACRO_LIBS_temuco_kvc)" \
+	  HEAD_NETLIST=$(CLOSE)/kvc_head.v TOP_NETLIST=$(CLOSE)/temuco_kvc.v \
+	  HEAD_SPEF=$(CLOSE)/kvc_head.spef TOP_SPEF=$(CLOSE)/temuco_kvc.spef FLAT_CLOCKS=propagated \
+	  FLAT_MODE=func FLAT_CORNER=fast FLAT_SDC=constraints/temuco_kvc_func.sdc FLAT_MEAN=$(CLOSE)/flat_mean.txt \
+	  FLAT_SCRIPTS=$(CURDIR)/scripts $(PNR_SCRIPT) flow/flat_mean.tcl > $(CLOSE)/flat_mean.log 2>&1 \
+	  || { tail -20 $(CLOSE)/flat_mean.log; exit 1; }
+	cat $(CLOSE)/flat_mean.txt
+	FLAT_MEAN=$(abspath $(CLOSE))/flat_mean.txt \
+	  $(call orfs,temuco_kvc,run RUN_SCRIPT=$(CURDIR)/flow/route_close.tcl RUN_LOG_NAME_STEM=5_2_route_close) \
+	  > $(CLOSE)/route_close.log 2>&1
+	test -f $(TOP)/5_2_route.odb || { tail -20 $(CLOSE)/route_close.log; exit 1; }
+	grep 'FLW-0061\|FLW-005[0-3]' $(CLOSE)/route_close.log
+endef
 
 # the top's final stage merges the partition's GDS
 $(TOP)/6_final.odb: $(HEAD)/out/final.def

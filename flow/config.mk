@@ -22,9 +22,17 @@ export MACRO_ROWS_HALO_Y = 2.16
 export PRE_PDN_TCL = $(FLOW_DIR)/clear_channels.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
-# placement: chains stitched after the first global placement
+# placement: chains stitched after the first global placement, then the spare cells placed in
+# clusters (design plan, Spare cells); the pool's flops are tree sinks, the rest dont_touch
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SPARE_POOL = INVx2:3 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 AO22x1:2 XOR2x1:2 XNOR2x1:1 FAx1:1 \
+	BUFx4:1 HB2xp67:1 SDFHx1:2 ICGx1:1
+export SPARE_VT = L
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_SHARE = 0.0125
+export SPARE_PLACE_MARGIN = 4
+export SPARE_CLOCK_PORT = clk
 
 # clock tree: lvt buffers, wires on M5, SRAM clock pins ahead of the flops; small buffers at a 65 ps
 # slew aim (about 50 ps at typical) keep the leaves at 20 to 35 flops each

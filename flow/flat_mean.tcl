@@ -2,7 +2,7 @@
 source $::env(FLAT_SCRIPTS)/flat_design.tcl
 set mean [mean_clock_arrival clk]
 if {$mean == 0.0} {
-  utl::error ECO 30 "no clock arrival at the registers of the flat design"
+  utl::error FLW 62 "no clock arrival at the registers of the flat design"
 }
 set file [open $::env(FLAT_MEAN) w]
 puts $file [format "mean_%s_ps %.1f" $::env(FLAT_CORNER) $mean]

@@ -1,5 +1,6 @@
-# hold ECO on the routed layout, where the top sets a margin for it
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+# hold ECO on the routed layout, where the top sets a margin for it; the top's waits for the closing
+# session, which measures its output margin first
+if {[info exists ::env(ECO_HOLD_MARGIN)] && (![info exists ::env(HOLD_OUTPUT_KEPT)] || [info exists ::env(HOLD_OUTPUT_MARGIN)])} {
   source $::env(FLOW_DIR)/eco_hold.tcl
 }
 

@@ -62,6 +62,8 @@ def next_elements(nets, net, block_chains):
 def trace(module, chains, block_chains):
     nets = Nets(module)
     flops = {inst.name for inst in module.instances if SCAN_FLOP.match(inst.master)}
+    spares = {inst.name: inst for inst in module.instances if SCAN_FLOP.match(inst.master) and inst.name.startswith("spare_")}
+    flops -= set(spares)
     result, errors, used = {}, [], set()
     for chain in chains:
         net = nets.find(f"scan_in[{chain}]")
@@ -103,6 +105,17 @@ def trace(module, chains, block_chains):
     missing = flops - used
     if missing:
         errors.append(f"{module.name}: {len(missing)} scan flops in no chain, e.g. {sorted(missing)[:3]}")
+
+    # spare flops stay off the chains until a change joins them, scan input and enable on their tie
+    for name, inst in sorted(spares.items()):
+        if name in used:
+            errors.append(f"{module.name}: spare {name} is on a chain")
+        tie = nets.find(f"{name}_tie_net")
+        for pin in ("SI", "SE"):
+            if pin not in inst.pins or nets.find(inst.pins[pin][0]) != tie:
+                errors.append(f"{module.name}: spare {name}/{pin} is not on its tie")
+    if spares:
+        print(f"{module.name}: {len(spares)} spare scan flops off the chains, scan input and enable tied")
     return result, errors
 
 

@@ -2,6 +2,9 @@ export DESIGN_NAME = kvc_head
 export DESIGN_NICKNAME = kvc_head
 include $(FLOW_DIR)/config.mk
 
+export SPARE_RADIUS = 40
+export SPARE_FLOP_VT = L
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 

@@ -2,6 +2,9 @@ export DESIGN_NAME = temuco_kvc
 export DESIGN_NICKNAME = temuco_kvc
 include $(FLOW_DIR)/config.mk
 
+export SPARE_RADIUS = 60
+export SPARE_FLOP_VT = R
+
 # partitions by their abstract and a timing view a corner
 HEAD_VIEWS = $(RESULTS_DIR)/../kvc_head/out
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -84,10 +87,11 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 export HOLD_INPUT_MARGIN = 12
 export GRT_HOLD_MARGIN = 4
 
-# timing ECO on the routed layout (flow/eco_hold.tcl): setup at the extracted slow corner, hold at the
-# extracted fast corner with the inputs' margin, and at the outputs the 45 ps by which the flat
-# design's mean clock arrival follows the top's at the fast corner (run R39) and 5 ps more
-export HOLD_OUTPUT_MARGIN = 50
+# timing ECO on the routed layout (flow/eco_hold.tcl), in a closing session after detailed routing
+# (flow/route_close.tcl): setup at the extracted slow corner, hold at the extracted fast corner with
+# the inputs' margin, and at the outputs the measured gap by which the flat design's mean clock
+# arrival follows the top's at the fast corner, and 5 ps more
+export HOLD_OUTPUT_KEPT = 5
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 25
 
