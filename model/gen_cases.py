@@ -777,6 +777,24 @@ def case_commands():
     p.lookup(2, 3, 40)
     p.lookup(2, 3, 41)
     p.status()
+
+    # sink counts on three heads, head 1's capped by its budget
+    for h, (budget, window) in enumerate([(24, 8), (12, 4), (20, 8), (16, 16)]):
+        p.set_head(h, None, budget, window)
+        p.resize(h, 160)
+    p.set_head(0, sinks=6)
+    p.set_head(1, sinks=40)
+
+    # Head 3's count comes with every ignored bit set, and head 0's refused 2049 must leave
+    # its 6. A 2049 taken as 1 or as 2048, or head 1's count landing on head 2, shows too.
+    p.cmd(command_word(SET_SINK, 3, 3) | IGNORED[SET_SINK])
+    p.cmd(command_word(SET_SINK, 0, 2049))
+    p.beats(0, 10, MODE_TYPICAL, 0x6200)
+    p.wait_beats()
+    fixed = sink_compaction(p, visible=(0, 1, 3), others=[(1, 40, 0, 3), (2048, 40, 0, 3), (6, 0, 40, 3)])
+    check_after_compaction(p, rng, 8)
+    read_sinks(p, fixed)
+    p.release()
     p.end()
     return p
 
