@@ -853,8 +853,8 @@ The clusters are placed by ``flow/spare_sites.py`` on the cells' places
 after global placement and on the signal pins, near which the repair later
 puts the port buffers.  Their centres are chosen greedily among the placed
 cells, so each lies in a row, until every cell and pin is within the radius
-less a 4 um allowance for legalization (36 um in the partition, 56 um at the
-top).  Hold cells and repair buffers come later, beside the cells that they
+less a 6 um allowance for legalization and late moves (34 um in the
+partition, 54 um at the top).  Hold cells and repair buffers come later, beside the cells that they
 serve, and the check on the routed layout judges them with the rest.
 On release 1.4's placements the partition took 17 clusters, all of them
 needed for cover, and the top 18 for cover and 2 more for the share.  The

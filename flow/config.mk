@@ -31,7 +31,7 @@ export SPARE_POOL = INVx2:3 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 AO22x1:2 XOR2
 export SPARE_VT = L
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_SHARE = 0.0125
-export SPARE_PLACE_MARGIN = 4
+export SPARE_PLACE_MARGIN = 6
 export SPARE_CLOCK_PORT = clk
 
 # clock tree: lvt buffers, wires on M5, SRAM clock pins ahead of the flops; small buffers at a 65 ps

@@ -34,7 +34,7 @@ set_driving_cell -lib_cell $::env(CTS_ROOT_BUF) -pin Y [get_ports $::env(CTS_ROO
 estimate_parasitics -placement
 set latency [mean_flop_latency]
 utl::info FLW 75 [format "tree: flip-flops at %.1f ps, planned %.1f ps" $latency $plan]
-if {$latency - $plan > $tolerance} {
+if {$latency - $plan > $::env(CTS_LATENCY_OVER)} {
   utl::error FLW 79 [format "tree: the branches alone reach the flip-flops at %.1f ps, over the planned %.1f ps" \
     $latency $plan]
 }
