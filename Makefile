@@ -325,3 +325,5 @@ include scripts/gate_activity.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_reports.mk
 include formal/formal.mk
+include scripts/spares.mk
+include eco/frozen.mk

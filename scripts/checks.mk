@@ -278,7 +278,8 @@ footprint:
 	for level in kvc_head temuco_kvc; do python3 scripts/footprint_def.py --def $(R43_BUILD)/eco/$$level/out/final.def \
 	  --name R43 --expect signoff/start/r43.sha256 --level $$level --check signoff/start/$$level.def || exit 1; done
 
-checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad check-footprint-bad
+checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-port-budgets-bad check-footprint-bad \
+	check-spares-bad frozen-except-bad frozen-except-good
 
 # every level from the rtl to gds, the sign-off of each and the checks above; the top is signed off
 # even when the partition fails, so that one run shows every miss; SIGNOFF_ARGS=--record writes the
