@@ -252,6 +252,9 @@ $(HANDOFF)/temuco_kvc.lef: $(TOP)/out/final.def $(HEAD)/out/kvc_head.lef flow/ab
 	  cp $(SIGNOFF_DIR)/kvc_head/parasitics/$${corner#*:}.spef $(HANDOFF)/kvc_head_$${corner%:*}.spef || exit 1; done
 	mkdir -p $(BUILD)/handoff_logs
 	mv $(HANDOFF)/*.log $(HANDOFF)/*.lib.spef $(BUILD)/handoff_logs/
+	$(MAKE) --no-print-directory check-spares
+	cp $(BUILD)/checks/final/spares_kvc_head.tsv $(HANDOFF)/kvc_head_spares.tsv
+	cp $(BUILD)/checks/final/spares_temuco_kvc.tsv $(HANDOFF)/temuco_kvc_spares.tsv
 # the project's own constraints count port delays through the sign-off command's helper, so the
 # hand-off carries the stand-alone ones that handoff-sdc writes
 layout-handoff: $(HANDOFF)/temuco_kvc.lef handoff-sdc handoff-sdc-check handoff-sdc-bad handoff-reports

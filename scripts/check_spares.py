@@ -195,6 +195,9 @@ def main():
     parser.add_argument("--max-area-share", type=float, default=0.02, help="spares and ties per standard-cell area")
     parser.add_argument("--types", nargs="+", help="spare types that every cluster holds")
     parser.add_argument("--report", help="figures, one 'name value' a line")
+    parser.add_argument("--list", help="spare list for the hand-off, tab-separated")
+    parser.add_argument("--macro-lef", nargs="+", action="extend", default=[],
+                        help="macro LEFs, for the utilization of the die")
     args = parser.parse_args()
 
     failures = []
@@ -294,6 +297,37 @@ def main():
     })
     print(f"{args.level}: {len(std_cells)} standard cells, {area(std_cells):.1f} um2 with the spares; "
           f"{len(without)}, {area(without):.1f} um2 without")
+
+    # utilization of the die by standard cells and macros
+    if args.macro_lef:
+        macro_masters = {}
+        for path in args.macro_lef:
+            if not Path(path).is_file():
+                failures.append(f"missing file {path}")
+                finish()
+            for found in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", Path(path).read_text(), re.M | re.S):
+                size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", found[2], re.M)
+                if not size:
+                    failures.append(f"macro {found[1]} without SIZE in {path}")
+                    finish()
+                macro_masters[found[1]] = Master(found[1])
+                macro_masters[found[1]].size = (float(size[1]), float(size[2]))
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", Path(args.def_file).read_text(), re.M)
+        if not die:
+            failures.append(f"no DIEAREA in {args.def_file}")
+            finish()
+        die_area = (int(die[3]) - int(die[1])) * (int(die[4]) - int(die[2])) / dbu / dbu
+        missing = {component.master for component in components.values()
+                   if component.master not in masters and component.master not in macro_masters}
+        if missing:
+            failures.append(f"macros not in the given LEFs: {', '.join(sorted(missing))}")
+            finish()
+        macro_area = sum(macro_masters[component.master].size[0] * macro_masters[component.master].size[1]
+                         for component in components.values() if component.master in macro_masters)
+        for label, cells in (("with", std_cells), ("without", without)):
+            figures[f"utilization_{label}_pct"] = f"{100 * (area(cells) + macro_area) / die_area:.2f}"
+        print(f"utilization of the die ({die_area:.1f} um2, macros {macro_area:.1f} um2): "
+              f"{figures['utilization_with_pct']}% with the spares, {figures['utilization_without_pct']}% without")
     print("left out: " + ", ".join(f"{count} {kind}" for kind, count in left_out.items()))
     if not without:
         failures.append("no standard cells")
@@ -371,6 +405,19 @@ def main():
             strangers = [f"{inst}/{pin}" for inst, pin in net["pins"] if inst not in (name, name[:-len("_tie")])]
             if strangers:
                 failures.append(f"tie net {name}_net also reaches {', '.join(strangers[:3])}")
+
+    # spare list
+    if args.list:
+        rows = ["instance\ttype\tmaster\tx_um\ty_um\torientation\ttie\ttied_pins\tclock_pins"]
+        for name, spare in sorted(spares.items()):
+            x, y, orientation = spare.place
+            inputs = masters[spare.master].signal_pins("INPUT")
+            tied = [pin for pin in inputs if pin_nets.get((name, pin)) == f"{name}_tie_net"]
+            clocked = [f"{pin}:{pin_nets.get((name, pin))}" for pin in inputs if pin_nets.get((name, pin)) in clock_nets]
+            rows.append(f"{name}\t{type_of(spare.master)}\t{spare.master}\t{x / dbu:.3f}\t{y / dbu:.3f}\t{orientation}"
+                        f"\t{name}_tie\t{','.join(tied) or '-'}\t{','.join(clocked) or '-'}")
+        Path(args.list).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.list).write_text("\n".join(rows) + "\n")
 
     # clusters and their types
     expected = set(args.types) if args.types else set(counts)

@@ -3,7 +3,7 @@ include tools/checks_tools.mk
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
 .PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
-.PHONY: check-footprint-bad footprint
+.PHONY: check-footprint-bad footprint check-spares
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -193,6 +193,19 @@ check-sink-netlist: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(SIM_CELLS)/cel
 	    echo "$$case: BENCH PASS on the routed netlists"; else echo "$$case: failed"; tail -3 $(CHECKS)/sinks/$$case.log; status=1; fi; \
 	done; exit $$status
 
+# the spare pool of each routed level, against the radius that the plan gives each level; the lists go
+# into the hand-off
+SPARE_REACH_kvc_head := 40
+SPARE_REACH_temuco_kvc := 60
+SPARE_MACRO_LEFS_kvc_head = $(MACRO_LEFS_kvc_head)
+SPARE_MACRO_LEFS_temuco_kvc = $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef
+$(CHECKS)/spares_%.txt: $(BUILD)/%/out/final.def scripts/check_spares.py
+	mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $< --lef $(SPARE_LEFS) --level $* --radius $(SPARE_REACH_$*) \
+	  --macro-lef $(SPARE_MACRO_LEFS_$*) --report $@.new --list $(CHECKS)/spares_$*.tsv > $(CHECKS)/spares_$*.log; \
+	  status=$$?; cat $(CHECKS)/spares_$*.log; mv $@.new $@; exit $$status
+check-spares: $(CHECKS)/spares_kvc_head.txt $(CHECKS)/spares_temuco_kvc.txt
+
 # clock arrivals on the routed top by group at each corner, for the run records
 TOP_CLOCK_CORNERS := slow typical fast
 kit_corner_name = $(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))
@@ -204,7 +217,7 @@ top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock_report_$(co
 	cat $^
 
 checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan \
-	check-port-budgets check-sink-netlist
+	check-port-budgets check-sink-netlist check-spares
 
 # each check must fail on its bad input
 BAD := $(BUILD)/checks/bad
