@@ -25,9 +25,10 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_PLANNED_LATENCY = 250
 export CTS_LATENCY_TOLERANCE = 3
-# the builder's branches moved by 30 ps between placements that differ in a few cells (256.1 ps with the
-# spare pool, about 280 ps with its clock pins left off), so branches up to 10 ps over the plan are
-# kept as they are: the tree report allows 15 ps, and the top's trunk follows the routed partition
-export CTS_LATENCY_OVER = 10
+# the builder's branches moved by 30 ps between placements that differ in a few cells (256.1 ps with 16
+# spare clusters, 261.4 ps with 19, about 280 ps with the spares' clock pins left off), so branches up
+# to 15 ps over the plan, the tree report's tolerance, are kept as they are; the top's trunk follows
+# the routed partition
+export CTS_LATENCY_OVER = 15
 export CTS_ROOT_PORT = clk
 export CTS_ROOT_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
