@@ -119,6 +119,14 @@ proc tree_power {report cells} {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     set plain [string map {\\ {}} $name]
+
+    # a spare gate's enable is tied low, so only its clock pin toggles
+    if {[string match spare_* $plain]} {
+      foreach pin {ENA SE GCLK} {
+        set_power_activity -pins [get_pins $name/$pin] -density 0 -duty 0
+      }
+      continue
+    }
     if {![dict exists $gates $plain]} {
       lappend unknown $name
       continue
