@@ -32,3 +32,12 @@ export CTS_LATENCY_TOLERANCE = 3
 export CTS_LATENCY_OVER = 15
 export CTS_ROOT_PORT = clk
 export CTS_ROOT_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
+# the rw clock gate, enabled from rw_valid, checks its enable at its own clock pin some 110 ps before
+# the flip-flops' mean arrival, from which the input's 580 ps count; with branches 11 ps over the plan
+# the first layout with spares missed that enable by 10.6 ps, so a gate whose enable has less than
+# 15 ps after the tree is clocked about 25 ps later by one buffer (flow/post_cts.tcl), as at the top
+export CTS_GATE_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_GATE_SLACK = 15
+export CTS_GATE_SHIFT = 25
