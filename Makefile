@@ -36,7 +36,7 @@ $(TOP)/2_floorplan.odb $(TOP)/3_place.odb: private LAYOUT_DONT_USE_temuco_kvc +=
 
 .PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-bad pictures ci clean
 .PHONY: head-check-floorplan top-check-floorplan bench
-.PHONY: handoff layout-handoff
+.PHONY: handoff layout-handoff spare-pictures
 .PHONY: head-synth head-floorplan head-place head-views head-early head-eqcheck head-picture
 .PHONY: top-synth top-floorplan top-place top-early top-picture
 .PHONY: head-cts head-grt head-route head-final top-cts top-grt top-route top-final final
@@ -315,6 +315,13 @@ top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 	$(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/route.png,0.6)
 	python3 flow/congestion_map.py --plan $(TOP)/floorplan.json --head $(HEAD)/floorplan.json \
 	  --report $(TOP)/reports/congestion.rpt --out $(TOP)/congestion.png
+
+# each routed level with its spare cells highlighted
+spare-pictures: check-spares
+	tail -n +2 $(CHECKS)/spares_kvc_head.tsv | cut -f1 > $(HEAD)/spares.txt
+	PICTURE_HIGHLIGHT=$(HEAD)/spares.txt $(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/spares.png)
+	tail -n +2 $(CHECKS)/spares_temuco_kvc.tsv | cut -f1 > $(TOP)/spares.txt
+	PICTURE_HIGHLIGHT=$(TOP)/spares.txt $(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/spares.png,0.3)
 
 # testbench and design checks of the sign-off
 bench:

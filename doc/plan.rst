@@ -805,25 +805,29 @@ The pool follows the kinds of change that this block has needed.  The late
 change of release 1.4 added adders and comparators (the budget subtraction
 and the group test), muxes (SET_SINK's decode and the held count), registers
 and one clock-gated register; its routed ECO added hold delay cells and
-resized cells for setup.  Every cluster holds the same 24 cells:
+resized cells for setup.  Every cluster of a level holds the same cells, 24
+in the partition and 16 at the top:
 
-===============  =====  ===================================================
-Cell             Count  For
-===============  =====  ===================================================
-``INVx2``        3      inversions, polarity of a scan output
-``NAND2x1``      3      gating, decode
-``NOR2x1``       3      gating, decode
-``AOI22x1``      2      a 2:1 mux with inverted output, and-or logic
-``OAI22x1``      2      or-and logic
-``AO22x1``       2      a 2:1 mux with both selects
-``XOR2x1``       2      comparators, parity
-``XNOR2x1``      1      equality
-``FAx1``         1      one bit of an adder or subtractor
-``BUFx4``        1      setup repair, a long wire
-``HB2xp67``      1      hold repair (the top's delay cell)
-``SDFHx1``       2      registers, on the clock tree, ready to join a chain
-``ICGx1``        1      a clock gate for a spare register, on the tree
-===============  =====  ===================================================
+===============  =========  =====  ===================================================
+Cell             Partition  Top    For
+===============  =========  =====  ===================================================
+``INVx2``        3          2      inversions, polarity of a scan output
+``NAND2x1``      3          2      gating, decode
+``NOR2x1``       3          2      gating, decode
+``AOI22x1``      2          1      a 2:1 mux with inverted output, and-or logic
+``OAI22x1``      2          1      or-and logic
+``AO22x1``       2          1      a 2:1 mux with both selects
+``XOR2x1``       2          1      comparators, parity
+``XNOR2x1``      1          1      equality
+``FAx1``         1          1      one bit of an adder or subtractor
+``BUFx4``        1          1      setup repair, a long wire
+``HB2xp67``      1          1      hold repair (the top's delay cell)
+``SDFHx1``       2          1      registers, on the clock tree, ready to join a chain
+``ICGx1``        1          1      a clock gate for a spare register, on the tree
+===============  =========  =====  ===================================================
+
+The top's cover takes more, smaller clusters (section below), so each holds
+every type once and the three commonest gates twice.
 
 The logic cells are LVT, as the partition's are, and the flip-flops are the
 level's own flavour (LVT in the partition, RVT at the top).  Each spare has a
@@ -834,9 +838,11 @@ net and reuses no other.  Outputs are left open.  The cells are named
 ``spare_NN_TYPE_K_tie_net``, since a netlist cannot give a net and a cell one
 name.
 
-A cluster takes 3.44 um2 of spares and 1.05 um2 of ties.  Each level gets
-1.25% of its standard cells at global placement, in whole clusters, and at
-least as many clusters as cover it.  On release 1.4's placements that gives:
+A partition cluster takes 3.44 um2 of spares and 1.05 um2 of ties, a top
+cluster 2.25 and 0.70 um2.  Each level gets 1.25% of its standard cells at
+global placement, in whole clusters, and at least as many clusters as cover
+it.  On release 1.4's placements, with the cells alone and a 4 um allowance,
+the full cluster gave:
 
 =============  ======  ========  =========  ============  =============  ========
 Level          Cells   Clusters  Spares     Share         Area           Area
@@ -848,6 +854,11 @@ Level          Cells   Clusters  Spares     Share         Area           Area
 
 against a floor of 1% of the standard cells (fillers, taps and decaps aside)
 and a ceiling of 2% of their area (5,606 and 7,218 um2 in release 1.4).
+With the signal pins in the cover and 6 um in hand (below), the first
+layouts took 19 clusters in the partition and 30 at the top, which at 24
+cells a cluster would have put the top's pool at about 1.9% of its area;
+hence the top's smaller cluster (30 clusters, 480 spares and 480 ties,
+88 um2, about 1.2%).
 
 The clusters are placed by ``flow/spare_sites.py`` on the cells' places
 after global placement and on the signal pins, near which the repair later
