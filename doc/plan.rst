@@ -891,18 +891,28 @@ Clock of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare flip-flops and clock gates are sinks of the clock tree, the gates
-with their enable tied low.  A tied-off flip-flop would
-save its clock pin's share of the tree's power, but a later change would
-then route a clock wire to the nearest leaf, which no tree report has timed,
-and change that leaf's load.  As sinks they stand in every skew, insertion
-and clock power figure of the sign-off, and a later change touches only their
-data pins, and a spare clock gate's output, to which a change moves a spare
-flip-flop's clock.  The cost is small: release 1.4's trees draw about 0.2 uW
-a sink on average at 1.2 GHz (1.73 mW for 8,439 flip-flops in the partition,
-3.07 mW for 12,261 at the top), so about 50 spare clock pins in a partition
-and 60 at the top add about 0.01 mW each, against the top's 0.23 mW of
-margin, and about 0.05 mW flat.  The middle channel's spares need leaves
-there, which the tree report and the clock power at sign-off measure.
+with their enable tied low.  A tied-off flip-flop would save its clock pin's
+share of the tree's power, but a later change would then route a clock wire
+to the nearest leaf, which no tree report has timed, and change that leaf's
+load.  As sinks they stand in every skew, insertion and clock power figure of
+the sign-off, and a later change touches only their data pins, and a spare
+clock gate's output, to which a change moves a spare flip-flop's clock.
+
+Release 1.4's trees draw about 0.2 uW a sink on average at 1.2 GHz (1.73 mW
+for 8,439 flip-flops in the partition, 3.07 mW for 12,261 at the top), which
+put the spares' pins at about 0.01 mW a level.  The first layouts showed
+that the tree builder's reach to the clusters costs more than the pins.  In
+the partition, where every cluster lies among the flip-flops, the tree with
+57 spare pins read 1.90 mW at typical (limit 2.7 mW; 1.77 mW in release
+1.4's rebuild of release 1.3).  At the top, 90 spare pins in 30 clusters,
+several in the channels and the west column, took 3.5 mm more clock wire and
+put the estimate at 3.67 mW against 3.14 mW for the same flow without them,
+over the 3.3 mW limit.  So the top's spare clock pins stay open while the
+tree is built and then go on the nearest leaf that buffers alone lead back to
+the clock port (``flow/spare_clocks.tcl``): on that placement the 90 pins
+found leaves within 18.3 um of their buffers, among 187 free-running leaves.
+They are then sinks like the partition's, timed by the repair and the
+sign-off, at the cost of their pins and short wires on existing leaves.
 
 How the flow and the checks treat them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -913,9 +923,10 @@ Every spare but the flip-flops and clock gates, every tie and every tie net
 is ``dont_touch``, so no repair sizes, buffers or removes them.  The clocked
 spares stay free, since the tree builder stops on a ``dont_touch`` sink; with
 their other inputs tied they start and end no timing path, so setup and hold
-repair pass them by, and the tree builder puts them on its leaves like any
-sink.  The insertion step stops the flow unless every spare clock pin is on
-the clock net.
+repair pass them by.  In the partition the tree builder puts them on its
+leaves like any sink, and the insertion step stops the flow unless every
+spare clock pin is on the clock net; at the top the step after the tree stops
+it unless every spare clock pin finds a free-running leaf.
 
 The scan stitcher runs before the spares exist, and the partition's chains
 are stitched again after the tree by tracing them from their scan inputs, so
