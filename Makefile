@@ -78,15 +78,18 @@ top-synth: $(TOP)/synth/temuco_kvc.v
 FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/check_supply.tcl flow/clear_channels.tcl flow/dont_use.tcl flow/boundary.tcl flow/parasitics.tcl \
 	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/partition_repeaters.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/floorplan.py tools/cts.tcl \
-	flow/root_delay.tcl flow/scan_restitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/spare_sites.py flow/spare_clocks.tcl \
+	flow/root_delay.tcl flow/scan_restitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/spare_sites.py flow/spare_clocks.tcl flow/footprint_pins.tcl \
 	flow/route_close.tcl flow/flat_mean.tcl scripts/flat_design.tcl scripts/level_spef.tcl \
 	constraints/clock.sdc
 
+# the partition's outline as frozen at RTL freeze (56% of the frozen scan netlist and macros at 1.6:1),
+# which the abstract and the top's floorplan keep
+PARTITION_OUTLINE := 170.64 106.65
 $(HEAD)/floorplan.stamp: $(HEAD)/synth/kvc_head.v FORCE
-	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc,$(LAYOUT_DONT_USE_kvc_head))
+	$(call stamp,$(HEAD)/synth/kvc_head.v $(FLOW_FILES) flow/kvc_head/config.mk flow/kvc_head/pdn.tcl constraints/kvc_head.sdc signoff/start/kvc_head.def,$(LAYOUT_DONT_USE_kvc_head) $(PARTITION_OUTLINE))
 $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 	python3 flow/floorplan.py kvc_head --netlist $(HEAD)/synth/kvc_head.v --liberty $(CELL_LIBS) \
-	  --lef $(MACRO_LEFS_kvc_head) --out $(HEAD)
+	  --lef $(MACRO_LEFS_kvc_head) --outline $(PARTITION_OUTLINE) --out $(HEAD)
 	cp $(HEAD)/synth/kvc_head.v $(HEAD)/1_2_yosys.v
 	echo 'source $(CURDIR)/constraints/kvc_head.sdc' > $(HEAD)/1_2_yosys.sdc
 	$(call orfs,kvc_head,do-1_synth do-floorplan)
@@ -94,7 +97,7 @@ $(HEAD)/2_floorplan.odb: $(HEAD)/floorplan.stamp
 head-floorplan: $(HEAD)/2_floorplan.odb
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json FORCE
-	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc,$(LAYOUT_DONT_USE_temuco_kvc))
+	$(call stamp,$(TOP)/synth/temuco_kvc.v $(HEAD)/floorplan.json $(FLOW_FILES) flow/temuco_kvc/config.mk flow/temuco_kvc/pdn.tcl constraints/temuco_kvc.sdc signoff/start/temuco_kvc.def,$(LAYOUT_DONT_USE_temuco_kvc))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp $(HEAD)/out/kvc_head.lef
 	python3 flow/floorplan.py temuco_kvc --netlist $(TOP)/synth/temuco_kvc.v --liberty $(CELL_LIBS) \
 	  --lef $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef --head $(HEAD)/floorplan.json --out $(TOP)

@@ -15,6 +15,10 @@ export FLOORPLAN_PLAN = $(RESULTS_DIR)/floorplan.tcl
 include $(RESULTS_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# release 1.5 keeps release 1.4's pins: each is drawn where the footprint of that release's routed
+# layout has it, and the pin placer is skipped
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint_pins.tcl
+export PIN_FOOTPRINT = $(FLOW_DIR)/../signoff/start/$(DESIGN_NICKNAME).def
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.16

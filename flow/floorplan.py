@@ -112,6 +112,12 @@ def head_plan(args, areas, sizes):
     bank_width, bank_height = sizes[bank]
     width = snap_up(ASPECT * height, SITE_WIDTH)
 
+    # a release that keeps an earlier outline gives it, and the utilization follows the netlist
+    if args.outline:
+        width, height = args.outline
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+            raise SystemExit(f"outline {width} x {height} um is off the site grid")
+
     channel = 10.044
     pair_gap = 1.08
     inner = width - 2 * stage_width
@@ -326,6 +332,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--head", help="floorplan.json of kvc_head, for the top")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the partition's outline in um, kept from an earlier release")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

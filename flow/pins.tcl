@@ -1,3 +1,8 @@
+# pins drawn from a footprint need no constraints
+if {[info exists ::env(PIN_FOOTPRINT)]} {
+  return
+}
+
 source $::env(FLOORPLAN_PLAN)
 
 foreach group $floorplan_pins {
