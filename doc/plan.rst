@@ -890,29 +890,34 @@ shows each.
 Clock of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flip-flops and clock gates are sinks of the clock tree, the gates
-with their enable tied low.  A tied-off flip-flop would save its clock pin's
-share of the tree's power, but a later change would then route a clock wire
-to the nearest leaf, which no tree report has timed, and change that leaf's
-load.  As sinks they stand in every skew, insertion and clock power figure of
-the sign-off, and a later change touches only their data pins, and a spare
-clock gate's output, to which a change moves a spare flip-flop's clock.
+A spare flip-flop or clock gate is either a sink of the tree, with its
+enable or data tied, or has its clock pin tied too and gets a clock wire to
+the nearest leaf in a later change.  As sinks they stand in every skew,
+insertion and clock power figure of the sign-off, and a later change touches
+only their data pins and a spare clock gate's output; tied off, they cost the
+tree nothing, and the later connection's skew and insertion must be given
+beforehand.  Release 1.4's trees draw about 0.2 uW a sink on average at
+1.2 GHz (1.73 mW for 8,439 flip-flops in the partition, 3.07 mW for 12,261
+at the top), which put the spares' own pins at about 0.01 mW a level, but
+the first layouts showed that the builder's reach to the clusters costs more
+than the pins.
 
-Release 1.4's trees draw about 0.2 uW a sink on average at 1.2 GHz (1.73 mW
-for 8,439 flip-flops in the partition, 3.07 mW for 12,261 at the top), which
-put the spares' pins at about 0.01 mW a level.  The first layouts showed
-that the tree builder's reach to the clusters costs more than the pins.  In
-the partition, where every cluster lies among the flip-flops, the tree with
-57 spare pins read 1.90 mW at typical (limit 2.7 mW; 1.77 mW in release
-1.4's rebuild of release 1.3).  At the top, 90 spare pins in 30 clusters,
-several in the channels and the west column, took 3.5 mm more clock wire and
-put the estimate at 3.67 mW against 3.14 mW for the same flow without them,
-over the 3.3 mW limit.  So the top's spare clock pins stay open while the
-tree is built and then go on the nearest leaf that buffers alone lead back to
-the clock port (``flow/spare_clocks.tcl``): on that placement the 90 pins
-found leaves within 18.3 um of their buffers, among 187 free-running leaves.
-They are then sinks like the partition's, timed by the repair and the
-sign-off, at the cost of their pins and short wires on existing leaves.
+In the partition every cluster lies among the flip-flops, and the spares
+are sinks of the tree: with 60 spare clock pins the tree read 2.19 mW at
+typical after it was built (limit 2.7 mW; 1.77 mW for release 1.3's tree on
+the same flow).
+
+At the top they are tied off.  A trial with 90 spare clock pins on the
+clock net took 3.5 mm more clock wire and put the estimate at 3.67 mW
+against 3.14 mW for the same flow without spares, over the 3.3 mW limit.  A
+second trial hung the pins on the nearest free-running leaves once the tree
+was built; the top has only 158 of those, and the clusters at the east end
+of the middle channel lie 120 um from any leaf, which gave a clock slew of
+498 ps there.  ``make check-spare-clocks`` gives, at the slow and the fast
+corner, the arrival that each tied spare clock pin of the routed top would
+have on its nearest leaf, moved there in a session of its own on the
+placement's estimate of the wires, against the top's flip-flops: the skew
+and insertion with and without them.
 
 How the flow and the checks treat them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,8 +930,8 @@ spares stay free, since the tree builder stops on a ``dont_touch`` sink; with
 their other inputs tied they start and end no timing path, so setup and hold
 repair pass them by.  In the partition the tree builder puts them on its
 leaves like any sink, and the insertion step stops the flow unless every
-spare clock pin is on the clock net; at the top the step after the tree stops
-it unless every spare clock pin finds a free-running leaf.
+spare clock pin is on the clock net.  At the top every spare, tie and tie
+net is ``dont_touch``, and the clock pins are on their ties.
 
 The scan stitcher runs before the spares exist, and the partition's chains
 are stitched again after the tree by tracing them from their scan inputs, so
@@ -944,13 +949,14 @@ cell shares              hold cells and SLVT counted with and without them;
 utilization              given with and without them
 scan trace               lists the spare flip-flops apart and requires them
                          off every chain, with scan input and enable tied
-flat timing, clocks      no data path; the flip-flops count in skew and
-                         insertion as sinks
-reset check              reads the outputs; the spare flip-flops load 0 at
-                         the first edge
+flat timing, clocks      no data path; the partition's spare flip-flops
+                         count in skew and insertion as sinks
+reset check              reads the outputs; the partition's spare
+                         flip-flops load 0 at the first edge
 equivalence              the spares drive nothing, so both the placed
                          netlist's check and the sign-off's see no new logic
-clock power              counted, as sinks of the tree
+clock power              the partition's counted as sinks of the tree; the
+                         top's tied
 =======================  ===================================================
 
 Top's output hold margin

@@ -47,11 +47,6 @@ if {[info exists ::env(CTS_PLANNED_LATENCY)]} {
   source $::env(FLOW_DIR)/root_delay.tcl
 }
 
-# spare clock pins on the built tree
-if {[info exists ::env(SPARE_CLOCK_AFTER_TREE)] && $::env(SPARE_CLOCK_AFTER_TREE)} {
-  source $::env(FLOW_DIR)/spare_clocks.tcl
-}
-
 # scan chains by the tree's leaves, before hold repair
 if {![info exists ::env(SCAN_RESTITCH)] || $::env(SCAN_RESTITCH)} {
   source $::env(FLOW_DIR)/scan_restitch.tcl

@@ -59,10 +59,10 @@ set message [exec python3 $::env(FLOW_DIR)/spare_sites.py --cells $cells_file \
   --radius [expr {$::env(SPARE_RADIUS) - $::env(SPARE_PLACE_MARGIN)}] --clusters $clusters --out $sites_file]
 utl::info FLW 71 "spare clusters: $message"
 
-# where the builder's branches to far clusters would cost more power than the spares' own pins, the
-# clock pins stay open until the tree is built and then go on its nearest leaves (flow/spare_clocks.tcl)
+# where the tree would reach far clusters at more power than the spares' own pins, the clock pins are
+# tied with the rest, and a later change connects them to a leaf
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
-set after_tree [expr {[info exists ::env(SPARE_CLOCK_AFTER_TREE)] && $::env(SPARE_CLOCK_AFTER_TREE)}]
+set tied [expr {[info exists ::env(SPARE_CLOCK_TIED)] && $::env(SPARE_CLOCK_TIED)}]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set record [open $::env(RESULTS_DIR)/spares.tsv w]
 puts $record "cluster\tinstance\tmaster\tx_um\ty_um"
@@ -88,10 +88,8 @@ foreach line [split [string trim [read $file]] \n] {
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         set iterm [$inst findITerm [$mterm getName]]
-        if {[$mterm getSigType] eq "CLOCK"} {
-          if {!$after_tree} {
-            $iterm connect $clock_net
-          }
+        if {[$mterm getSigType] eq "CLOCK" && !$tied} {
+          $iterm connect $clock_net
           set clocked 1
         } else {
           $iterm connect $tie_net
@@ -137,10 +135,10 @@ foreach {label master count} $pool {
     }
   }
 }
-if {$after_tree} {
+if {$tied} {
   set expected 0
 }
-if {$sinks != $expected || (!$after_tree && $sinks == 0)} {
+if {$sinks != $expected || (!$tied && $sinks == 0)} {
   utl::error FLW 73 "$sinks spare clock pins on [$clock_net getName], $expected expected"
 }
 utl::info FLW 72 "spares: $cluster clusters of $per_cluster cells and their ties, for $logic placed cells, $sinks clock pins on [$clock_net getName]"

@@ -196,6 +196,7 @@ def main():
     parser.add_argument("--types", nargs="+", help="spare types that every cluster holds")
     parser.add_argument("--report", help="figures, one 'name value' a line")
     parser.add_argument("--list", help="spare list for the hand-off, tab-separated")
+    parser.add_argument("--clock-tied", action="store_true", help="clock pins tied with the other inputs")
     parser.add_argument("--macro-lef", nargs="+", action="extend", default=[],
                         help="macro LEFs, for the utilization of the die")
     args = parser.parse_args()
@@ -384,7 +385,7 @@ def main():
             failures.append(f"{tie_name} does not drive net {tie_net}")
         for pin in master.signal_pins("INPUT"):
             net = pin_nets.get((name, pin))
-            if pin == "CLK":
+            if pin == "CLK" and not args.clock_tied:
                 if net is None:
                     failures.append(f"{name}/{pin} floating, not on the clock")
                 elif net not in clock_nets:

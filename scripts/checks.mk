@@ -3,7 +3,7 @@ include tools/checks_tools.mk
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
 .PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
-.PHONY: check-footprint-bad footprint check-spares signoff-partition own-checks
+.PHONY: check-footprint-bad footprint check-spares check-spare-clocks signoff-partition own-checks
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -197,14 +197,25 @@ check-sink-netlist: $(CHECKS)/kvc_head.v $(CHECKS)/temuco_kvc.v $(SIM_CELLS)/cel
 # into the hand-off
 SPARE_REACH_kvc_head := 40
 SPARE_REACH_temuco_kvc := 60
+SPARE_OPTIONS_temuco_kvc := --clock-tied
 SPARE_MACRO_LEFS_kvc_head = $(MACRO_LEFS_kvc_head)
 SPARE_MACRO_LEFS_temuco_kvc = $(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef
 $(CHECKS)/spares_%.txt: $(BUILD)/%/out/final.def scripts/check_spares.py
 	mkdir -p $(@D)
-	python3 scripts/check_spares.py --def $< --lef $(SPARE_LEFS) --level $* --radius $(SPARE_REACH_$*) \
+	python3 scripts/check_spares.py --def $< --lef $(SPARE_LEFS) --level $* --radius $(SPARE_REACH_$*) $(SPARE_OPTIONS_$*) \
 	  --macro-lef $(SPARE_MACRO_LEFS_$*) --report $@.new --list $(CHECKS)/spares_$*.tsv > $(CHECKS)/spares_$*.log; \
 	  status=$$?; cat $(CHECKS)/spares_$*.log; mv $@.new $@; exit $$status
 check-spares: $(CHECKS)/spares_kvc_head.txt $(CHECKS)/spares_temuco_kvc.txt
+
+# the clock that a later change would give the top's tied spare flip-flops and clock gates, each on
+# its nearest leaf, against the top's flip-flops at each corner
+$(CHECKS)/spare_clocks_%.txt: $(TOP)/6_final.odb $(HEAD)/out/kvc_head.lef scripts/spare_clock_reach.tcl
+	mkdir -p $(@D)
+	REPORT_LIBS="$(call CORNER_CELLS,$(call kit_corner_name,$*)) $(MACRO_LIBS_temuco_kvc) $(HEAD)/out/kvc_head_$*.lib" \
+	  REPORT_ODB=$(TOP)/6_final.odb REPORT_SDC=constraints/temuco_kvc_func.sdc REPORT_CORNER=$* REPORT_FILE=$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/spare_clock_reach.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	tail -4 $@
+check-spare-clocks: $(CHECKS)/spare_clocks_slow.txt $(CHECKS)/spare_clocks_fast.txt
 
 # clock arrivals on the routed top by group at each corner, for the run records
 TOP_CLOCK_CORNERS := slow typical fast
@@ -217,7 +228,7 @@ top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock_report_$(co
 	cat $^
 
 checks: check-flat-timing check-clocks check-cells check-utilization check-reset check-reset-netlist check-scan \
-	check-port-budgets check-sink-netlist check-spares
+	check-port-budgets check-sink-netlist check-spares check-spare-clocks
 
 # each check must fail on its bad input
 BAD := $(BUILD)/checks/bad

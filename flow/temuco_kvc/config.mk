@@ -7,8 +7,9 @@ export SPARE_FLOP_VT = R
 # the cover of the top's pin edges and channels takes about 30 clusters, so each holds every type
 # once and the three commonest gates twice, which keeps the pool under 2% of the area
 # the top's tree reached its 90 spare clock pins with 3.5 mm more wire and 0.53 mW more power (3.67 mW
-# estimated, limit 3.3), so they join the tree's nearest free-running leaves once it is built
-export SPARE_CLOCK_AFTER_TREE = 1
+# estimated, limit 3.3), and the channels' clusters lie up to 120 um from any leaf, so the top's spare
+# clock pins are tied low with the other inputs (design plan, Clock of the spare flip-flops)
+export SPARE_CLOCK_TIED = 1
 export SPARE_POOL = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AO22x1:1 XOR2x1:1 XNOR2x1:1 FAx1:1 \
 	BUFx4:1 HB2xp67:1 SDFHx1:1 ICGx1:1
 
