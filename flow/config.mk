@@ -29,6 +29,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 # placement: chains stitched after the first global placement, then the spare cells placed in
 # clusters (design plan, Spare cells); the pool's flops are tree sinks, the rest dont_touch
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SPARE_POOL = INVx2:3 NAND2x1:3 NOR2x1:3 AOI22x1:2 OAI22x1:2 AO22x1:2 XOR2x1:2 XNOR2x1:1 FAx1:1 \
 	BUFx4:1 HB2xp67:1 SDFHx1:2 ICGx1:1

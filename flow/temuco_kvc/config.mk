@@ -40,7 +40,6 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # one repeater on each net between the strip and an upper partition, and the weight slice registers
 # under their pins, fixed before global placement
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/partition_repeaters.tcl
 export PARTITION_REPEATER = BUFx6f_ASAP7_75t_R
 export PARTITION_PORT_REPEATER = BUFx12f_ASAP7_75t_R
 
