@@ -861,8 +861,10 @@ hence the top's smaller cluster (30 clusters, 480 spares and 480 ties,
 88 um2, about 1.2%).
 
 The clusters are placed by ``flow/spare_sites.py`` on the cells' places
-after global placement and on the signal pins, near which the repair later
-puts the port buffers.  Their centres are chosen greedily among the placed
+after global placement, on the signal pins, near which the repair later
+puts the port buffers, and on the memories' clock pins, beside which the
+tree step puts their clock gates (one of them moved 22 um, and in run S6 to
+51 um from the nearest cluster).  Their centres are chosen greedily among the placed
 cells, so each lies in a row, until every cell and pin is within the radius
 less a 6 um allowance for legalization and late moves (34 um in the
 partition, 54 um at the top).  Hold cells and repair buffers come later, beside the cells that they

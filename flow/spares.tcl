@@ -26,6 +26,27 @@ foreach bterm [$block getBTerms] {
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
 }
+
+# and the memories' clock pins, beside which the tree step puts their clock gates, on the side of the
+# macro nearer the pin
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set outline [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal] || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+      set box [$pin getBBox]
+      if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMin]} {
+        set x [$outline xMin]
+      } else {
+        set x [$outline xMax]
+      }
+      puts $file [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+}
 close $file
 
 # the pool of one cluster
