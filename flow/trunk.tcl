@@ -232,9 +232,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} continue
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL"} {
-    lappend flop_pins [trunk_iterm_name $clock]
-  }
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+
+  # a spare register whose clock is tied has no arrival
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  lappend flop_pins [trunk_iterm_name $clock]
 }
 proc trunk_balance {flop_pins pin_names} {
   expr {[lindex [trunk_arrival $flop_pins] 0] - [lindex [trunk_arrival $pin_names] 0] - $::env(CTS_PARTITION_LATENCY)}
