@@ -924,8 +924,16 @@ and insertion with and without them.
 How the flow and the checks treat them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares go in after global placement, in the same hook as the scan
-stitcher and after it, and detailed placement legalizes them with the rest.
+In the partition the spares go in after global placement, in the same hook
+as the scan stitcher and after it, and detailed placement legalizes them
+with the rest.  At the top they go in once the clock tree and its trunk
+stand, and are legalized before the repairs.  The top's tree moves with small
+changes of the placement, and the pool was one: with the pool placed after
+global placement the top's tree took 1,213 buffers (3.75 mW estimated, run
+S8) and, with the pins first placed by the pin placer and then drawn again,
+995 (3.33 mW); without the pool it took 1,025 (3.24 mW), against the 3.3 mW
+limit.  Placed after the tree, the pool leaves the tree as it would be
+without it, and the cover is planned on the cells as the tree leaves them.
 Every spare but the flip-flops and clock gates, every tie and every tie net
 is ``dont_touch``, so no repair sizes, buffers or removes them.  The clocked
 spares stay free, since the tree builder stops on a ``dont_touch`` sink; with

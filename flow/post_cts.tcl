@@ -6,6 +6,13 @@ if {[info exists ::env(CTS_TRUNK_PORT)]} {
   source $::env(FLOW_DIR)/trunk.tcl
 }
 
+# the top's spare pool, placed once the tree stands so that the tree is built on the placement that
+# the top would have without it; the spares' clock pins are tied, so the tree does not reach them
+if {[info exists ::env(SPARE_AFTER_TREE)] && $::env(SPARE_AFTER_TREE)} {
+  source $::env(FLOW_DIR)/spares.tcl
+  detailed_placement
+}
+
 # a clock gate that an input enables checks its enable at its own clock pin, some 200 ps before its
 # flops, against an input delay of half the period; where that leaves too little slack after the tree,
 # a buffer before the gate's clock pin clocks the gate and its flops later, which the tree builder does

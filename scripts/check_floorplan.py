@@ -191,7 +191,8 @@ def check_level(plan, def_path, lefs, cell_areas, check):
     check.expect(not wrong, f"{level}: {len(wrong)} pins off their side or layer, e.g. {wrong[:3]}")
 
     # scan chains
-    flops = {c["name"] for c in components if c["master"].startswith("SDFH")}
+    # spare flops stay off the chains until a change joins them
+    flops = {c["name"] for c in components if c["master"].startswith("SDFH") and not c["name"].startswith("spare_")}
     first, count = rules["chains"]
     chains = trace_chains(nets, components, flops, first, count)
     check.expect(len(chains) == count, f"{level}: {len(chains)} scan chains, planned {count}")

@@ -10,6 +10,10 @@ export SPARE_FLOP_VT = R
 # estimated, limit 3.3), and the channels' clusters lie up to 120 um from any leaf, so the top's spare
 # clock pins are tied low with the other inputs (design plan, Clock of the spare flip-flops)
 export SPARE_CLOCK_TIED = 1
+# and the pool goes in after the tree: on three placements that differed by the pool alone or by the
+# order of the pin steps the tree took 995 to 1,213 buffers (3.33 to 3.75 mW estimated) with the pool
+# placed after global placement, and 1,025 buffers (3.24 mW) without it
+export SPARE_AFTER_TREE = 1
 export SPARE_POOL = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AO22x1:1 XOR2x1:1 XNOR2x1:1 FAx1:1 \
 	BUFx4:1 HB2xp67:1 SDFHx1:1 ICGx1:1
 
