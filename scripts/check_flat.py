@@ -18,7 +18,7 @@ LINES = {
     "mode": re.compile(r"mode (\w+)$"),
     "corner": re.compile(r"corner (\w+)$"),
     "clocks": re.compile(r"clocks (ideal|propagated)$"),
-    "value": re.compile(r"(setup_wns_ps|setup_tns_ps|hold_wns_ps|hold_tns_ps|clock_pins|unclocked_pins|unreached_pins)"
+    "value": re.compile(r"(setup_wns_ps|setup_tns_ps|hold_wns_ps|hold_tns_ps|clock_pins|tied_clock_pins|unclocked_pins|unreached_pins)"
                         r" (-?[\d.]+|none)$"),
     "unclocked": re.compile(r"unclocked (\S+)$"),
     "arrival": re.compile(r"arrival (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (\S+) (\S+)$"),
@@ -78,6 +78,8 @@ def check_timing(report, failures):
             failures.append(f"{name}: {check} WNS {report[f'{check}_wns_ps']:.1f} ps, TNS {report[f'{check}_tns_ps']:.1f} ps")
     if report["clock_pins"] == 0:
         failures.append(f"{name}: no register clock pins found")
+    if report.get("tied_clock_pins"):
+        print(f"  {name}: {int(report['tied_clock_pins'])} spare register clock pins tied, left out")
     if report["unclocked_pins"] > 0:
         failures.append(f"{name}: {int(report['unclocked_pins'])} register clock pins without a clock, "
                         f"e.g. {report['unclocked'][:3]}")
@@ -98,6 +100,8 @@ def check_clocks(report, failures, slew_limit):
           f"{report['sink_slew'][0]:10.1f} {slew:8.1f} {pins:8}  {slew_pin}")
     if report.get("clocks") != "propagated":
         failures.append(f"{name}: clocks are ideal, so there is no tree to judge")
+    if report.get("tied_clock_pins"):
+        print(f"  {name}: {int(report['tied_clock_pins'])} spare register clock pins tied, left out")
     if report["unreached_pins"] > 0:
         failures.append(f"{name}: {int(report['unreached_pins'])} register clock pins with no clock arrival")
     if report["corner"] == "slow":

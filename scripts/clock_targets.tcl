@@ -8,6 +8,7 @@ puts $report "clocks $::env(FLAT_CLOCKS)"
 # the arrival property of a pin also counts data paths through the enables of clock gates,
 # so the clock's own line of the arrival report is read instead
 set unreached 0
+set tied 0
 set sink_slew 0.0
 set sink_slew_pin ""
 foreach pin [all_registers -clock_pins] {
@@ -18,7 +19,11 @@ foreach pin [all_registers -clock_pins] {
   }
   sta::with_output_to_variable text {report_arrival -digits 3 $pin}
   if {![regexp {\(\S+ \^\) r -?[\d.]+:(-?[\d.]+)} $text -> arrival]} {
-    incr unreached
+    if {[tied_clock_pin $pin]} {
+      incr tied
+    } else {
+      incr unreached
+    }
     continue
   }
   set name [get_full_name $pin]
@@ -37,6 +42,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts $report "unreached_pins $unreached"
+puts $report "tied_clock_pins $tied"
 puts $report [format "sink_slew %.1f %s" $sink_slew $sink_slew_pin]
 foreach group [lsort [array names count]] {
   puts $report [format "arrival %s %d %.1f %.1f %s %s" $group $count($group) $low($group) $high($group) \

@@ -24,3 +24,13 @@ foreach macro {fakeregfile_128x64 fakeram_256x128} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
+
+# a spare register whose clock pin is tied by design, to be connected by a later change
+proc tied_clock_pin {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [$driver instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -17,12 +17,18 @@ foreach {check side} {setup max hold min} {
 
 # register and memory clock pins that no clock reaches
 set unclocked {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   if {[llength [get_property $pin clocks]] == 0} {
-    lappend unclocked [get_full_name $pin]
+    if {[tied_clock_pin $pin]} {
+      incr tied
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
   }
 }
 puts $report "clock_pins [llength [all_registers -clock_pins]]"
+puts $report "tied_clock_pins $tied"
 puts $report "unclocked_pins [llength $unclocked]"
 foreach pin [lrange $unclocked 0 19] {
   puts $report "unclocked $pin"
