@@ -68,11 +68,11 @@ if {![llength $moved]} {
 }
 estimate_parasitics -placement
 
-# the top's flip-flops against the spares on their leaves
+# the top's own flip-flops, the partitions' views and the memories aside, against the spares
 set flops {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set name [get_full_name $pin]
-  if {[string match spare_* $name] || [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[string match spare_* $name] || ![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [clock_arrival $pin]
   if {$arrival ne ""} {
     lappend flops $arrival
