@@ -3,7 +3,7 @@ include tools/checks_tools.mk
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
 .PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
-.PHONY: check-footprint-bad footprint check-spares check-spare-clocks signoff-partition own-checks
+.PHONY: check-footprint-bad footprint check-spares check-spare-clocks signoff-grade-1g15 signoff-grade-1g2 own-checks
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -311,16 +311,18 @@ checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
-	$(MAKE) -k -j4 signoff-levels own-checks
+	$(MAKE) -k -j3 signoff-levels own-checks
 
-# the two top runs take about an hour each, most of it timing, and run beside the partition's two
-# and the project's checks; each run writes its own folder
+# the two grades run side by side, each top after its partition, whose report gives the top's power
+# and drop the partition's share; the project's checks run beside them, and each run writes its own
+# folder
 SIGNOFF_CONFIGS := kvc_head temuco_kvc kvc_head_1g2 temuco_kvc_1g2
-signoff-levels: signoff-partition signoff-level-temuco_kvc signoff-level-temuco_kvc_1g2
-signoff-partition:
-	status=0; for config in kvc_head kvc_head_1g2; do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; done; exit $$status
-signoff-level-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
+signoff-levels: signoff-grade-1g15 signoff-grade-1g2
+signoff-grade-1g15:
+	$(SIGNOFF) run signoff/kvc_head.toml $(SIGNOFF_ARGS); status=$$?; \
+	  $(SIGNOFF) run signoff/temuco_kvc.toml $(SIGNOFF_ARGS) || status=1; exit $$status
+signoff-grade-1g2:
+	$(SIGNOFF) run signoff/kvc_head_1g2.toml $(SIGNOFF_ARGS); status=$$?; \
+	  $(SIGNOFF) run signoff/temuco_kvc_1g2.toml $(SIGNOFF_ARGS) || status=1; exit $$status
 own-checks:
 	$(MAKE) -k checks checks-bad
