@@ -167,7 +167,7 @@ define route_close_temuco_kvc
 	cat $(CLOSE)/flat_mean.txt
 	FLAT_MEAN=$(abspath $(CLOSE))/flat_mean.txt \
 	  $(call orfs,temuco_kvc,run RUN_SCRIPT=$(CURDIR)/flow/route_close.tcl RUN_LOG_NAME_STEM=5_2_route_close \
-	  HEAD_VIEW_SLOW=kvc_head_slow.lib HEAD_VIEW_FAST=kvc_head_fast.lib) \
+	  ROUTE_CLOSE=1) \
 	  > $(CLOSE)/route_close.log 2>&1
 	test -f $(TOP)/5_2_route.odb || { tail -20 $(CLOSE)/route_close.log; exit 1; }
 	grep 'FLW-0061\|FLW-005[0-3]' $(CLOSE)/route_close.log

@@ -25,10 +25,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFOR
 # the partition by its budget views, so that setup repair keeps the top within the port budgets and
 # hold repair takes no hold from the partition's outputs; sign-off and the flat checks read the
 # partition's own views
-HEAD_VIEW_SLOW ?= kvc_head_budget_slow.lib
-HEAD_VIEW_FAST ?= kvc_head_budget_fast.lib
+# the routed top's closing session (ROUTE_CLOSE) reads the partition's own slow view for setup and keeps
+# the fast budget view for hold, whose early outputs and input minimums hold the partition's pins
+HEAD_VIEW_SLOW = $(if $(ROUTE_CLOSE),kvc_head_slow.lib,kvc_head_budget_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/$(HEAD_VIEW_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/$(HEAD_VIEW_FAST)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_budget_fast.lib
 export ADDITIONAL_GDS = $(HEAD_VIEWS)/final.gds
 
 export PDN_TCL = $(FLOW_DIR)/temuco_kvc/pdn.tcl
@@ -101,9 +102,11 @@ export HOLD_INPUT_MARGIN = 12
 export GRT_HOLD_MARGIN = 4
 
 # timing ECO on the routed layout (flow/eco_hold.tcl), in a closing session after detailed routing
-# (flow/route_close.tcl) that times the partitions by their own views, as the sign-off does, since
-# the budget views' scan inputs are short by some 50 ps on this layout and the repair, chasing them,
-# left the rest alone (run S9: a -8.3 ps path of the allocator at 1.2 GHz); setup at the extracted
+# (flow/route_close.tcl) that times setup on the partitions' own slow view, as the sign-off does, since
+# the budget view's scan inputs are short by some 50 ps on this layout and the repair, chasing them,
+# left the rest alone (run S9: a -8.3 ps path of the allocator at 1.2 GHz); on the partitions' own
+# fast view too, the hold repair left 19 partition scan inputs up to 7.0 ps under their minimum
+# (run R45), so hold keeps the fast budget view; setup at the extracted
 # slow corner, hold at the extracted fast corner with the inputs' margin, and at the outputs the
 # measured gap by which the flat design's mean clock arrival follows the top's at the fast corner,
 # and 10 ps more (5 ps left the outputs' flat hold at 0.0 ps in run S9)
