@@ -323,7 +323,7 @@ top-picture: $(TOP)/3_place.odb $(TOP)/out/final.def $(TOP)/placement.png
 # each routed level with its spare cells highlighted
 spare-pictures: check-spares
 	tail -n +2 $(CHECKS)/spares_kvc_head.tsv | cut -f1 > $(HEAD)/spares.txt
-	PICTURE_HIGHLIGHT=$(HEAD)/spares.txt $(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/spares.png)
+	PICTURE_HIGHLIGHT=$(HEAD)/spares.txt $(call picture,$(HEAD)/out/final.def,$(MACRO_LEFS_kvc_head),$(HEAD)/spares.png,0.2)
 	tail -n +2 $(CHECKS)/spares_temuco_kvc.tsv | cut -f1 > $(TOP)/spares.txt
 	PICTURE_HIGHLIGHT=$(TOP)/spares.txt $(call picture,$(TOP)/out/final.def,$(MACRO_LEFS_temuco_kvc) $(HEAD)/out/kvc_head.lef,$(TOP)/spares.png,0.3)
 

@@ -686,6 +686,127 @@ decided something.
      - n/a
      - `interlock-proof.rst`_
 
+   * - S1
+     - 7cc6039
+     - kvc_head, release 1.5
+     - stopped after the tree: branches 256.1 ps against the planned 250 ps (16 spare clusters)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S2
+     - 1721657
+     - kvc_head
+     - stopped after the tree: branches 261.4 ps (19 spare clusters, 6 um in hand)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S3
+     - 27278b5, 430f84e
+     - kvc_head
+     - routed; outline 171.07 x 106.92 um (not release 1.4's)
+     - -10.6 (flow, 1.2 GHz)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - T1
+     - 430f84e
+     - temuco_kvc on S3
+     - stopped after the tree: 3.67 mW estimated, spare clock pins on the tree
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S4
+     - 3cbd7b4
+     - kvc_head
+     - routed; rw clock gate clocked 24 ps later; 3 cells beyond 40 um of a spare cluster
+     - +11.3 (flow)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S5
+     - 5a19f7c
+     - both levels
+     - partition routed (spares pass); pins moved by the pin placer; top stopped after the tree (spare clock pins on leaves up to 196 um away, 3.41 mW)
+     - +10.8 (flow, partition)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S6
+     - 123d1c9
+     - kvc_head
+     - routed, pins as the footprint; one cell 50.8 um from a spare cluster
+     - +18.7 (flow)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S7
+     - c109c07
+     - kvc_head
+     - routed; spares pass; sign-off at 1.2 GHz: all checks but the record passed
+     - +27.8 (sign-off, 1.2 GHz)
+     - 0
+     - +9.5
+     - n/r
+     - 0
+     - 5,742.4 um2
+     - `spare-cells.rst`_
+   * - S8
+     - f682a51
+     - temuco_kvc
+     - stopped after the tree: 1,213 buffers, 3.75 mW estimated (pool after global placement)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S9
+     - 4b15517
+     - temuco_kvc
+     - routed, pool after the tree (3.24 mW); closing on the budget views; flat setup -8.3 ps at 1.2 GHz
+     - -60.0 (closing session, budget views)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - S10
+     - 7a0dde2
+     - temuco_kvc
+     - routed; closing on the partitions' own views: flat +18.4 ps setup at 1.2 GHz, +6.1 ps hold
+     - +20.9 (closing session)
+     - n/r
+     - +3.9
+     - n/r
+     - n/r
+     - 7,328.2 um2
+     - `spare-cells.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -702,3 +823,4 @@ decided something.
 .. _clock-power.rst: clock-power.rst
 .. _speed-grade.rst: speed-grade.rst
 .. _late-change.rst: late-change.rst
+.. _spare-cells.rst: spare-cells.rst
