@@ -226,6 +226,8 @@ $(HEAD)/out/kvc_head.lef: $(HEAD)/6_final.odb flow/abstract.tcl flow/budget_view
 	  --limits $(HEAD)/out/limits_slow.txt --early-derate 0.95 --out $(HEAD)/out/kvc_head_budget_slow.lib
 	python3 flow/budget_view.py --liberty $(HEAD)/out/kvc_head_fast.lib \
 	  --limits $(HEAD)/out/limits_fast.txt --early-derate 0.95 --out $(HEAD)/out/kvc_head_budget_fast.lib
+	python3 flow/budget_view.py --liberty $(HEAD)/out/kvc_head_fast.lib --input-minimums \
+	  --limits $(HEAD)/out/limits_fast.txt --early-derate 0.95 --out $(HEAD)/out/kvc_head_close_fast.lib
 head-views: $(HEAD)/out/kvc_head.lef
 
 # the top's layout flow times the partition by its budget views: at the slow corner setup and late

@@ -23,22 +23,25 @@ def read_budgets(path):
 
 
 def read_limits(path):
-    late = None
+    early = late = None
     minimums = {}
+    input_minimums = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if len(words) == 2 and words[0] in ("mode", "corner"):
             continue
         if len(words) == 4 and words[0] == "reference":
-            late = float(words[3])
+            early, late = float(words[2]), float(words[3])
         elif len(words) == 4 and words[1] in ("input", "output"):
             if words[1] == "output":
                 minimums[words[0]] = float(words[3])
+            else:
+                input_minimums[words[0]] = float(words[3])
         else:
             sys.exit(f"{path}: unparsed line: {line!r}")
     if late is None or not minimums:
         sys.exit(f"{path}: no reference latency or no output minimums")
-    return late, minimums
+    return late, early, minimums, input_minimums
 
 
 def main():
@@ -50,10 +53,13 @@ def main():
     parser.add_argument("--uncertainty", type=float, help="setup uncertainty, ps")
     parser.add_argument("--derate", type=float, help="late cell derate that the top applies to the arcs")
     parser.add_argument("--early-derate", type=float, help="early cell derate that the top applies to the arcs")
+    parser.add_argument("--input-minimums", action="store_true",
+                        help="hold arcs of the inputs at least the reference early clock and each input's minimum")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     reference, budgets = read_budgets(args.budgets) if args.budgets else (None, {})
-    hold_reference, minimums = read_limits(args.limits) if args.limits else (None, {})
+    hold_reference, input_reference, minimums, input_minimums = \
+        read_limits(args.limits) if args.limits else (None, None, {}, {})
     if args.budgets and None in (args.period, args.uncertainty, args.derate):
         sys.exit("--budgets needs --period, --uncertainty and --derate")
     if args.limits and args.early_derate is None:
@@ -72,6 +78,12 @@ def main():
     def early_target(budget):
         return (hold_reference - budget) / args.early_derate
 
+    # an input's hold arc, at which data may change no earlier past the partition's clock pin than the
+    # reference flop's early clock and the input's minimum delay, so that the top's hold repair keeps
+    # the minimum of the budget and not only the partition's own hold
+    def hold_target(budget):
+        return input_reference + budget
+
     # each table of a late budgeted arc is raised by one offset, so that its slope, which the delay
     # calculator reads as drive, stays; the groups with an sdf_cond are the early arcs, which hold
     # repair reads
@@ -83,6 +95,7 @@ def main():
     table = None
     raised = {}
     lowered = {}
+    held = {}
     out = []
     for line in lines:
         found = re.match(r'^    pin\("([^"]+)"\) \{', line)
@@ -102,7 +115,8 @@ def main():
         late_arc = entry and not early and ((entry[0] == "input" and timing_type == "setup_rising")
                                             or (entry[0] == "output" and timing_type == "rising_edge"))
         early_arc = pin in minimums and early and timing_type == "rising_edge"
-        if (late_arc or early_arc) and re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
+        hold_arc = args.input_minimums and pin in input_minimums and timing_type == "hold_rising"
+        if (late_arc or early_arc or hold_arc) and re.match(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", line):
             table = [line]
             continue
         if table is not None:
@@ -111,7 +125,12 @@ def main():
                 continue
             values = [float(value) for row in table[1:] for value in number.findall(row)]
             out.append(table[0])
-            if early_arc:
+            if hold_arc:
+                # each entry at least the target: the partition's own hold where it asks for more
+                floor = hold_target(input_minimums[pin])
+                out.extend(number.sub(lambda value: f"{max(float(value[0]), floor):.2f}", row) for row in table[1:])
+                held[pin] = floor
+            elif early_arc:
                 # flat at the target: with the slope kept, the top's load moved the output 10 to 20 ps later
                 # than the minimum and its hold repair left the difference
                 floor = min(early_target(minimums[pin]), min(values))
@@ -133,6 +152,8 @@ def main():
         print(f"budget view: {len(raised)} ports at their maximum, reference latency {reference:.1f} ps")
     if minimums:
         print(f"budget view: {len(lowered)} outputs at their minimum, reference latency {hold_reference:.1f} ps")
+    if args.input_minimums:
+        print(f"budget view: {len(held)} inputs held to their minimum, reference latency {input_reference:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -25,11 +25,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFOR
 # the partition by its budget views, so that setup repair keeps the top within the port budgets and
 # hold repair takes no hold from the partition's outputs; sign-off and the flat checks read the
 # partition's own views
-# the routed top's closing session (ROUTE_CLOSE) reads the partition's own slow view for setup and keeps
-# the fast budget view for hold, whose early outputs and input minimums hold the partition's pins
+# the routed top's closing session (ROUTE_CLOSE) reads the partition's own slow view for setup, and for
+# hold a fast budget view whose inputs' hold arcs also carry each input's minimum delay: with the
+# plain one, 19 partition scan inputs reached the partition up to 7.0 ps under their 0 ps minimum
+# (run R45); given to the whole flow, that view moved the top's tree to 3.63 mW (trial D4)
 HEAD_VIEW_SLOW = $(if $(ROUTE_CLOSE),kvc_head_slow.lib,kvc_head_budget_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/$(HEAD_VIEW_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HEAD_VIEWS)/kvc_head_budget_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+	$(HEAD_VIEWS)/$(if $(ROUTE_CLOSE),kvc_head_close_fast.lib,kvc_head_budget_fast.lib)
 export ADDITIONAL_GDS = $(HEAD_VIEWS)/final.gds
 
 export PDN_TCL = $(FLOW_DIR)/temuco_kvc/pdn.tcl
