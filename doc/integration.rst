@@ -5,32 +5,57 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.4 (run R43) unless it says
+measured on the final layouts of release 1.5 (run R45) unless it says
 otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 adds attention-sink tokens (interface specification, Commands
-and Compaction, revision 1.4): the command ``SET_SINK`` (0xC) sets a head's
-sink count K, and the first ``min(K, B, C)`` candidates of that head survive
-each compaction ahead of the selection.  ``BAD_OPCODE`` now answers 0xD to
-0xF only.  The engine's command encoder must know the new opcode; with K = 0
-the block behaves exactly as release 1.3.
+Release 1.5 is the next tape-out base.  Both levels are built again from the
+RTL of release 1.4 (attention-sink tokens, interface specification, revision
+1.4), with a pool of spare cells in each level for later changes in metal
+alone.  The function, ports and commands are those of release 1.4.
 
-The change was made as an ECO on release 1.3's routed layouts.  The outline,
-pins, pin order, partition abstract (LEF), clock trees, power grid and every
-placed cell but those listed in the sign-off's frozen tables are those of
-release 1.3, so the floorplan and the block's abstract need no new review.
-The chip team must re-read:
+The outline, pins and pin order of the block and of the partition abstract
+are release 1.4's: the sign-off's ``frozen`` check compares each level with
+the footprint of release 1.4's routed layout (die, rows, pins and macros of
+run R43) and finds no change in them.  The macros, the partitions' places,
+the channels and the power grid are also as before.  Everything inside the
+outline is new, so the chip team must re-read:
 
-- the timing views (Liberty) of ``temuco_kvc`` at every corner, and those of
-  ``kvc_head`` if it is timed at its own level, since the patched paths,
-  the repaired cells and the port slacks moved;
-- the routed netlists of both levels, which hold the new registers and the
-  patch's cells, and the 88 scan chains, 12 of which grew by 12 flops;
-- the SPEF of both levels and the stand-alone constraints of the hand-off;
+- the timing views (Liberty) of both levels at every corner, and the
+  stand-alone constraints of the hand-off;
+- the routed netlists of both levels, which now hold the spare cells;
+- the SPEF of both levels;
 - the GDS of both levels.
+
+Spare cells
+-----------
+
+Each level holds a pool of spare cells in clusters, every cluster with every
+spare type, for a later change in metal alone: inverters, NAND2, NOR2,
+AOI22, OAI22, AO22, XOR2, XNOR2, full adders, a buffer, a hold delay cell,
+scan flip-flops and clock gates.  Every input of a spare is tied low by a tie
+cell of its own and every output is open.  The spares are named
+``spare_NN_TYPE_K``, their ties ``spare_NN_TYPE_K_tie``, and the hand-off
+lists each spare with its type, place, tie, tied pins and clock pins
+(``kvc_head_spares.tsv``, ``temuco_kvc_spares.tsv``).
+
+=============  ========  ======  =========  ============  ==========================
+Level          Clusters  Spares  Share of   Share of      Every cell within
+                                 cells      cell area
+=============  ========  ======  =========  ============  ==========================
+``kvc_head``   19        456     1.36%      1.51%         29.5 um of a cluster centre
+``temuco_kvc`` 30        480     1.16%      1.22%         49.7 um of a cluster centre
+=============  ========  ======  =========  ============  ==========================
+
+The partition's spare flip-flops and clock gates are sinks of its clock tree
+and count in every clock figure below.  The top's have their clock pins tied:
+a change that uses one connects its clock to a leaf of the tree chosen by
+arrival, since the nearest leaf puts a third of them outside the top's
+flip-flop arrivals (``runs/spare-cells.rst``).  A spare flip-flop joins a scan
+chain in metal by taking a hop's scan input and scan enable; the chain's
+length and the scan patterns change with it.
 
 Outline and pins
 ----------------
@@ -64,11 +89,11 @@ in scan shift.  The chip's spine sees the insertion delays below, from the
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      415.2 to     242.4 to
-                                            480.6 ps     295.9 ps
-skew across every flip-flop                 65.4 ps      53.5 ps
-SRAM clock pins                             390.6 to     233.3 to
-                                            415.9 ps     262.7 ps
+flip-flops, all levels                      408.5 to     231.5 to
+                                            486.6 ps     295.5 ps
+skew across every flip-flop                 78.1 ps      64.0 ps
+SRAM clock pins                             395.0 to     233.5 to
+                                            407.4 ps     255.0 ps
 mean arrival at the top's registers         417.0 ps     248.3 ps
 ==========================================  ===========  ===========
 
@@ -190,64 +215,64 @@ check-port-budgets`` measures the top's share at every placed partition pin
 and checks both sides, the maximum and the minimum, in ``func`` and in shift
 at the slow and the fast corner, at both grades.  In ``func`` all 2,692 timed
 pins are within both budgets at either grade.  The closest on the maximum side
-is ``u_head0/scan_out[2]``, 26.6 ps under its budget at the slow corner.
-The closest on the minimum side are ``u_head1/ww_data[102]``, 16.0 ps clear of
-its minimum at the slow corner, and ``u_head1/scan_in[12]``, 2.9 ps clear at
-the fast corner.  In shift all 2,696 pins are within both budgets, with the
-same pins closest on the minimum side and ``u_head2/scan_en`` closest on the
-maximum side, 444.6 ps under its budget at the slow corner.  In the flat
-design the worst slack through each group of pins, over the four placements,
-is at least 97.9 ps of setup at the slow corner at 1.15 GHz and 80.0 ps at
-1.2 GHz (``scan_`` at ``u_head2``), and 18.4 ps of hold at the fast corner
-(``cfg_`` at ``u_head3``), in ``partition_budgets.rpt``.
+is ``u_head2/scan_out[10]``, 5.4 ps under its budget at the slow corner.
+The closest on the minimum side is ``u_head1/rq_page[1]``, 0.8 ps clear at
+the slow corner, and ``u_head0/scan_in[9]``, 16.5 ps clear at the fast
+corner.  In shift all 2,696 pins are within both budgets, with
+``u_head2/scan_en`` closest on the maximum side, 538.5 ps under its budget at
+the slow corner.
 
 The top's layout flow times the partition by two budget views, so that a
 rebuilt top keeps its share within the budgets.  The slow one is the
 partition's slow timing view with the setup and clock-to-output arcs raised
 to what the budgets leave it.  In both views each output's early
 clock-to-output table is flat at the output's minimum, so that the top's hold
-repair pads every path that needs more, whatever its load.  The hand-off and
-the sign-off use the partition's own views.
+repair pads every path that needs more, whatever its load.  The top's
+closing session on its routed layout times setup on the partition's own slow
+view and hold on a third view, the fast budget view whose inputs' hold arcs
+also carry each input's minimum delay.  The hand-off and the sign-off use the
+partition's own views.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view in ``build/eco/handoff`` from the ECO'd
+``make handoff`` builds every view in ``build/handoff`` from the routed
 layouts of both levels, after ``make signoff``, whose extraction and record of
 slacks it uses.
 
 ================================  ===========  ===============  ======  ======================================  =====
 File                              Level        Corner           Mode    Contents                                Run
 ================================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R43
-``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R43
-``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R43
+``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R45
+``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R45
+``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R45
                                                fast
-``temuco_kvc.v``                  top          all              all     routed netlist                          R43
-``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R43
+``temuco_kvc.v``                  top          all              all     routed netlist                          R45
+``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R45
                                                fast
-``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R43
+``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R45
                                                fast             shift
-``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R43
+``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R45
                                                fast
-``kvc_head.lef``                  partition    all              all     abstract                                R43
-``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R43
+``kvc_head.lef``                  partition    all              all     abstract                                R45
+``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R45
                                                fast
-``kvc_head.v``                    partition    all              all     routed netlist                          R43
-``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R43
+``kvc_head.v``                    partition    all              all     routed netlist                          R45
+``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R45
                                                fast
-``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R43
+``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R45
                                                                 shift   1.15 GHz
-``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R43
-``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R43
-``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R43
+``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R45
+``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R45
+``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R45
                                                fast             shift
+``<level>_spares.tsv``            both         all              all     spare cells: type, place, tie, pins     R45
 ================================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R43 (``make handoff`` with the checkout at commit
-7349afa, after ``make signoff`` at a18d733); the shift mode's files serve both grades.  The
-SPEF files of both levels are the sign-off's own extraction; the kit has one set of extraction rules, so the
-three of a level are the same.  The stand-alone SDC files are resolved in the
+Every file comes from run R45 (``make handoff`` after the sign-offs, with
+the checkout at commit 776106d); the shift mode's files serve both grades.
+The SPEF files of both levels are the sign-off's own extraction; the kit has
+one set of extraction rules, so the three of a level are the same.  The stand-alone SDC files are resolved in the
 open timer that the sign-off runs, on that extraction and against the
 register that the sign-off counts the port delays from (a ``-max`` delay from
 its late clock arrival, a ``-min`` delay from its early one).  Read back on

@@ -979,7 +979,13 @@ arrival over both levels' flip-flops at the fast corner, the top's own mean
 comes from its session, and the outputs ask for the gap plus 5 ps.  The
 routed closing stage writes the figures down and stops when either mean
 cannot be measured.  Release 1.3's fixed 50 ps, and the hold cells that it
-took, go.
+took, go.  The closing session times setup on the partition's own slow view,
+since the slow budget view's scan inputs, which no top repair can mend,
+kept its setup repair from any other path (run S9), and hold on a fast
+budget view whose inputs' hold arcs also carry each input's minimum delay,
+so that the top keeps the partition's minimum side of its port budgets
+(run R45 found 19 scan inputs up to 7.0 ps early without it).  It keeps
+10 ps above the measured gap at the outputs.
 
 Reset
 -----

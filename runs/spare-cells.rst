@@ -105,7 +105,18 @@ S9     4b15517    top, pool placed after the tree                               
                                                                                 at 1.2 GHz, flat output hold 0.0 ps
 S10    7a0dde2    top's closing session on the partitions' own views, 10 ps     closed at +20.9 ps setup, +3.9 ps hold; flat
                   kept at the outputs                                           +18.4 ps setup at 1.2 GHz, +6.1 ps hold
-R45    a1dfb5b    make signoff SIGNOFF_ARGS=--record, clean checkout            the release run (README)
+R45    a1dfb5b    make signoff SIGNOFF_ARGS=--record, clean checkout            both levels built from the RTL
+R45    d613c38    the top built again; the partition's two sign-offs and the    partition SIGNOFF PASS at both grades; the
+                  project's checks                                              port budget check's minimum side missed on 19
+                                                                                partition scan inputs by up to 7.0 ps (fast)
+D4     d613c38    R45's partition, a fast budget view whose inputs' hold arcs   stopped after the tree: 1,240 buffers, 3.63 mW
+       and a      carry each input's minimum, in the whole top flow             estimated
+       trial
+D5     776106d    the same view in the top's closing session alone              tree as R45's (3.24 mW); 224 cells added or
+                                                                                resized; every partition pin within both
+                                                                                budgets, closest 0.8 ps and 16.5 ps (fast)
+R45    776106d    the top built again; its two sign-offs and the project's      the release run (README)
+                  checks
 =====  =========  ============================================================  ==============================================
 
 Runs S1 to S10 ran in the working tree; S10's top was also built a second
