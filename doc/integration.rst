@@ -89,9 +89,9 @@ in scan shift.  The chip's spine sees the insertion delays below, from the
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      408.5 to     231.5 to
+flip-flops, all levels                      408.4 to     231.5 to
                                             486.6 ps     295.5 ps
-skew across every flip-flop                 78.1 ps      64.0 ps
+skew across every flip-flop                 78.2 ps      64.0 ps
 SRAM clock pins                             395.0 to     233.5 to
                                             407.4 ps     255.0 ps
 mean arrival at the top's registers         417.0 ps     248.3 ps
