@@ -26,7 +26,12 @@ foreach head $heads {
   add partition_clock_pin [get_pins $head/clk]
 }
 
+set tied 0
 foreach pin [all_registers -clock_pins] {
+  if {[tied_clock_pin $pin]} {
+    incr tied
+    continue
+  }
   set name [get_full_name $pin]
   set level [expr {[regexp {^(u_head\d)/} $name -> head] ? $head : "top"}]
   if {[get_property [$pin instance] is_memory]} {
@@ -42,6 +47,7 @@ foreach pin [all_registers -clock_pins] {
 set report [open $::env(FLAT_REPORT) w]
 puts $report "Flat clock tree of temuco_kvc, $::env(FLAT_MODE) mode, $::env(FLAT_CORNER) corner"
 puts $report "Insertion is the late arrival of the rising edge from the clk port, in ps."
+puts $report "Spare register clock pins tied by design, left out: $tied"
 puts $report ""
 puts $report [format "%-20s %6s %8s %8s %8s %8s" group pins min max mean skew]
 set order {partition_clock_pin partition_flop}
