@@ -168,22 +168,17 @@ from its ``clk`` pin to its sinks:
 =============  ====================  ====================  ====================
 Corner         Flip-flops            SRAM clock pins       Mean, flip-flops
 =============  ====================  ====================  ====================
-slow           220.3 to 282.7 ps     200.2 to 217.9 ps     257.0 ps
-typical        165.1 to 207.6 ps     148.7 to 163.7 ps     192.6 ps
-fast           133.1 to 165.5 ps     119.2 to 132.3 ps     155.6 ps
+slow           237.4 to 270.4 ps     202.0 to 209.1 ps     247.7 ps
+typical        176.6 to 206.8 ps     149.9 to 157.4 ps     186.6 ps
+fast           141.7 to 170.2 ps     120.3 to 129.7 ps     151.7 ps
 =============  ====================  ====================  ====================
 
-The same latency holds in all four placements: measured flat from each
-placement's ``clk`` pin, the four differ by at most 0.2 ps at either corner.
-The flat figures are about 7 ps (slow) and 3.5 ps (fast) above those alone,
-because the flat session counts the top's last wire to the pin and the real
-slew at it.  The placements' ``clk`` pins themselves arrive within 3.4 ps of
-each other (188.0 to 191.3 ps slow, 123.6 to 127.0 ps fast, hand-off
-``clocks_*.rpt``), all on one trunk of placed buffers.  Release 1.4's new
-flip-flops set both ends of the flip-flops' range: the earliest are the sink
-count registers and the latest the held sink counts, on leaves that the ECO
-chose by distance (release 1.3: 245.0 to 269.8 ps at the slow corner, mean
-256.7 ps).
+The flip-flops include the 38 spare flip-flops and 19 spare clock gates of
+the partition, which are sinks of its tree.  The same latency holds in all
+four placements: the four differ by at most 0.2 ps.  The placements' ``clk``
+pins arrive within 2.7 ps of each other at the slow corner (187.2 to
+189.9 ps) and 2.9 ps at the fast corner (118.0 to 120.9 ps; hand-off
+``clocks_*.rpt``), all on one trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
 the mean arrival.  They are set per interface from the top's share in the

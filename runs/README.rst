@@ -807,6 +807,39 @@ decided something.
      - n/r
      - 7,328.2 um2
      - `spare-cells.rst`_
+   * - D4
+     - d613c38 and a trial
+     - temuco_kvc on R45's partition
+     - a fast budget view that carries the inputs' minimums in the whole top flow: stopped after the tree, 1,240 buffers, 3.63 mW estimated
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `spare-cells.rst`_
+   * - D5
+     - 776106d
+     - temuco_kvc on R45's partition
+     - that view in the closing session alone: tree as R45's (3.24 mW); every partition pin within both budgets
+     - +21.1 (closing session)
+     - n/r
+     - +2.2 (closing session)
+     - n/r
+     - n/r
+     - 7,332.8 um2
+     - `spare-cells.rst`_
+   * - R45
+     - a1dfb5b, 899aee8, d613c38, 776106d, f3a59a6
+     - both levels, release 1.5
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout of a1dfb5b (both levels from the RTL); the checkout moved forward; partition sign-offs at d613c38, SIGNOFF PASS at both grades; the top built again at 776106d, its sign-offs, the checks (all passed) and make handoff
+     - +27.8 partition, @TOPS12@ top (1.2 GHz); +62.2, @TOPS15@ (1.15 GHz); flat +18.2, +36.1
+     - 0
+     - +9.5 partition, @TOPH@ top; flat +6.1
+     - not judged
+     - 0
+     - 5,742.4 um2 (partition), 7,332.8 um2 (top), pool included
+     - `spare-cells.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
