@@ -1,5 +1,8 @@
 # temuco_kvc at the 1.2 GHz speed grade; the layout and GDS are those of every grade
 include = ["signoff/temuco_kvc_1g2.limits.toml", "signoff/temuco_kvc.common.toml", "signoff/temuco_kvc.frozen.toml"]
+# the top's timing audit took 56 minutes in run R43 and over the default hour in run R45 beside
+# the other runs
+patience = 5
 design = "designs/temuco_kvc_1g2.json"
 
 [[mode]]
