@@ -833,9 +833,9 @@ decided something.
      - a1dfb5b, 899aee8, d613c38, 776106d, f3a59a6
      - both levels, release 1.5
      - make signoff SIGNOFF_ARGS=--record from a clean checkout of a1dfb5b (both levels from the RTL); the checkout moved forward; partition sign-offs at d613c38, SIGNOFF PASS at both grades; the top built again at 776106d, its sign-offs, the checks (all passed) and make handoff
-     - +27.8 partition, @TOPS12@ top (1.2 GHz); +62.2, @TOPS15@ (1.15 GHz); flat +18.2, +36.1
+     - +27.8 partition, top pending (1.2 GHz); +62.2, +40.8 top (1.15 GHz, first top run); flat +18.2, +36.1
      - 0
-     - +9.5 partition, @TOPH@ top; flat +6.1
+     - +9.5 partition, +5.5 top; flat +6.1
      - not judged
      - 0
      - 5,742.4 um2 (partition), 7,332.8 um2 (top), pool included
