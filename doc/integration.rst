@@ -94,7 +94,7 @@ flip-flops, all levels                      408.4 to     231.5 to
 skew across every flip-flop                 78.2 ps      64.0 ps
 SRAM clock pins                             395.0 to     233.5 to
                                             407.4 ps     255.0 ps
-mean arrival at the top's registers         417.0 ps     248.3 ps
+mean arrival at the top's registers         442.8 ps     260.4 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -109,8 +109,9 @@ The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
 block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
 every port. In scan shift every port has 4 ns. The delays count from the mean
-clock arrival at the top's registers, 417.0 ps (slow), 309.2 ps (typical) and
-248.3 ps (fast), at either grade. The hand-off SDC states them as plain
+clock arrival at the top's registers, 442.8 ps at the slow corner in release
+1.5 (hand-off ``clocks_slow.rpt``); the rest of this paragraph gives release
+1.4's figures (run R43), which the release 1.5 hand-off will replace. The hand-off SDC states them as plain
 figures against the register nearest that mean that the sign-off counts from
 at each corner (``u_page_write_merger.wr_data[490]`` at the slow corner,
 ``u_read_arbiter.g_queue[1].g_entry[0].stored[13]`` at the typical and
