@@ -135,6 +135,7 @@ module command_decoder (
 
   logic        compact_serving;
   logic        compact_report;
+  logic        release_serving;
   logic        release_report;
   logic [10:0] released_pages;
   logic [3:0]  pass_seen;
@@ -482,8 +483,19 @@ module command_decoder (
       compact_serving <= 1'b0;
   end
 
+  // a release walk's report waits for the response of its own RELEASE
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      release_serving <= 1'b0;
+    else if (state == DECODE && opcode == OP_RELEASE && |unreleased)
+      release_serving <= 1'b1;
+    else if (response_load)
+      release_serving <= 1'b0;
+  end
+
   assign response_free = !rsp_valid || rsp_ready;
-  assign response_load = response_free && state == RESPOND && !(compact_report && !compact_serving) && !release_report;
+  assign response_load = response_free && state == RESPOND && !(compact_report && !compact_serving)
+                      && !(release_report && !release_serving);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -496,7 +508,7 @@ module command_decoder (
         compact_report <= 1'b0;
       if (walk_done)
         release_report <= 1'b1;
-      else if (response_free && !(compact_report && !compact_serving))
+      else if (response_free && !(compact_report && !compact_serving) && !release_serving)
         release_report <= 1'b0;
     end
   end
@@ -511,14 +523,14 @@ module command_decoder (
     if (!rst_n || !rst_q)
       rsp_valid <= 1'b0;
     else if (response_free)
-      rsp_valid <= compact_report && !compact_serving || release_report || state == RESPOND;
+      rsp_valid <= compact_report && !compact_serving || release_report && !release_serving || state == RESPOND;
   end
 
   always_ff @(posedge clk) begin
     if (response_free) begin
       if (compact_report && !compact_serving)
         rsp_data <= {OP_COMPACT_DONE, ST_OK, 8'd0, survivor_count[3], survivor_count[2], survivor_count[1], survivor_count[0]};
-      else if (release_report)
+      else if (release_report && !release_serving)
         rsp_data <= {OP_RELEASE_DONE, ST_OK, 45'd0, released_pages};
       else
         rsp_data <= {opcode, response_status, 17'd0, response_payload};
