@@ -81,10 +81,11 @@ score store at most 9 cycles after the cycle in which it was accepted.
 ``wt_ready`` is low while the block is in reset or initializing, and during a
 pause.  A pause is started by a *pausing command* (``COMPACT`` or
 ``READ_SCORE``): ``wt_ready`` is low in the cycle after any cycle in which such
-a command is valid on ``cmd_``, accepted or not, and stays low until the command
-has been served.  A beat accepted in the command's own cycle is held in the
-input register and is added after the pause, so it belongs to the segment that
-follows a compaction.  Otherwise ``wt_ready`` is high, so 64 token scores are
+a command is valid on ``cmd_``, accepted or not.  ``wt_ready`` rises in the
+cycle after the command's response is first valid on ``rsp_``, whether or not it
+has been taken, unless another pausing command is valid.  A beat accepted in
+the command's own cycle is held in the input register and is added after the
+pause, so it belongs to the segment that follows a compaction.  Otherwise ``wt_ready`` is high, so 64 token scores are
 taken each cycle.
 
 Weight conversion
@@ -144,8 +145,10 @@ Code    Name            Arguments
 ======  ==============  ================================================================
 
 Every command receives exactly one response, and responses leave in command
-order.  ``COMPACT`` and ``RELEASE`` also cause a report later, when their work
-ends (see `Reports`_).  Reports and responses share ``rsp_`` and may interleave.
+order.  An accepted ``COMPACT`` or ``RELEASE`` also causes a report later, when
+its work ends, and the report always follows the command's own response (see
+`Reports`_).  A refused one causes no report.  Reports and responses share
+``rsp_`` and otherwise interleave freely.
 
 Configuration, budget, window, length and sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,7 +171,9 @@ where base is the pool base at the time the page is handed out.  After reset the
 list is empty.  ``FREE_PUSH`` appends index A, then index B if bit 32 is set.
 If the list has no room for all of them, the command is refused with ``FULL``
 and appends nothing.  Pages leave the list in the order in which they entered
-it, whichever unit takes them.
+it, whichever unit takes them.  After a base change, a released page that does
+not lie within base to base + 65,535 goes back to the list as a different page,
+which can name a page already listed or mapped.
 
 Pages and generations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,12 +194,13 @@ Bits        Field   Meaning
 31:0        page    physical page
 ==========  ======  ==========================================================
 
-After reset every valid bit is 0.
+After reset every entry is 0.
 
 ``MAP`` takes a page from the free list and writes the entry of (h, current
 generation, p) as valid, last 0, count 16, and that page.  The response carries
 the page.  With an empty free list it is refused with ``NO_PAGES``.  ``MAP``
-waits, with ``cmd_ready`` low, while a K/V move or a release walk runs.
+waits, with ``cmd_ready`` low, while a K/V move runs or a release walk is
+pending or running.
 
 The engine writes the K/V data of appended tokens itself.  After a compaction
 with S survivors, pages 0 to ``ceil(S/16)-1`` of the new generation belong to
@@ -208,8 +214,8 @@ Compaction
 ~~~~~~~~~~
 
 ``COMPACT`` compacts all four heads.  It waits with ``cmd_ready`` low while an
-earlier compaction's K/V move or a release walk is running, and then is decided
-at once:
+earlier compaction's K/V move runs or a release walk is pending or running, and
+then is decided at once:
 
 - It is refused with ``NOT_RELEASED`` if any head still has an unreleased
   generation.
@@ -218,8 +224,8 @@ at once:
 - Otherwise it is accepted, and its ``OK`` response is sent when the score
   passes of all four heads have ended.
 
-A refusal changes no score, length or generation.  The pause ends after the
-response, and a beat held in the input register is added to the current
+A refusal changes no score, length or generation.  The pause ends with the
+response as stated in `Weight beats`_, and a beat held in the input register is added to the current
 segment, which continues.
 
 Once accepted, every beat accepted before the command's first valid cycle is in
@@ -246,8 +252,8 @@ from L, B, W and K as they stood when the command was accepted:
 The survivor count is ``S = min(B, C) + min(W, L)``.  Survivors keep their
 order: the survivor with the j-th lowest old slot moves to new slot j, with its
 score and age.  Slots S to 2047 are cleared to score 0 and age 0, and the head's
-length becomes S.  The weight port reopens with the ``OK`` response.  No command is accepted while
-the score passes run.
+length becomes S.  The weight port reopens with the ``OK`` response, as stated
+in `Weight beats`_.  No command is accepted while the score passes run.
 
 Each head's current generation g advances to ``g+1`` (modulo 4), and g becomes
 its unreleased generation.  The K/V move then copies the entries of the
@@ -261,7 +267,9 @@ survivors.  For survivor j with old slot s and each beat k (0 to 3):
 A read of a page whose entry is not valid is sent to the page that the entry
 holds, and sets the sticky ``unmapped`` flag of ``STATUS``.
 
-Each new page gets a page from the free list when its first beat is written.
+Each new page takes the next page of the free list when its first beat reaches
+the page-write merger, so pages of different heads can appear on ``wr_`` out
+of list order.
 Each beat is written exactly once, beats of a page in any order, and
 ``wr_last`` is set on the beat that completes the page: 64 beats, or
 ``4*(S - 16*floor(S/16))`` beats for a partly filled last page.  When the
@@ -276,8 +284,9 @@ Release
 ``RELEASE`` waits with ``cmd_ready`` low while an earlier release walk is
 pending or running.  It is refused with ``NONE_TO_RELEASE`` unless some head
 has an unreleased generation.  Otherwise it is accepted at once.  Its walk starts when
-no K/V move runs: for each head with an unreleased generation u, and each
-logical page p from 0 to 127 whose entry (h, u, p) is valid, the index
+no K/V move runs: for each head in turn from 0 to 3 with an unreleased
+generation u, and each logical page p from 0 to 127 in ascending order whose
+entry (h, u, p) is valid, the index
 ``page - base`` (low 16 bits) is appended to the free list and the entry's
 valid bit cleared, leaving its other fields.  The head then has no
 unreleased generation.  An index that finds the free list full is dropped,
@@ -302,7 +311,7 @@ Bits    Field
 7:0     current generation of heads 3 to 0, two bits each
 11:8    unreleased generation present, heads 3 to 0
 12      K/V move running
-13      release walk running
+13      release walk pending or running
 14      unmapped: a move read a page whose entry was not valid
 25:15   free list count, 0 to 1024
 ======  ==========================================================
@@ -375,8 +384,11 @@ Store read and write of one row   no conflict is visible: forwarding covers the
                                   that it has read
 Page map port                     move translations, acknowledgement writes,
                                   ``MAP``, ``LOOKUP`` and the release walk take
-                                  turns; the order is free.  A ``LOOKUP`` of an
-                                  entry being acknowledged returns either value
+                                  turns; the order is free.  Commands act on
+                                  the map in command order, so a ``LOOKUP``
+                                  after a ``MAP`` of the same entry returns the
+                                  ``MAP``'s entry.  A ``LOOKUP`` of an entry
+                                  being acknowledged returns either value
 Free list push and pop            both in one cycle are allowed; FIFO order holds
 ``FREE_PUSH`` during a walk       the order of the command's and the walk's
                                   indices in the list is free
@@ -391,7 +403,8 @@ Reset
 
 ``rst_n`` must be held low for at least 4 cycles.  A transfer in the cycle in
 which ``rst_n`` is first low is still accepted, and is then discarded by the
-reset like any other state.  From the next cycle every ready output is low.
+reset like any other state.  From the next cycle every ready output and
+``rsp_valid``, ``rd_req_valid`` and ``wr_valid`` are low.
 Every state is then as after
 power-up reset: all ready outputs low from the first edge at which ``rst_n`` is
 sampled low until the block has left reset and cleared the score store and the
@@ -403,9 +416,11 @@ transfer on any port while the logic behind it is in reset.
 Reads and acknowledgements that were outstanding at a reset are lost: the
 network may still deliver them after reset, and the block accepts and drops
 any read response whose slot is not waiting and any acknowledgement that
-matches no page being written.  The network must deliver them before the
-ports reopen, because a response is placed by its tag alone and a late one
-could be taken for the answer to a new request.  The move that was running is abandoned, and
+matches no page being written.  The network must deliver them after the
+ports reopen and before the first ``COMPACT`` after the reset is accepted,
+because until then no staging slot waits and no page is being written, so every
+late response and acknowledgement is accepted and dropped.  Later, a response
+is placed by its tag alone and could be taken for the answer to a new request.  The move that was running is abandoned, and
 its pages are not returned to the free list.
 
 Partition ports
@@ -457,14 +472,16 @@ Head commands on ``cfg_op``: 0 set budget, 1 set window, 2 set length, 5 set
 sink count (each with the value on ``cfg_data``, at most 2048), 3 start
 compaction, 4 read score (slot on ``cfg_data`` 10:0); 6 and 7 are not sent.
 The top sends a start or a read only when no beat is in the head's
-accumulator pipeline.  The head answers a start with
+accumulator pipeline, at least five cycles after the head's last
+``wt_valid``.  The head answers a start with
 ``sts_pass_done``, and with ``sts_move_done`` once it has sent all words of the
 move (at once when S = 0), and a read with ``sts_score_valid``.
 
 The head starts with 4 request credits and 8 word credits.  It sends a request
 or a word only while it holds a credit, and the top returns one when it has
 passed the request or word on.  The four words of a beat are sent in
-consecutive cycles, word 0 first.  The head accepts a read-response word in
+consecutive cycles, word 0 first, and the top sends the four words of a read
+response in consecutive cycles, word 0 first.  The head accepts a read-response word in
 every cycle.  A word for a slot that is not waiting is dropped.
 
 Revisions

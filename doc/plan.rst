@@ -124,8 +124,9 @@ Level           Cells          Main contents
 The compaction width ``COMPACT_WIDTH`` (8 to 16) sets the width of the
 histogram selector and the compactor.  The first synthesis gave ``kvc_head``
 32,445 cells and 9,641 flip-flops at width 16, and 28,295 cells and 8,403
-flip-flops at width 8, so the width is 8.  A compaction then takes 571 to 699
-cycles.  The top has 27,631 cells and 12,260 flip-flops.  Both levels hold
+flip-flops at width 8, so the width is 8.  At the top's ports a compaction
+then takes 579 to 710 cycles from the acceptance of ``COMPACT`` to its ``OK``
+response.  The top has 27,631 cells and 12,260 flip-flops.  Both levels hold
 about twice the planned registers: the survivor map (2,048 bits), the
 compactor's row buffers, the staging drain buffers, the merger's gather slots
 and the read fan-out's hold registers.
