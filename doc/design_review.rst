@@ -451,9 +451,9 @@ Findings
        1.2 GHz grade could pass unjudged, and the 1.2 GHz top's level check
        would find no partition run of its grade.
      - high
-     - ``make signoff-levels`` runs ``kvc_head``, ``temuco_kvc``,
-       ``kvc_head_1g2`` and ``temuco_kvc_1g2`` in that order, and CI's early
-       checks run at both grades.
+     - ``make signoff`` runs ``kvc_head`` and ``kvc_head_1g2``, then
+       ``temuco_kvc`` and ``temuco_kvc_1g2``, and CI's early checks run at
+       both grades.
      - ``make signoff``, CI
    * - R7-2
      - Sessions that read the constraints without naming a grade took the

@@ -2,8 +2,8 @@ include tools/checks_tools.mk
 
 .PHONY: signoff checks checks-bad check-flat-timing check-clocks check-cells check-utilization
 .PHONY: check-reset check-reset-netlist check-scan check-flat-bad check-cells-bad check-reset-bad check-scan-bad
-.PHONY: signoff-levels top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
-.PHONY: check-footprint-bad footprint check-spares check-spare-clocks signoff-grade-1g15 signoff-grade-1g2 own-checks
+.PHONY: top-clock-report hold-causes check-port-budgets check-port-budgets-bad check-sink-netlist
+.PHONY: check-footprint-bad footprint check-spares check-spare-clocks signoff-partitions signoff-head-1g15 signoff-head-1g2 signoff-tops own-checks
 
 # the checks run on the final layouts, or on the placed ones with CHECK_STAGE=place
 CHECK_STAGE ?= final
@@ -311,18 +311,19 @@ checks-bad: check-flat-bad check-cells-bad check-reset-bad check-scan-bad check-
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) $(HEAD_FINAL_TARGETS) $(TOP_FINAL_TARGETS)
-	$(MAKE) -k -j3 signoff-levels own-checks
+	$(MAKE) -k -j3 signoff-partitions own-checks; status=$$?; $(MAKE) -k signoff-tops || status=1; exit $$status
 
-# the two grades run side by side, each top after its partition, whose report gives the top's power
-# and drop the partition's share; the project's checks run beside them, and each run writes its own
-# folder
+# the partition's two grades and the project's checks run side by side, each run in its own folder;
+# the tops follow one at a time, since two top runs beside the checks ran out of memory, and each
+# reads its partition's report for the partition's share of power and drop
 SIGNOFF_CONFIGS := kvc_head temuco_kvc kvc_head_1g2 temuco_kvc_1g2
-signoff-levels: signoff-grade-1g15 signoff-grade-1g2
-signoff-grade-1g15:
-	$(SIGNOFF) run signoff/kvc_head.toml $(SIGNOFF_ARGS); status=$$?; \
-	  $(SIGNOFF) run signoff/temuco_kvc.toml $(SIGNOFF_ARGS) || status=1; exit $$status
-signoff-grade-1g2:
-	$(SIGNOFF) run signoff/kvc_head_1g2.toml $(SIGNOFF_ARGS); status=$$?; \
+signoff-partitions: signoff-head-1g15 signoff-head-1g2
+signoff-head-1g15:
+	$(SIGNOFF) run signoff/kvc_head.toml $(SIGNOFF_ARGS)
+signoff-head-1g2:
+	$(SIGNOFF) run signoff/kvc_head_1g2.toml $(SIGNOFF_ARGS)
+signoff-tops:
+	$(SIGNOFF) run signoff/temuco_kvc.toml $(SIGNOFF_ARGS); status=$$?; \
 	  $(SIGNOFF) run signoff/temuco_kvc_1g2.toml $(SIGNOFF_ARGS) || status=1; exit $$status
 own-checks:
 	$(MAKE) -k checks checks-bad
