@@ -781,6 +781,16 @@ and floorplans, with a pool of spare cells in each level, so that a later
 change can be made in metal alone.  Release 1.4 is rebuilt from its own
 commit.
 
+The RTL of release 1.5 is release 1.4's with one mend in the command decoder:
+a ``RELEASE_DONE`` report waits for the response of its own ``RELEASE``, as
+``COMPACT_DONE`` already did (interface specification, Commands).  The mend
+is one flip-flop and a few gates in the top.  It is laid out by building both
+levels again from the RTL, not by an ECO with the top's spares: no mask of
+release 1.5 exists, so an ECO would keep no base layer, and it would need the
+changed gates copied from a new synthesis into a routed database that the
+project does not keep.  The spare pool is left whole for changes after
+tape-out.
+
 Footprint
 ~~~~~~~~~
 
