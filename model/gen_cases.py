@@ -712,7 +712,8 @@ def case_network():
 
 
 def case_commands():
-    p = start("commands", dict(latency=50, jitter=50))
+    network = dict(latency=50, jitter=50)
+    p = start("commands", network)
     rng = random.Random(17)
 
     # answers that need no state
@@ -794,7 +795,19 @@ def case_commands():
     fixed = sink_compaction(p, visible=(0, 1, 3), others=[(1, 40, 0, 3), (2048, 40, 0, 3), (6, 0, 40, 3)])
     check_after_compaction(p, rng, 8)
     read_sinks(p, fixed)
+
+    # release behind a held response
+    p.wait_cmds()
+    if not p.kvc.free or any(head.unreleased is None for head in p.kvc.heads):
+        raise SystemExit("commands: the held release does not follow a settled compaction")
+    p.net(**network, response_ready=0)
+    p.status()
     p.release()
+
+    # The walk of 512 entries takes about 2,100 cycles. Keep the port shut for 3,500 so that
+    # its report waits behind both held responses.
+    p.wait_cycles(3500)
+    p.net(**network)
     p.end()
     return p
 
