@@ -840,6 +840,17 @@ decided something.
      - 0
      - 5,742.4 um2 (partition), 7,332.8 um2 (top), pool included
      - `spare-cells.rst`_
+   * - R46
+     - 58477ce
+     - both levels, release 1.5 with the command decoder's mend
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout: both levels from the RTL to GDS, SIGNOFF PASS for all four configurations, every project check passed; make handoff
+     - +27.8 partition, +28.8 top (1.2 GHz); +62.2, +46.7 (1.15 GHz); flat +21.4, +39.3
+     - 0
+     - +9.5 partition, +4.0 top; flat +6.7
+     - not judged
+     - 0
+     - 5,742.4 um2 (partition), 7,281.4 um2 (top), pool included
+     - `report-order.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -857,3 +868,4 @@ decided something.
 .. _speed-grade.rst: speed-grade.rst
 .. _late-change.rst: late-change.rst
 .. _spare-cells.rst: spare-cells.rst
+.. _report-order.rst: report-order.rst

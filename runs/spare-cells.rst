@@ -45,6 +45,14 @@ partition and 41,149 and 7,218.3 um2 at the top.  Without the pool, release
 it, 2.4% and 1.5% more.  The partition's die was 58.6% used in release 1.4
 and is 58.9% used without the pool and 59.3% with it.
 
+Run R46 built the top again with the command decoder's mend
+(``report-order.rst``); its pool holds 30 clusters of 16, 480 spares, 1.18%
+of the standard cells and 1.23% of their area, with every cell within
+54.3 um of a cluster centre (41,709 / 40,749 cells and 7,281.4 / 7,193.0 um2
+with and without the pool).  On their nearest leaves 24 of its 60 spare
+clock pins would arrive outside the top's flip-flop arrivals at the slow
+corner (skew 134.8 ps against 68.5 ps).  The partition came out as in R45.
+
 Clock of the spare flip-flops
 -----------------------------
 
