@@ -5,7 +5,7 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.5 (run R45) unless it says
+measured on the final layouts of release 1.5 (run R46) unless it says
 otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
 
 Release 1.5
@@ -14,7 +14,9 @@ Release 1.5
 Release 1.5 is the next tape-out base.  Both levels are built again from the
 RTL of release 1.4 (attention-sink tokens, interface specification, revision
 1.4), with a pool of spare cells in each level for later changes in metal
-alone.  The function, ports and commands are those of release 1.4.
+alone.  The ports and commands are those of release 1.4, and so is the
+function, with one mend: a ``RELEASE_DONE`` report now always leaves after
+the response of its own ``RELEASE`` (interface specification, Commands).
 
 The outline, pins and pin order of the block and of the partition abstract
 are release 1.4's: the sign-off's ``frozen`` check compares each level with
@@ -46,14 +48,14 @@ Level          Clusters  Spares  Share of   Share of      Every cell within
                                  cells      cell area
 =============  ========  ======  =========  ============  ==========================
 ``kvc_head``   19        456     1.36%      1.51%         29.5 um of a cluster centre
-``temuco_kvc`` 30        480     1.16%      1.22%         49.7 um of a cluster centre
+``temuco_kvc`` 30        480     1.18%      1.23%         54.3 um of a cluster centre
 =============  ========  ======  =========  ============  ==========================
 
 The partition's spare flip-flops and clock gates are sinks of its clock tree
 and count in every clock figure below.  The top's have their clock pins tied:
 a change that uses one connects its clock to a leaf of the tree chosen by
-arrival, since the nearest leaf puts a third of them outside the top's
-flip-flop arrivals (``runs/spare-cells.rst``).  A spare flip-flop joins a scan
+arrival, since the nearest leaf puts 24 of the 60 outside the top's
+flip-flop arrivals at the slow corner (``runs/spare-cells.rst``).  A spare flip-flop joins a scan
 chain in metal by taking a hop's scan input and scan enable; the chain's
 length and the scan patterns change with it.
 
@@ -89,12 +91,12 @@ in scan shift.  The chip's spine sees the insertion delays below, from the
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      408.4 to     231.5 to
-                                            486.6 ps     295.5 ps
-skew across every flip-flop                 78.2 ps      64.0 ps
-SRAM clock pins                             395.0 to     233.5 to
-                                            407.4 ps     255.0 ps
-mean arrival at the top's registers         442.8 ps     260.4 ps
+flip-flops, all levels                      407.2 to     234.8 to
+                                            468.5 ps     296.2 ps
+skew across every flip-flop                 61.3 ps      61.4 ps
+SRAM clock pins                             389.3 to     225.5 to
+                                            400.0 ps     255.7 ps
+mean arrival at the top's registers         434.4 ps     256.0 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -109,15 +111,15 @@ The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
 block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
 every port. In scan shift every port has 4 ns. The delays count from the mean
-clock arrival at the top's registers, 442.8 ps at the slow corner in release
-1.5 (hand-off ``clocks_slow.rpt``); the rest of this paragraph gives release
-1.4's figures (run R43), which the release 1.5 hand-off will replace. The hand-off SDC states them as plain
-figures against the register nearest that mean that the sign-off counts from
-at each corner (``u_page_write_merger.wr_data[490]`` at the slow corner,
-``u_read_arbiter.g_queue[1].g_entry[0].stored[13]`` at the typical and
-``u_page_write_merger.map_index[0]`` at the fast): a maximum from its late
-arrival (444.9, 331.5 and 264.1 ps) and a minimum from its early one (389.1,
-286.9 and 232.6 ps). A port that the chip's timing sees with the
+clock arrival at the top's registers, taken by the sign-off between the early
+and the late arrival (406.6 ps at the slow corner, 301.4 ps at the typical
+and 241.6 ps at the fast). The hand-off SDC states them as plain figures
+against the register nearest that mean at each corner
+(``u_weight_fanout.input_data[748]`` at the slow corner,
+``u_weight_fanout.input_data[892]`` at the typical and
+``u_page_write_merger.wr_data[467]`` at the fast): a maximum from its late
+arrival (434.5, 321.5 and 257.6 ps) and a minimum from its early one (379.1,
+281.2 and 225.6 ps). A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
@@ -126,21 +128,23 @@ Supply
 The block is fed from the microbump array over it, a 30 um checkerboard of
 VDD and VSS pads 15 um wide, on its M9 straps (54 pads of each).  The 3%
 static drop limit of each rail is shared out as 2.0% to the top and 1.0% to
-each partition, and the two levels' drops add.  The figures are those of the
-1.2 GHz workload; at 1.15 GHz they are 1.80% (VDD) and 1.39% (VSS).
+each partition, and the two levels' drops add.  The sign-off measured them
+with each grade's workload:
 
-=======  ==========  ===========  ==========  ===========
-Rail     Top         Partition    Sum         Limit
-=======  ==========  ===========  ==========  ===========
-VDD      1.69%       0.18%        1.87%       3%
-VSS      1.28%       0.17%        1.45%       3%
-=======  ==========  ===========  ==========  ===========
+=======  =========  ==========  ===========  ==========  ===========
+Rail     Grade      Top         Partition    Sum         Limit
+=======  =========  ==========  ===========  ==========  ===========
+VDD      1.15 GHz   1.64%       0.20%        1.84%       3%
+VSS      1.15 GHz   1.24%       0.18%        1.42%       3%
+VDD      1.2 GHz    1.71%       0.21%        1.92%       3%
+VSS      1.2 GHz    1.29%       0.19%        1.48%       3%
+=======  =========  ==========  ===========  ==========  ===========
 
 Scan and reset
 --------------
 
 ``scan_en`` is the test enable of every clock gate, held low in function.
-The 88 scan chains (``scan_in`` and ``scan_out`` 0 to 87) hold 508 to 538
+The 88 scan chains (``scan_in`` and ``scan_out`` 0 to 87) hold 509 to 528
 flip-flops each and shift at 100 MHz.  Chains 0 to 63 run through the
 partitions, 16 each, and 64 to 87 through the top.  ``rst_n`` is synchronous
 and active low, and must be held low for at least 4 cycles.  After reset the
@@ -177,8 +181,8 @@ fast           141.7 to 170.2 ps     120.3 to 129.7 ps     151.7 ps
 The flip-flops include the 38 spare flip-flops and 19 spare clock gates of
 the partition, which are sinks of its tree.  The same latency holds in all
 four placements: the four differ by at most 0.2 ps.  The placements' ``clk``
-pins arrive within 2.7 ps of each other at the slow corner (187.2 to
-189.9 ps) and 2.9 ps at the fast corner (118.0 to 120.9 ps; hand-off
+pins arrive within 3.3 ps of each other at the slow corner (180.4 to
+183.7 ps) and at the fast corner (118.7 to 122.0 ps; hand-off
 ``clocks_*.rpt``), all on one trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
@@ -211,11 +215,11 @@ check-port-budgets`` measures the top's share at every placed partition pin
 and checks both sides, the maximum and the minimum, in ``func`` and in shift
 at the slow and the fast corner, at both grades.  In ``func`` all 2,692 timed
 pins are within both budgets at either grade.  The closest on the maximum side
-is ``u_head2/scan_out[10]``, 5.4 ps under its budget at the slow corner.
-The closest on the minimum side is ``u_head1/rq_page[1]``, 0.8 ps clear at
-the slow corner, and ``u_head0/scan_in[9]``, 16.5 ps clear at the fast
+is ``u_head3/scan_in[14]``, 14.7 ps under its budget at the slow corner.
+The closest on the minimum side is ``u_head1/ww_data[21]``, 22.1 ps clear at
+the slow corner, and ``u_head0/ww_beats[4]``, 20.9 ps clear at the fast
 corner.  In shift all 2,696 pins are within both budgets, with
-``u_head2/scan_en`` closest on the maximum side, 538.5 ps under its budget at
+``u_head2/scan_en`` closest on the maximum side, 509.3 ps under its budget at
 the slow corner.
 
 The top's layout flow times the partition by two budget views, so that a
@@ -239,44 +243,46 @@ slacks it uses.
 ================================  ===========  ===============  ======  ======================================  =====
 File                              Level        Corner           Mode    Contents                                Run
 ================================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R45
-``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R45
-``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R45
+``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R46
+``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R46
+``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R46
                                                fast
-``temuco_kvc.v``                  top          all              all     routed netlist                          R45
-``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R45
+``temuco_kvc.v``                  top          all              all     routed netlist                          R46
+``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R46
                                                fast
-``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R45
+``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R46
                                                fast             shift
-``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R45
+``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R46
                                                fast
-``kvc_head.lef``                  partition    all              all     abstract                                R45
-``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R45
+``kvc_head.lef``                  partition    all              all     abstract                                R46
+``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R46
                                                fast
-``kvc_head.v``                    partition    all              all     routed netlist                          R45
-``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R45
+``kvc_head.v``                    partition    all              all     routed netlist                          R46
+``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R46
                                                fast
-``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R45
+``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R46
                                                                 shift   1.15 GHz
-``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R45
-``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R45
-``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R45
+``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R46
+``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R46
+``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R46
                                                fast             shift
-``<level>_spares.tsv``            both         all              all     spare cells: type, place, tie, pins     R45
+``<level>_spares.tsv``            both         all              all     spare cells: type, place, tie, pins     R46
 ================================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R45 (``make handoff`` after the sign-offs, with
-the checkout at commit 776106d); the shift mode's files serve both grades.
-The SPEF files of both levels are the sign-off's own extraction; the kit has
-one set of extraction rules, so the three of a level are the same.  The stand-alone SDC files are resolved in the
-open timer that the sign-off runs, on that extraction and against the
-register that the sign-off counts the port delays from (a ``-max`` delay from
-its late clock arrival, a ``-min`` delay from its early one).  Read back on
-the hand-off views alone (netlist, SPEF, Liberty, SDC), they give every
-output port and every path from an input the slack that the sign-off run
-recorded at the same grade, within 0.001 ps at each mode and corner, and every
-port the slack of the project's own constraints (``make handoff`` runs both comparisons,
-with a tolerance of 0.01 ps).
+Every file comes from run R46 (``make handoff`` after ``make signoff`` on
+the same clean checkout of commit 58477ce); the shift mode's files serve
+both grades.  The SPEF files of both levels are the sign-off's own
+extraction; the kit has one set of extraction rules, so the three of a
+level are the same.  The stand-alone SDC files are resolved in the open
+timer that the sign-off runs, on that extraction and against the register
+that the sign-off counts the port delays from (a ``-max`` delay from its
+late clock arrival, a ``-min`` delay from its early one).  ``make handoff``
+reads them back on the hand-off views alone (netlist, SPEF, Liberty, SDC) at
+each mode and corner and both grades, and compares every output port and
+every path from an input with the sign-off run's recorded slack of the same
+grade, and every port with the slack under the project's own constraints,
+with a tolerance of 0.01 ps.  In R46 all 126 comparisons passed, every
+hand-off slack within 0.001 ps of the sign-off's.
 
 Estimates and limits of the sign-off
 ------------------------------------
