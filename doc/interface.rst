@@ -404,13 +404,12 @@ Reset
 ``rst_n`` must be held low for at least 4 cycles.  A transfer in the cycle in
 which ``rst_n`` is first low is still accepted, and is then discarded by the
 reset like any other state.  From the next cycle every ready output and
-``rsp_valid``, ``rd_req_valid`` and ``wr_valid`` are low.
-Every state is then as after
-power-up reset: all ready outputs low from the first edge at which ``rst_n`` is
-sampled low until the block has left reset and cleared the score store and the
-page map valid bits (about 2,060 cycles), lengths, budgets, windows, sink counts and pool base
-0, generations 0, free list empty, no move or walk running, the ``unmapped``
-flag clear.  No response or report is pending.  The block never accepts a
+``rsp_valid``, ``rd_req_valid`` and ``wr_valid`` are low.  Every state is
+then as after power-up reset: all ready outputs low from the first edge at
+which ``rst_n`` is sampled low until the block has left reset and cleared the
+score store and the page map (about 2,060 cycles), lengths, budgets,
+windows, sink counts and pool base 0, generations 0, free list empty, no move
+or walk running, the ``unmapped`` flag clear.  No response or report is pending.  The block never accepts a
 transfer on any port while the logic behind it is in reset.
 
 Reads and acknowledgements that were outstanding at a reset are lost: the
