@@ -96,7 +96,7 @@ flip-flops, all levels                      407.2 to     234.8 to
 skew across every flip-flop                 61.3 ps      61.4 ps
 SRAM clock pins                             389.3 to     225.5 to
                                             400.0 ps     255.7 ps
-mean arrival at the top's registers         434.4 ps     256.0 ps
+mean late arrival at the top's flip-flops   434.4 ps     256.0 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -111,7 +111,7 @@ The ``wt_``, ``cmd_`` and ``rsp_`` ports need 45% of the cycle outside the
 block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
 every port. In scan shift every port has 4 ns. The delays count from the mean
-clock arrival at the top's registers, taken by the sign-off between the early
+clock arrival at the top's flip-flops, taken by the sign-off between the early
 and the late arrival (406.6 ps at the slow corner, 301.4 ps at the typical
 and 241.6 ps at the fast). The hand-off SDC states them as plain figures
 against the register nearest that mean at each corner

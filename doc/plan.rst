@@ -104,7 +104,7 @@ Every macro sits behind a wrapper with an ICGx4 clock gate at its clock pin.
 A clock pin loads about 25 fF, and the gate is sized for the 60 ps clock-pin
 slew limit.  The score banks' write masks are tied high, since a word is
 always written whole.  Contents are not reset.  After reset the score store and
-the page map valid bits are cleared by a sweep, and the ports stay not ready
+the page map are cleared by a sweep, and the ports stay not ready
 until it ends.  The project's own simulation models of the four macros stand
 beside the testbench.  Macro timing is typical only, so a 10% derate applies
 to the macros, and figures that rest on it are estimates.
