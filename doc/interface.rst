@@ -214,8 +214,10 @@ Compaction
 ~~~~~~~~~~
 
 ``COMPACT`` compacts all four heads.  It waits with ``cmd_ready`` low while an
-earlier compaction's K/V move runs or a release walk is pending or running, and
-then is decided at once:
+earlier compaction's K/V move runs, while that compaction's ``COMPACT_DONE`` is
+not yet loaded on ``rsp_``, or while a release walk is pending or running.  The
+weight port stays paused while it waits, and an engine that holds ``rsp_ready``
+low keeps it waiting.  Then it is decided at once:
 
 - It is refused with ``NOT_RELEASED`` if any head still has an unreleased
   generation.
@@ -395,6 +397,7 @@ Free list push and pop            both in one cycle are allowed; FIFO order hold
 Staging slots                     one beat a slot, freed when the beat is sent
 Shared read and write ports       round robin between heads; order is free
 Compaction during a move          ``COMPACT`` waits for the move's acknowledgements
+                                  and for its ``COMPACT_DONE`` to be loaded
 Release during a move             the walk waits for the move to end
 ================================  ==================================================
 

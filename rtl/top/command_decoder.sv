@@ -151,8 +151,11 @@ module command_decoder (
   assign port_pausing = port_opcode == OP_COMPACT || port_opcode == OP_READ_SCORE;
   assign pause_request = cmd_valid && port_pausing;
 
-  // MAP and COMPACT wait for a move or a walk, RELEASE for an earlier walk
+  // MAP and COMPACT wait for a move or a walk, RELEASE for an earlier walk. COMPACT also waits until
+  // the earlier COMPACT_DONE is loaded, because that report is built from survivor_count, which the
+  // next compaction's score passes overwrite.
   assign port_waits = ((port_opcode == OP_MAP || port_opcode == OP_COMPACT) && (move_running || release_busy))
+                   || (port_opcode == OP_COMPACT && compact_report)
                    || (port_opcode == OP_RELEASE && release_busy);
 
   assign take = cmd_valid && cmd_ready;
