@@ -808,6 +808,32 @@ def case_commands():
     # its report waits behind both held responses.
     p.wait_cycles(3500)
     p.net(**network)
+
+    # compaction behind a held COMPACT_DONE
+    p.settle()
+    p.load_pool(0x00FFFF00, 128, rng, start=512)
+    for h in range(HEADS):
+        p.set_head(h, None, 100 + 10 * h, 20, 0)
+        p.resize(h, 700 + 50 * h)
+    p.beats(0, 64, MODE_TYPICAL, 0x6300)
+    if (p.compact() >> 56) & 0xF != OK:
+        raise SystemExit("commands: the compaction ahead of the held report was refused")
+    first = p.kvc.last_compaction.counts()
+    for h in range(HEADS):
+        p.set_head(h, None, 50 + 5 * h, 10)
+    p.wait_cmds()
+
+    # The port shuts on the RELEASE's OK, so the first COMPACT_DONE cannot load as the move
+    # ends. The move and the walk end about 8,100 cycles after the RELEASE. The next COMPACT
+    # has to wait for the held report, or the report leaves with the new counts. Taken at
+    # once, it would also end its own move with the port shut, about 3,900 cycles later.
+    p.net(**network, response_ready=0)
+    p.release()
+    p.wait_cycles(9500)
+    if (p.compact() >> 56) & 0xF != OK or p.kvc.last_compaction.counts() == first:
+        raise SystemExit("commands: the compaction behind the held report was refused or keeps the same counts")
+    p.wait_cycles(5000)
+    p.net(**network)
     p.end()
     return p
 
