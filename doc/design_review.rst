@@ -6,8 +6,10 @@ and again later: after the port budgets were set by interface and the top's
 flow was given the partition's budget view (R5), after the clock trees were
 planned again for power and hold (R6), when the 1.2 GHz speed grade was
 planned, before its first layout (R7), when the late change of release 1.4
-and its ECO were planned, before the first ECO build (R8), and last when the
-spare-cell pool of release 1.5 was planned, before its first layout (R9).
+and its ECO were planned, before the first ECO build (R8), when the
+spare-cell pool of release 1.5 was planned, before its first layout (R9),
+and last when the ``COMPACT`` wait of release 1.6 was in the RTL and its
+layout was being built (R10).
 Each fault below was shown with a concrete failing case.  The table gives the case, its
 severity, the fix taken into the plan or the interface specification, and the
 test or run that covers it.  A test named ``test=NAME`` is a run of the
@@ -672,3 +674,36 @@ Findings
        next scan input and the scan enable, and changes the chain's length
        and patterns.
      - plan, Spare cells
+   * - R10-1
+     - An engine that takes responses only after its own command is accepted
+       presents ``COMPACT`` while the ``RELEASE``'s ``OK`` waits untaken and a
+       move runs.  The move ends, its ``COMPACT_DONE`` cannot be loaded, and
+       the ``COMPACT`` waits for it for good, with ``cmd_ready``,
+       ``rsp_ready`` and ``wt_ready`` low.  The specification placed no
+       duty on the engine to take responses.
+     - high
+     - Interface specification, Commands: the engine must take responses and
+       reports without waiting for ``cmd_ready``, ``wt_ready`` or the
+       acceptance of its own command.  Every command already waited so when
+       ``rsp_`` was full (R10-2).
+     - none, a duty of the engine; ``test=commands`` holds ``rsp_`` across
+       the next ``COMPACT`` and sees the reports' counts and order only
+   * - R10-2
+     - A ``NOP`` whose ``OK`` is left untaken, a second ``NOP``, then
+       ``SET_BUDGET``: the third command waits with ``cmd_ready`` low until
+       ``rsp_ready`` rises, which the specification did not say, nor how
+       many commands are taken while ``rsp_`` is full.
+     - medium
+     - Interface specification, Commands: a response is loaded only when
+       ``rsp_`` is free, the next command is accepted only after that, so at
+       most one more command is accepted while ``rsp_`` is full.
+     - none; the behaviour is unchanged since release 1.0 and now stated
+   * - R10-3
+     - The new wait said "loaded on ``rsp_``", a term not seen at the ports,
+       named the report of "that compaction" after its move had ended, and
+       was stated twice; the revision table stopped at 1.4.
+     - low
+     - ``COMPACT`` waits until the previous accepted ``COMPACT``'s report is
+       valid on ``rsp_`` and is accepted at the earliest in the next cycle;
+       stated once, under Compaction; revisions 1.5 and 1.6 added.
+     - specification, Compaction and Revisions

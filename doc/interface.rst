@@ -150,6 +150,12 @@ its work ends, and the report always follows the command's own response (see
 `Reports`_).  A refused one causes no report.  Reports and responses share
 ``rsp_`` and otherwise interleave freely.
 
+A response is loaded on ``rsp_`` only when the port is free, and the next
+command is accepted only after that, so while a response or report waits
+untaken on ``rsp_`` at most one more command is accepted.  The engine must
+take responses and reports without waiting for ``cmd_ready``, ``wt_ready`` or
+the acceptance of a command of its own, or the block stops.
+
 Configuration, budget, window, length and sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -214,10 +220,10 @@ Compaction
 ~~~~~~~~~~
 
 ``COMPACT`` compacts all four heads.  It waits with ``cmd_ready`` low while an
-earlier compaction's K/V move runs, while that compaction's ``COMPACT_DONE`` is
-not yet loaded on ``rsp_``, or while a release walk is pending or running.  The
-weight port stays paused while it waits, and an engine that holds ``rsp_ready``
-low keeps it waiting.  Then it is decided at once:
+earlier compaction's K/V move runs or a release walk is pending or running, and
+until the ``COMPACT_DONE`` of the previous accepted ``COMPACT`` is valid on
+``rsp_``.  It is accepted at the earliest in the cycle after that report is
+first valid, and then is decided at once:
 
 - It is refused with ``NOT_RELEASED`` if any head still has an unreleased
   generation.
@@ -397,7 +403,6 @@ Free list push and pop            both in one cycle are allowed; FIFO order hold
 Staging slots                     one beat a slot, freed when the beat is sent
 Shared read and write ports       round robin between heads; order is free
 Compaction during a move          ``COMPACT`` waits for the move's acknowledgements
-                                  and for its ``COMPACT_DONE`` to be loaded
 Release during a move             the walk waits for the move to end
 ================================  ==================================================
 
@@ -496,4 +501,8 @@ Release    Change
 1.4        ``SET_SINK`` (0xC) and head command 5: the first
            ``K' = min(K, B, C)`` candidates of a head survive each compaction
            ahead of the selection (attention-sink tokens).  ``BAD_OPCODE`` now covers 0xD to 0xF.  No port changes.
+1.5        A ``RELEASE_DONE`` always follows the response of its own
+           ``RELEASE``.
+1.6        ``COMPACT`` waits for the previous compaction's ``COMPACT_DONE``,
+           so every report carries its own compaction's counts.
 =========  ====================================================================

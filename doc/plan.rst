@@ -775,7 +775,7 @@ taken out and placed again around the new cells.
 Release 1.5
 -----------
 
-Release 1.5 is the next tape-out base.  Both levels are built again from the
+Release 1.5 builds both levels again from the
 RTL of release 1.4, now in ``rtl/``, on release 1.4's outlines, macros, pins
 and floorplans, with a pool of spare cells in each level, so that a later
 change can be made in metal alone.  Release 1.4 is rebuilt from its own
@@ -855,13 +855,13 @@ global placement, in whole clusters, and at least as many clusters as cover
 it.  On release 1.4's placements, with the cells alone and a 4 um allowance,
 the full cluster gave:
 
-=============  ======  ========  =========  ============  =============  ========
-Level          Cells   Clusters  Spares     Share         Area           Area
-               (R43)             (ties)     of cells      (um2)          share
-=============  ======  ========  =========  ============  =============  ========
-``kvc_head``   33,037  17        408 (408)  1.23%         76             1.36%
-``temuco_kvc`` 41,149  20        480 (480)  1.17%         90             1.24%
-=============  ======  ========  =========  ============  =============  ========
+==============  ======  ========  =========  ============  =============  ========
+Level           Cells   Clusters  Spares     Share         Area           Area
+                (R43)             (ties)     of cells      (um2)          share
+==============  ======  ========  =========  ============  =============  ========
+``kvc_head``    33,037  17        408 (408)  1.23%         76             1.36%
+``temuco_kvc``  41,149  20        480 (480)  1.17%         90             1.24%
+==============  ======  ========  =========  ============  =============  ========
 
 against a floor of 1% of the standard cells (fillers, taps and decaps aside)
 and a ceiling of 2% of their area (5,606 and 7,218 um2 in release 1.4).
@@ -997,6 +997,23 @@ budget view whose inputs' hold arcs also carry each input's minimum delay,
 so that the top keeps the partition's minimum side of its port budgets
 (run R45 found 19 scan inputs up to 7.0 ps early without it).  It keeps
 10 ps above the measured gap at the outputs.
+
+Release 1.6
+-----------
+
+Release 1.6 is the next tape-out base.  Its RTL is release 1.5's with a
+second mend in the command decoder: ``COMPACT`` also waits, with ``cmd_ready``
+low, until the earlier compaction's ``COMPACT_DONE`` has been loaded on
+``rsp_``, because that report is built from the survivor counts, which the
+next compaction's score passes overwrite (interface specification,
+Compaction).  The mend is one term in the decoder's wait and touches the top
+alone.  Like any command that finds ``rsp_`` full, such a ``COMPACT`` then
+depends on the engine taking responses, which the specification now requires
+of it (Commands).  The ``commands`` test case holds the report across the
+next ``COMPACT``.  It is laid out as release 1.5 was, by building both levels again from
+the RTL, for the same reasons: no mask of release 1.5 exists, and the spare
+pool stays whole.  The partition's RTL and flow are unchanged, so its layout
+comes out as release 1.5's.
 
 Reset
 -----
