@@ -6,8 +6,11 @@ foreach lib $::env(BUDGET_LIBS) {
 read_db $::env(BUDGET_ODB)
 set timing_mode func
 set ::clock_tree_built 1
-read_sdc $::env(BUDGET_SDC)
+
+# the top's port delays count from the register nearest the mean clock arrival, which the constraints pick
+# when they are read: read them after the parasitics, as the sign-off does, or they pick by wireless times
 read_spef $::env(BUDGET_SPEF)
+read_sdc $::env(BUDGET_SDC)
 set_propagated_clock [all_clocks]
 
 # early and late arrival of the rising edge, from the clock's own line as the clock report reads it
