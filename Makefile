@@ -77,7 +77,7 @@ top-synth: $(TOP)/synth/temuco_kvc.v
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 FLOW_FILES := flow/config.mk flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/check_supply.tcl flow/clear_channels.tcl flow/dont_use.tcl flow/boundary.tcl flow/parasitics.tcl \
-	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/partition_repeaters.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/floorplan.py tools/cts.tcl \
+	flow/pre_cts.tcl flow/post_cts.tcl flow/trunk.tcl flow/partition_repeaters.tcl flow/grt_repair.tcl flow/post_route.tcl flow/eco_hold.tcl flow/eco_budgets.tcl flow/floorplan.py tools/cts.tcl \
 	flow/root_delay.tcl flow/scan_restitch.tcl flow/post_global_place.tcl flow/spares.tcl flow/spare_sites.py flow/footprint_pins.tcl flow/pre_global_place.tcl \
 	flow/route_close.tcl flow/flat_mean.tcl scripts/flat_design.tcl scripts/level_spef.tcl \
 	constraints/clock.sdc

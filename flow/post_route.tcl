@@ -4,6 +4,11 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && (![info exists ::env(HOLD_OUTPUT_KEP
   source $::env(FLOW_DIR)/eco_hold.tcl
 }
 
+# partition inputs near their budgets, in the top's closing session after its hold ECO
+if {[info exists ::env(BUDGET_ECO_LIMITS)] && [info exists ::env(HOLD_OUTPUT_MARGIN)]} {
+  source $::env(FLOW_DIR)/eco_budgets.tcl
+}
+
 # the router can leave a few markers at the banks' pin edges: the nets there are routed again from
 # their guides, which closes them where another pass over the whole block does not
 set block [ord::get_db_block]

@@ -117,6 +117,17 @@ export HOLD_OUTPUT_KEPT = 10
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 25
 
+# partition inputs that the closing session leaves within 10 ps of their budget at the slow corner, read
+# with the port delays as the sign-off counts them (flow/eco_budgets.tcl), get plain buffers in place of
+# the hold cells on their paths where the fast corner keeps 10 ps above the minimum. Only the
+# partitions' scan inputs come so close, each behind a hold cell (run R47: 21 within 10 ps, one 1.5 ps
+# over, and 38 ps or more above the minimum at the fast corner)
+export BUDGET_ECO_LIMITS = $(HEAD_VIEWS)/limits_slow.txt $(HEAD_VIEWS)/limits_fast.txt
+export BUDGET_ECO_SDC = $(dir $(FLOW_SDC))temuco_kvc_func.sdc
+export BUDGET_ECO_PARTITIONS = kvc_head
+export BUDGET_ECO_MARGIN = 10
+export BUDGET_ECO_KEPT = 10
+
 # global route: the stock repair on the first routes buffered most nets as long wires and overflowed,
 # so only timing is repaired there
 export SKIP_INCREMENTAL_REPAIR = 1
