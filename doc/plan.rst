@@ -509,12 +509,27 @@ first being R17's).  The
 budgets were then cut to 580 and 680 ps for the partition's sake (section
 Speed grade).
 
+Each scan input reaches its partition through a hold cell and a repeater,
+and its margin at the slow corner is a few picoseconds either way (run R47:
+21 scan inputs within 10 ps of the budget, one 1.5 ps over; the other
+inputs keep 10 ps or more).  The last stage of the top's closing session
+therefore measures every partition input as the check does, after
+extraction and with the port delays counted from the sign-off's reference
+register, and on the path of each input within 10 ps of its budget swaps the
+hold cell for a ``BUFx2`` of the same threshold voltage where the input keeps
+10 ps above its minimum at the fast corner (``flow/eco_budgets.tcl``).  The
+scan inputs keep 38 ps or more above their minimum there, so the swap costs
+no hold.  On R47's routed top it swapped 21 cells and took the closest input
+from 1.7 ps over its budget to 11.0 ps within, at a closest minimum of
+27.5 ps.
+
 The top's layout flow times the partition by a budget view: the partition's
 slow timing view with each input's setup arc and each output's
 clock-to-output arc raised to what its budget leaves the partition
 (``flow/budget_view.py``).  Setup repair at the top then keeps every boundary
 path within its budget in all four placements, which the top's timing alone
-does not see.  Sign-off, the flat checks and the hand-off read the
+does not see, up to the closing session, which times setup on the
+partition's own slow view and mends the scan inputs as above.  Sign-off, the flat checks and the hand-off read the
 partition's own views.
 
 Before the tree is built, the partition's constraints give its registers the
