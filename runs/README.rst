@@ -851,6 +851,28 @@ decided something.
      - 0
      - 5,742.4 um2 (partition), 7,281.4 um2 (top), pool included
      - `report-order.rst`_
+   * - R47
+     - 015c776
+     - both levels, release 1.6 with the ``COMPACT`` wait
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout: SIGNOFF PASS for kvc_head, kvc_head_1g2 and temuco_kvc; the port budget check failed (51 scan inputs up to 35.8 ps over, 6 scan outputs 9.8 ps, read from a reference register picked before the parasitics); stopped in temuco_kvc_1g2's sign-off
+     - +27.8 partition, +21.4 top (1.2 GHz); +62.2, +39.3 (1.15 GHz)
+     - 0
+     - +9.5 partition, +4.0 top
+     - not judged
+     - 0
+     - 5,742.4 um2 (partition), 7,189.5 um2 (top), pool included
+     - `port-budget-reference.rst`_, `compact-report.rst`_
+   * - R48
+     - e2a2687
+     - both levels, release 1.6
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout: both levels from the RTL to GDS with the closing session's port budget stage (21 hold cells swapped), SIGNOFF PASS for all four configurations, every project check passed; make handoff
+     - +27.8 partition, +21.4 top (1.2 GHz); +62.2, +39.3 (1.15 GHz); flat +20.0, +37.9
+     - 0
+     - +9.5 partition, +4.0 top; flat +4.6
+     - not judged
+     - 0
+     - 5,742.4 um2 (partition), 7,189.7 um2 (top), pool included
+     - `compact-report.rst`_, `port-budget-reference.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _partition-placement.rst: partition-placement.rst
@@ -869,3 +891,5 @@ decided something.
 .. _late-change.rst: late-change.rst
 .. _spare-cells.rst: spare-cells.rst
 .. _report-order.rst: report-order.rst
+.. _compact-report.rst: compact-report.rst
+.. _port-budget-reference.rst: port-budget-reference.rst
