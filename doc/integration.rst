@@ -5,31 +5,40 @@ Temuco-KVC is delivered as one hardened block, ``temuco_kvc``, that contains
 four placements of its partition ``kvc_head``.  The chip team places the block
 beside each HBM3E stack's attention engine, with its west edge facing the
 engine and its south edge facing the network-on-chip.  Every figure below was
-measured on the final layouts of release 1.5 (run R46) unless it says
+measured on the final layouts of release 1.6 (run R48) unless it says
 otherwise.  One layout and GDS serve two speed grades, 1.15 GHz and 1.2 GHz.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is the next tape-out base.  Both levels are built again from the
+Release 1.6 is the next tape-out base.  Both levels are built again from the
 RTL of release 1.4 (attention-sink tokens, interface specification, revision
 1.4), with a pool of spare cells in each level for later changes in metal
 alone.  The ports and commands are those of release 1.4, and so is the
-function, with one mend: a ``RELEASE_DONE`` report now always leaves after
-the response of its own ``RELEASE`` (interface specification, Commands).
+function, with two mends: a ``RELEASE_DONE`` report always leaves after the
+response of its own ``RELEASE``, and a ``COMPACT`` waits until the earlier
+compaction's ``COMPACT_DONE`` is valid on ``rsp_``, so that every report
+carries its own counts (interface specification, Commands and Compaction,
+revisions 1.5 and 1.6).  The engine must take responses and reports
+without waiting for ``cmd_ready``, ``wt_ready`` or its own command's
+acceptance, or the block can stop (interface specification, Commands).
 
 The outline, pins and pin order of the block and of the partition abstract
 are release 1.4's: the sign-off's ``frozen`` check compares each level with
 the footprint of release 1.4's routed layout (die, rows, pins and macros of
 run R43) and finds no change in them.  The macros, the partitions' places,
 the channels and the power grid are also as before.  Everything inside the
-outline is new, so the chip team must re-read:
+outline is new against release 1.4, so the chip team must re-read:
 
 - the timing views (Liberty) of both levels at every corner, and the
   stand-alone constraints of the hand-off;
 - the routed netlists of both levels, which now hold the spare cells;
 - the SPEF of both levels;
 - the GDS of both levels.
+
+Against release 1.5 only the top's files change.  The partition's abstract,
+timing views, netlist, SPEF and GDS are release 1.5's (the GDS differs in its
+time stamps alone).
 
 Spare cells
 -----------
@@ -43,13 +52,13 @@ cell of its own and every output is open.  The spares are named
 lists each spare with its type, place, tie, tied pins and clock pins
 (``kvc_head_spares.tsv``, ``temuco_kvc_spares.tsv``).
 
-=============  ========  ======  =========  ============  ==========================
-Level          Clusters  Spares  Share of   Share of      Every cell within
-                                 cells      cell area
-=============  ========  ======  =========  ============  ==========================
-``kvc_head``   19        456     1.36%      1.51%         29.5 um of a cluster centre
-``temuco_kvc`` 30        480     1.18%      1.23%         54.3 um of a cluster centre
-=============  ========  ======  =========  ============  ==========================
+==============  ========  ======  =========  ============  ==========================
+Level           Clusters  Spares  Share of   Share of      Every cell within
+                                  cells      cell area
+==============  ========  ======  =========  ============  ==========================
+``kvc_head``    19        456     1.36%      1.51%         29.5 um of a cluster centre
+``temuco_kvc``  30        480     1.21%      1.24%         48.7 um of a cluster centre
+==============  ========  ======  =========  ============  ==========================
 
 The partition's spare flip-flops and clock gates are sinks of its clock tree
 and count in every clock figure below.  The top's have their clock pins tied:
@@ -91,12 +100,12 @@ in scan shift.  The chip's spine sees the insertion delays below, from the
 ==========================================  ===========  ===========
 Sinks                                       Slow         Fast
 ==========================================  ===========  ===========
-flip-flops, all levels                      407.2 to     234.8 to
-                                            468.5 ps     296.2 ps
-skew across every flip-flop                 61.3 ps      61.4 ps
-SRAM clock pins                             389.3 to     225.5 to
-                                            400.0 ps     255.7 ps
-mean late arrival at the top's flip-flops   434.4 ps     256.0 ps
+flip-flops, all levels                      407.0 to     242.3 to
+                                            471.0 ps     292.6 ps
+skew across every flip-flop                 64.0 ps      50.3 ps
+SRAM clock pins                             373.8 to     228.7 to
+                                            403.6 ps     252.1 ps
+mean late arrival at the top's flip-flops   433.7 ps     260.8 ps
 ==========================================  ===========  ===========
 
 The limits are 595 ps of insertion to any flip-flop or SRAM clock pin and
@@ -112,14 +121,14 @@ block (390 ps at 1.15 GHz, 375 ps at 1.2 GHz), and the ``rd_``, ``wr_``,
 ``rst_n`` and ``scan_`` ports 50% (435 and 416.7 ps), with a minimum of 0 on
 every port. In scan shift every port has 4 ns. The delays count from the mean
 clock arrival at the top's flip-flops, taken by the sign-off between the early
-and the late arrival (406.6 ps at the slow corner, 301.4 ps at the typical
-and 241.6 ps at the fast). The hand-off SDC states them as plain figures
+and the late arrival (403.7 ps at the slow corner, 302.3 ps at the typical
+and 245.1 ps at the fast). The hand-off SDC states them as plain figures
 against the register nearest that mean at each corner
-(``u_weight_fanout.input_data[748]`` at the slow corner,
-``u_weight_fanout.input_data[892]`` at the typical and
-``u_page_write_merger.wr_data[467]`` at the fast): a maximum from its late
-arrival (434.5, 321.5 and 257.6 ps) and a minimum from its early one (379.1,
-281.2 and 225.6 ps). A port that the chip's timing sees with the
+(``u_page_write_merger.wr_data[398]`` at the slow corner,
+``u_read_fanout.g_head[1].held[153]`` at the typical and
+``u_read_fanout.g_head[3].held[122]`` at the fast): a maximum from its late
+arrival (433.4, 323.0 and 261.3 ps) and a minimum from its early one (374.0,
+281.7 and 228.8 ps). A port that the chip's timing sees with the
 block's own parasitics then has the slack that the block's sign-off gave it.
 
 Supply
@@ -181,8 +190,8 @@ fast           141.7 to 170.2 ps     120.3 to 129.7 ps     151.7 ps
 The flip-flops include the 38 spare flip-flops and 19 spare clock gates of
 the partition, which are sinks of its tree.  The same latency holds in all
 four placements: the four differ by at most 0.2 ps.  The placements' ``clk``
-pins arrive within 3.3 ps of each other at the slow corner (180.4 to
-183.7 ps) and at the fast corner (118.7 to 122.0 ps; hand-off
+pins arrive within 1.1 ps of each other at the slow corner (182.1 to
+183.2 ps) and at the fast corner (117.8 to 118.9 ps; hand-off
 ``clocks_*.rpt``), all on one trunk of placed buffers.
 
 The partition's port budgets count from the clock at its flip-flop nearest
@@ -215,11 +224,11 @@ check-port-budgets`` measures the top's share at every placed partition pin
 and checks both sides, the maximum and the minimum, in ``func`` and in shift
 at the slow and the fast corner, at both grades.  In ``func`` all 2,692 timed
 pins are within both budgets at either grade.  The closest on the maximum side
-is ``u_head3/scan_in[14]``, 14.7 ps under its budget at the slow corner.
-The closest on the minimum side is ``u_head1/ww_data[21]``, 22.1 ps clear at
-the slow corner, and ``u_head0/ww_beats[4]``, 20.9 ps clear at the fast
-corner.  In shift all 2,696 pins are within both budgets, with
-``u_head2/scan_en`` closest on the maximum side, 509.3 ps under its budget at
+is ``u_head0/scan_in[4]``, 11.2 ps under its budget at the slow corner.
+The closest on the minimum side is the output ``u_head1/rq_page[5]``, 9.0 ps
+clear at the slow corner, and ``u_head1/ww_data[40]``, 20.0 ps clear at the
+fast corner.  In shift all 2,696 pins are within both budgets, with
+``u_head3/scan_en`` closest on the maximum side, 500.8 ps under its budget at
 the slow corner.
 
 The top's layout flow times the partition by two budget views, so that a
@@ -230,8 +239,10 @@ clock-to-output table is flat at the output's minimum, so that the top's hold
 repair pads every path that needs more, whatever its load.  The top's
 closing session on its routed layout times setup on the partition's own slow
 view and hold on a third view, the fast budget view whose inputs' hold arcs
-also carry each input's minimum delay.  The hand-off and the sign-off use the
-partition's own views.
+also carry each input's minimum delay.  Its last stage measures every
+partition input against its budget as the check does, and on the paths of
+inputs within 10 ps of it swaps hold cells for buffers (21 on scan inputs in
+R48).  The hand-off and the sign-off use the partition's own views.
 
 Hand-off views
 --------------
@@ -243,34 +254,34 @@ slacks it uses.
 ================================  ===========  ===============  ======  ======================================  =====
 File                              Level        Corner           Mode    Contents                                Run
 ================================  ===========  ===============  ======  ======================================  =====
-``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R46
-``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R46
-``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R46
+``temuco_kvc.gds``                top          all              all     the top with the partitions merged      R48
+``temuco_kvc.lef``                top          all              all     abstract, pins and obstructions         R48
+``temuco_kvc_<c>.lib``            top          slow, typical,   all     timing view, one session a corner       R48
                                                fast
-``temuco_kvc.v``                  top          all              all     routed netlist                          R46
-``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R46
+``temuco_kvc.v``                  top          all              all     routed netlist                          R48
+``temuco_kvc_<c>.spef``           top          slow, typical,   all     parasitics                              R48
                                                fast
-``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R46
+``temuco_kvc_<m>_<c>.sdc``        top          slow, typical,   func,   stand-alone constraints, 1.15 GHz       R48
                                                fast             shift
-``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R46
+``temuco_kvc_func_<c>_1g2.sdc``   top          slow, typical,   func    stand-alone constraints, 1.2 GHz        R48
                                                fast
-``kvc_head.lef``                  partition    all              all     abstract                                R46
-``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R46
+``kvc_head.lef``                  partition    all              all     abstract                                R48
+``kvc_head_<c>.lib``              partition    slow, typical,   all     timing view                             R48
                                                fast
-``kvc_head.v``                    partition    all              all     routed netlist                          R46
-``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R46
+``kvc_head.v``                    partition    all              all     routed netlist                          R48
+``kvc_head_<c>.spef``             partition    slow, typical,   all     parasitics                              R48
                                                fast
-``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R46
+``timing_<m>_<c>.rpt``            flat         slow, fast       func,   worst paths and endpoint summary,       R48
                                                                 shift   1.15 GHz
-``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R46
-``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R46
-``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R46
+``timing_func_<c>_1g2.rpt``       flat         slow, fast       func    the same at 1.2 GHz                     R48
+``clocks_<c>.rpt``                flat         slow, fast       func    insertion and skew by group             R48
+``partition_budgets.rpt``         partition    slow, typical,   func,   latency, budgets, pin slacks            R48
                                                fast             shift
-``<level>_spares.tsv``            both         all              all     spare cells: type, place, tie, pins     R46
+``<level>_spares.tsv``            both         all              all     spare cells: type, place, tie, pins     R48
 ================================  ===========  ===============  ======  ======================================  =====
 
-Every file comes from run R46 (``make handoff`` after ``make signoff`` on
-the same clean checkout of commit 58477ce); the shift mode's files serve
+Every file comes from run R48 (``make handoff`` after ``make signoff`` on
+the same clean checkout of commit e2a2687); the shift mode's files serve
 both grades.  The SPEF files of both levels are the sign-off's own
 extraction; the kit has one set of extraction rules, so the three of a
 level are the same.  The stand-alone SDC files are resolved in the open
@@ -281,7 +292,7 @@ reads them back on the hand-off views alone (netlist, SPEF, Liberty, SDC) at
 each mode and corner and both grades, and compares every output port and
 every path from an input with the sign-off run's recorded slack of the same
 grade, and every port with the slack under the project's own constraints,
-with a tolerance of 0.01 ps.  In R46 all 126 comparisons passed, every
+with a tolerance of 0.01 ps.  In R48 all 126 comparisons passed, every
 hand-off slack within 0.001 ps of the sign-off's.
 
 Estimates and limits of the sign-off
