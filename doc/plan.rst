@@ -1025,10 +1025,14 @@ Compaction).  The mend is one term in the decoder's wait and touches the top
 alone.  Like any command that finds ``rsp_`` full, such a ``COMPACT`` then
 depends on the engine taking responses, which the specification now requires
 of it (Commands).  The ``commands`` test case holds the report across the
-next ``COMPACT``.  It is laid out as release 1.5 was, by building both levels again from
+next ``COMPACT``.
+
+The mend is laid out as release 1.5 was, by building both levels again from
 the RTL, for the same reasons: no mask of release 1.5 exists, and the spare
-pool stays whole.  The partition's RTL and flow are unchanged, so its layout
-comes out as release 1.5's.
+pool stays whole.  The partition's RTL and flow settings are unchanged, so
+its layout comes out as release 1.5's.  The top's closing session gains a
+last stage for the partitions' scan inputs (section Partition port
+budgets).
 
 Reset
 -----
